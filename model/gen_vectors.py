@@ -1,0 +1,326 @@
+"""Test vector generator"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+import mpmath
+
+import boys
+import fp
+import lane
+import tables
+import unit
+
+ARG_DIGITS = 20
+RESULT_DIGITS = 147
+EXACT_DIGITS = 144
+TABLE2_POWER = -1
+TARGET = 1e-14
+
+
+def bits(x):
+    return fp.to_bits(x)
+
+
+def below(x):
+    return bits(math.nextafter(x, -math.inf))
+
+
+def above(x):
+    return bits(math.nextafter(x, math.inf))
+
+
+def evaluate(tag, order, value):
+    return unit.pack_argument(unit.EVALUATE, tag & 0xFF, order, value)
+
+
+def read(address):
+    return unit.pack_argument(unit.REGISTER_READ, address, 0, 0)
+
+
+def write(address, value):
+    return unit.pack_argument(unit.REGISTER_WRITE, address, 0, value)
+
+
+class Stream:
+    """Argument packets of one scenario, tagged in sequence."""
+
+    def __init__(self):
+        self.packets = []
+        self.tag = 0
+
+    def evaluate(self, value, order):
+        self.packets.append(evaluate(self.tag, order, value))
+        self.tag = (self.tag + 1) & 0xFF
+
+    def add(self, packet):
+        self.packets.append(packet)
+
+
+def near_grid(rng):
+    """An argument on or within a few ulps of a grid point or midpoint below 24."""
+    if rng.random() < 0.5:
+        x = rng.randrange(193) / 8
+    else:
+        x = (2 * rng.randrange(192) + 1) / 16
+    for _ in range(rng.choice([0, 0, 1, 2, 3])):
+        x = math.nextafter(x, rng.choice([-math.inf, math.inf]))
+    return max(x, 0.0)
+
+
+def mixed_argument(rng):
+    choice = rng.random()
+    if choice < 0.45:
+        return rng.uniform(0, 24)
+    if choice < 0.55:
+        return near_grid(rng)
+    if choice < 0.9:
+        return rng.uniform(24, 60)
+    return 10 ** rng.uniform(math.log10(60), 12)
+
+
+# Scenarios
+
+def workload(rng):
+    stream = Stream()
+    for _ in range(1500):
+        stream.evaluate(bits(mixed_argument(rng)), rng.randrange(9))
+    return stream.packets
+
+
+def random_scenario(rng):
+    stream = Stream()
+    orders = [k % 9 for k in range(1000)]
+    rng.shuffle(orders)
+    for k, order in enumerate(orders):
+        choice = rng.random()
+        if choice < 0.5:
+            x = rng.uniform(0, 24)
+        elif choice < 0.95:
+            x = rng.uniform(24, 60)
+        else:
+            x = 10 ** rng.uniform(math.log10(60), 300)
+        stream.evaluate(bits(x), order)
+    return stream.packets
+
+
+def directed(rng):
+    stream = Stream()
+    largest_subnormal = (1 << 52) - 1
+    specials = [
+        0, 1 << 63, 1, (1 << 63) | 1, largest_subnormal, (1 << 63) | largest_subnormal,
+        1 << 52, bits(1e-300), bits(2.0 ** -60),
+        below(24.0), bits(24.0), bits(23.0), below(23.0), above(23.0), bits(23.0625),
+        bits(23.9375), below(23.9375), bits(24.0625), bits(24.125),
+        below(39.9375), bits(39.875), bits(39.9375), bits(39.95), bits(39.999), bits(40.0),
+        bits(1e6), bits(1e300), bits(sys.float_info.max),
+        0x7FF0000000000000, 0xFFF0000000000000,
+        fp.QNAN, 0x7FF0000000000001, 0xFFF8000000000000,
+        bits(-1.0), bits(-24.0), bits(-1e300), (1 << 63) | (1 << 52), bits(-sys.float_info.max),
+    ]
+
+    # Sweep the special values at the edge orders
+    for value in specials:
+        for order in (0, 8, 9, 15):
+            stream.evaluate(value, order)
+        stream.evaluate(value, rng.randrange(1, 8))
+
+    # Visit every grid point and midpoint
+    for i in range(193):
+        stream.evaluate(bits(i / 8), i % 9)
+    for i in range(192):
+        stream.evaluate(bits((2 * i + 1) / 16), (i + 4) % 9)
+
+    # Move the switchover to its lower limit and back
+    stream.add(write(unit.SWITCHOVER, unit.SWITCH_MIN))
+    switch_min = fp.from_bits(unit.SWITCH_MIN)
+    for value in (below(switch_min), unit.SWITCH_MIN, above(switch_min), bits(switch_min + 0.0625),
+                  bits(switch_min + 1 / 16 + 1 / 8), bits(23.5), below(24.0), bits(24.0)):
+        for order in (0, 4, 8):
+            stream.evaluate(value, order)
+    stream.add(write(unit.SWITCHOVER, unit.SWITCHOVER_RESET))
+    for value in (below(switch_min), unit.SWITCH_MIN, above(switch_min), below(24.0)):
+        stream.evaluate(value, 8)
+    return stream.packets
+
+
+def config(rng):
+    stream = Stream()
+    switch_min = fp.from_bits(unit.SWITCH_MIN)
+
+    def reads():
+        for address in (unit.SWITCHOVER, unit.LANE_ENABLE, unit.UNIT_INFO, 3, 0xFF):
+            stream.add(read(address))
+
+    def burst(count=12):
+        for value in (below(switch_min), unit.SWITCH_MIN, bits(23.5), below(24.0), bits(24.0)):
+            stream.evaluate(value, rng.randrange(9))
+        for _ in range(count):
+            stream.evaluate(bits(mixed_argument(rng)), rng.randrange(9))
+
+    # Read every register at reset
+    reads()
+    burst()
+
+    # Write the switchover at, inside and beyond its limits
+    for value in (bits(23.5), bits(22.0), bits(30.0), fp.QNAN, bits(-1.0), 0x7FF0000000000000,
+                  0xFFF0000000000000, 1 << 63, 0, 1, unit.SWITCH_MIN, below(switch_min),
+                  above(switch_min), bits(24.0), below(24.0), above(24.0), bits(23.25)):
+        stream.add(write(unit.SWITCHOVER, value))
+        stream.add(read(unit.SWITCHOVER))
+        burst(3)
+
+    # Change the enabled lanes
+    for value in (0x0F, 0x01, 0x00, 0xFF00, (1 << 40) | 0x81, 0xA5, 0x80):
+        stream.add(write(unit.LANE_ENABLE, value))
+        stream.add(read(unit.LANE_ENABLE))
+        burst(10)
+
+    # Write the read-only and unknown addresses
+    stream.add(write(unit.UNIT_INFO, 0x1234))
+    stream.add(write(7, bits(1.0)))
+    stream.add(write(0xFF, bits(1.0)))
+    reads()
+    burst()
+
+    # Rewrite table words with their own values
+    image = tables.table_image()
+    for sram, word in ((0, 0), (8, 100), (15, 192), (3, 200), (15, 212), (5, 255)):
+        stream.add(unit.pack_argument(unit.TABLE_WRITE, word, sram, image[sram][word]))
+    burst()
+
+    # Write back to back, then restore the reset state
+    stream.add(write(unit.SWITCHOVER, bits(23.75)))
+    stream.add(write(unit.LANE_ENABLE, 0x3C))
+    stream.add(read(unit.SWITCHOVER))
+    stream.add(read(unit.LANE_ENABLE))
+    burst()
+    stream.add(write(unit.SWITCHOVER, unit.SWITCHOVER_RESET))
+    stream.add(write(unit.LANE_ENABLE, 0xFF))
+    reads()
+    burst()
+    return stream.packets
+
+
+def table2(rng):
+    stream = Stream()
+    for value in (0, bits(0.0625), bits(12.5), below(24.0), bits(24.0), bits(30.0625), bits(39.875),
+                  bits(39.9375), bits(100.0), 0x7FF0000000000000, fp.QNAN):
+        stream.evaluate(value, 8)
+    for _ in range(300):
+        stream.evaluate(bits(mixed_argument(rng)), rng.randrange(9))
+    return stream.packets
+
+
+def reset_post(rng):
+    stream = Stream()
+    for address in (unit.SWITCHOVER, unit.LANE_ENABLE, unit.UNIT_INFO):
+        stream.add(read(address))
+    for _ in range(40):
+        stream.evaluate(bits(mixed_argument(rng)), rng.randrange(9))
+    return stream.packets
+
+
+SCENARIOS = [
+    ("workload", workload, 0, 11),
+    ("random", random_scenario, 0, 12),
+    ("directed", directed, 0, 13),
+    ("config", config, 0, 14),
+    ("table2", table2, TABLE2_POWER, 15),
+    ("reset_post", reset_post, 0, 16),
+]
+
+
+# Expected exact values
+
+def exact_line(value, order, asymptotic, scale_power):
+    """FP64 nearest exact values F0..F8 of one evaluation, zero where no value applies."""
+    t = 0 if fp.is_zero_or_subnormal(value) else value
+    if order > lane.TOP_ORDER or fp.is_nan(t) or fp.fields(t)[0] or fp.is_inf(t):
+        return [0] * (lane.TOP_ORDER + 1)
+    x = fp.from_bits(t)
+    values = boys.orders(x)
+
+    # Scale the exponential term with the table, which scales the whole Taylor branch
+    # but leaves the leading asymptotic term alone.
+    if scale_power:
+        factor = mpmath.mpf(2) ** scale_power
+        if asymptotic:
+            parts = boys.asymptotic_part(x)
+            values = [part + factor * (value - part) for value, part in zip(values, parts)]
+        else:
+            values = [factor * value for value in values]
+    return [fp.nearest(boys.to_fraction(values[m])) if m <= order else 0 for m in range(lane.TOP_ORDER + 1)]
+
+
+def run_scenario(packets, model, scale_power):
+    results, exacts, worst = [], [], 0.0
+    for packet in packets:
+        kind, tag, order, value = unit.unpack_argument(packet)
+        asymptotic = fp.from_bits(value) >= fp.from_bits(model.switchover)
+        result = model.process(packet)
+        if result is None:
+            continue
+        results.append(result)
+        if kind != unit.EVALUATE:
+            exacts.append([0] * (lane.TOP_ORDER + 1))
+            continue
+        line = exact_line(value, order, asymptotic, scale_power)
+        exacts.append(line)
+        count = result >> 584
+        if count <= lane.TOP_ORDER + 1:
+            for m in range(count):
+                got = fp.from_bits((result >> (64 * m)) & ((1 << 64) - 1))
+                worst = max(worst, abs(got - fp.from_bits(line[m])))
+    return results, exacts, worst
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        handle.write(f"{len(words):0{digits}x}\n")
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def pack_exact(line):
+    word = 0
+    for m, value in enumerate(line):
+        word |= value << (64 * m)
+    return word
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the unit's test vectors")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--lanes", type=int, default=8)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # Build both table images
+    images = {0: tables.table_image(), TABLE2_POWER: tables.table_image(TABLE2_POWER)}
+    write_hex(os.path.join(args.out, "table_load.hex"), unit.table_packets(images[0]), ARG_DIGITS)
+    write_hex(os.path.join(args.out, "table2_load.hex"), unit.table_packets(images[TABLE2_POWER]), ARG_DIGITS)
+    print(f"gen_vectors: tables written ({tables.SRAMS * tables.WORDS} words each)")
+
+    # Generate every scenario from the reset state
+    failed = False
+    for name, generator, scale_power, seed in SCENARIOS:
+        rng = random.Random(seed)
+        packets = generator(rng)
+        model = unit.Unit(images[scale_power], lanes=args.lanes)
+        results, exacts, worst = run_scenario(packets, model, scale_power)
+        write_hex(os.path.join(args.out, f"{name}.args.hex"), packets, ARG_DIGITS)
+        write_hex(os.path.join(args.out, f"{name}.results.hex"), results, RESULT_DIGITS)
+        write_hex(os.path.join(args.out, f"{name}.exact.hex"), [pack_exact(line) for line in exacts], EXACT_DIGITS)
+        status = "ok" if worst <= TARGET else "ABOVE TARGET"
+        failed |= worst > TARGET
+        print(f"gen_vectors: {name}: {len(packets)} packets, {len(results)} results, "
+              f"worst error against exact {worst:.3g} {status}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
