@@ -1,0 +1,194 @@
+// FP64 fused multiply-add
+
+module bfu_fma (
+  input  logic        clk,
+  input  logic [63:0] a,
+  input  logic [63:0] b,
+  input  logic [63:0] c,
+  output logic [63:0] result
+);
+
+  // Field layout of the sum, 163 bits wide. The product sits at bits 106:1. The addend enters
+  // with its lowest bit at bit 109 and is shifted right from there. Bit 0 holds the OR of the
+  // addend bits shifted below bit 1. That bit stands in for the lost bits in the sum, which
+  // keeps the rounding exact because the rounding point is then always above bit 1.
+  localparam int FIELD = 163;
+
+  // Unpack operands
+  // The hidden bit is set for zero and subnormal operands too, to keep the exponent test off the
+  // multiplier inputs. A zero addend is cleared before the add. The product of a zero operand is
+  // left as it is, because the field then takes the scale of the addend, and that product lies
+  // wholly below the rounding point of the addend, where it cannot change an exact result.
+  logic        a_zero;
+  logic        b_zero;
+  logic        c_zero;
+  logic [52:0] a_significand;
+  logic [52:0] b_significand;
+
+  assign a_zero = a[62:52] == 11'd0;
+  assign b_zero = b[62:52] == 11'd0;
+  assign c_zero = c[62:52] == 11'd0;
+  assign a_significand = {1'b1, a[51:0]};
+  assign b_significand = {1'b1, b[51:0]};
+
+  // Multiply in slices and find the alignment
+  // The product is taken in three slices of the multiplier and summed in the second stage, because
+  // a whole 53 x 53 product left too little slack in the first.
+  logic               product_zero;
+  logic               product_sign;
+  logic signed [13:0] shift_signed;
+  logic               use_addend_scale;
+  logic [7:0]         shift_amount;
+  logic signed [12:0] scale;
+
+  assign product_zero = a_zero | b_zero;
+  assign product_sign = a[63] ^ b[63];
+  assign shift_signed = 14'(a[62:52]) + 14'(b[62:52]) - 14'(c[62:52]) - 14'sd967;
+  assign use_addend_scale = product_zero | (~c_zero & (shift_signed <= 14'sd0));
+
+  always_comb begin
+    if (use_addend_scale) begin
+      shift_amount = 8'd0;
+    end else if (shift_signed > 14'sd161) begin
+      shift_amount = 8'd161;
+    end else begin
+      shift_amount = shift_signed[7:0];
+    end
+  end
+
+  // Find the biased exponent of bit 162 of the field
+  always_comb begin
+    if (use_addend_scale) begin
+      scale = 13'(c[62:52]) + 13'sd1;
+    end else begin
+      scale = 13'(a[62:52]) + 13'(b[62:52]) - 13'sd966;
+    end
+  end
+
+  // Stage 1 registers
+  logic [70:0]        s1_product_low;
+  logic [70:0]        s1_product_middle;
+  logic [69:0]        s1_product_high;
+  logic [52:0]        s1_addend;
+  logic               s1_addend_zero;
+  logic [7:0]         s1_shift;
+  logic               s1_subtract;
+  logic               s1_sign;
+  logic signed [12:0] s1_scale;
+
+  always_ff @(posedge clk) begin
+    s1_product_low <= a_significand * b_significand[17:0];
+    s1_product_middle <= a_significand * b_significand[35:18];
+    s1_product_high <= a_significand * b_significand[52:36];
+    s1_addend <= {1'b1, c[51:0]};
+    s1_addend_zero <= c_zero;
+    s1_shift <= shift_amount;
+    s1_subtract <= product_sign ^ c[63];
+    s1_sign <= product_sign;
+    s1_scale <= scale;
+  end
+
+  // Sum the product and align the addend
+  logic [105:0]       product;
+  logic [213:0]       addend_wide;
+  logic [FIELD-1:0]   addend_field;
+
+  assign product = {s1_product_high, 36'd0} + {17'd0, s1_product_middle, 18'd0} + 106'(s1_product_low);
+  assign addend_wide = {s1_addend, 161'd0} >> s1_shift;
+  assign addend_field = {1'b0, addend_wide[213:53], |addend_wide[52:0]};
+
+  // Stage 2 registers
+  logic [105:0]       s2_product;
+  logic [FIELD-1:0]   s2_addend;
+  logic               s2_subtract;
+  logic               s2_sign;
+  logic signed [12:0] s2_scale;
+
+  always_ff @(posedge clk) begin
+    s2_product <= product;
+    s2_addend <= s1_addend_zero ? 163'd0 : addend_field;
+    s2_subtract <= s1_subtract;
+    s2_sign <= s1_sign;
+    s2_scale <= s1_scale;
+  end
+
+  // Add and count leading zeros
+  logic [FIELD-1:0]   product_field;
+  logic [FIELD-1:0]   sum;
+  logic [FIELD-1:0]   difference;
+  logic [FIELD-1:0]   reverse_difference;
+  logic               addend_larger;
+  logic [FIELD-1:0]   magnitude;
+  logic [7:0]         leading_zeros;
+
+  assign product_field = {56'd0, s2_product, 1'b0};
+  assign sum = product_field + s2_addend;
+  assign difference = product_field - s2_addend;
+  assign reverse_difference = s2_addend - product_field;
+  assign addend_larger = s2_addend > product_field;
+
+  always_comb begin
+    if (!s2_subtract) begin
+      magnitude = sum;
+    end else if (addend_larger) begin
+      magnitude = reverse_difference;
+    end else begin
+      magnitude = difference;
+    end
+  end
+
+  always_comb begin
+    leading_zeros = 8'(FIELD);
+    for (int i = 0; i < FIELD; i++) begin
+      if (magnitude[i]) begin
+        leading_zeros = 8'(FIELD - 1 - i);
+      end
+    end
+  end
+
+  // Stage 3 registers
+  logic [FIELD-1:0]   s3_magnitude;
+  logic [7:0]         s3_leading_zeros;
+  logic               s3_sign;
+  logic signed [12:0] s3_scale;
+
+  always_ff @(posedge clk) begin
+    s3_magnitude <= magnitude;
+    s3_leading_zeros <= leading_zeros;
+    s3_sign <= s2_sign ^ (s2_subtract & addend_larger);
+    s3_scale <= s2_scale;
+  end
+
+  // Normalize and round
+  logic [FIELD-2:0]   normalized;
+  logic [51:0]        kept;
+  logic               round_bit;
+  logic               sticky;
+  logic               round_up;
+  logic [51:0]        fraction;
+  logic               fraction_carry;
+  logic signed [12:0] exponent;
+  logic               flush;
+
+  // Drop the leading one, which lands in bit 162
+  assign normalized = (FIELD - 1)'(s3_magnitude << s3_leading_zeros);
+  assign kept = normalized[161:110];
+  assign round_bit = normalized[109];
+  assign sticky = |normalized[108:0];
+  assign round_up = round_bit & (sticky | kept[0]);
+  assign {fraction_carry, fraction} = {1'b0, kept} + 53'(round_up);
+  assign exponent = s3_scale - 13'(s3_leading_zeros) + 13'(fraction_carry);
+
+  // Flush tiny results and exact zeros to +0
+  assign flush = (s3_leading_zeros == 8'(FIELD)) | (exponent <= 13'sd0);
+
+  // Stage 4 register
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      result <= 64'd0;
+    end else begin
+      result <= {s3_sign, exponent[10:0], fraction};
+    end
+  end
+
+endmodule
