@@ -1,0 +1,135 @@
+========================================
+Boys function unit integration notes
+========================================
+
+The unit is placed with its west edge against the primitive-pair stage,
+which drives the argument port, and faces the recurrence stage across a
+channel, which takes the result port. Its clock comes from the end of the
+cluster's clock spine at the northeast corner. The ports and their behaviour
+are given in the *Boys function unit interface*.
+
+West edge
+=========
+
+The argument port takes the north half of the west edge and the result port
+the south half. Each port is in bit order, most significant bit to the north,
+with its handshake pins at the north end. From north to south the pins are:
+
+================  ==========================================================
+Group             Pins, north to south
+================  ==========================================================
+Argument port     ``arg_valid``, ``arg_ready``, ``arg_data[77]`` down to
+                  ``arg_data[0]`` (80 pins)
+Result port       ``res_valid``, ``res_ready``, ``res_data[587]`` down to
+                  ``res_data[0]`` (590 pins)
+================  ==========================================================
+
+The neighbours' pins must follow the same order. The exact pin positions and
+layers are in the top's LEF.
+
+===========================  ===============================================
+Port timing                  Value
+===========================  ===============================================
+Argument input delay         315 ps
+Result output delay          405 ps
+Reference                    Mean clock arrival at the unit's port registers
+Driver and load assumed      ``BUFx4_ASAP7_75t_R``, 6 fF
+Transport, port to lane      3 cycles (limit 4)
+Transport, lane to port      2 cycles (limit 4)
+===========================  ===============================================
+
+The delays are referenced to the clock at the port registers, after the
+unit's insertion delay. Because that delay is matched to the neighbours'
+(at most 650 ps), their registers see the same clock, and you can budget the
+paths between the units as register to register.
+
+Clock and reset
+===============
+
+``clk`` enters at the northeast corner. The insertion delay from that pin to
+any flop or SRAM clock pin is at most 650 ps, and the skew across both levels
+at most 120 ps. The unit has no other clock and no asynchronous input.
+
+``rst_n`` is synchronous and active low. You must hold it low for at least
+|TBD-reset-min| clock cycles (planned 4) while ``clk`` runs. The unit then
+keeps ``arg_ready`` and ``res_valid`` low until all lanes are out of reset.
+The SRAM tables survive a reset, so they need loading only after power-up or
+scan.
+
+Scan
+====
+
+The scan ports are on the south edge, from west to east in chain order:
+``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` for n = 0 to
+4 x ``LANES`` + 7. The chains are numbered as follows:
+
+==================  ========================================
+Chains              Scan flops of
+==================  ========================================
+0 to 7              The hub
+8 + 4k + c          Chain c (0 to 3) of lane k
+==================  ========================================
+
+Scan shift runs at 200 MHz with ``scan_en`` high. The longest chain has
+|TBD-chain-length| flops. ``scan_en`` is also the test enable of all clock
+gates. A scan operation corrupts the SRAM tables.
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``. The top's grid is on M7 to M9 and
+is fed from bumps taken as one for each rail every 50 um on the M9 straps.
+The unit's static IR drop is at most 3% for each rail, 1% in the lanes and 2%
+in the top. The SRAMs are taken as 2 mW each at full rate, an estimate,
+256 mW for the unit. The unit's total power at the sustained workload is
+|TBD-power-total|.
+
+Hand-off views
+==============
+
+The Makefile builds the hand-off views (|TBD-views-target|) from a clean
+checkout. Figures that rest on the SRAM's typical-only Liberty model are
+estimates.
+
+=======================  ====================================================
+View                     Contents
+=======================  ====================================================
+GDS                      The top with all eight lanes placed, merged with
+                         the lanes' and the SRAMs' layouts
+LEF                      The top's abstract, with pins and obstructions
+Liberty                  The top's timing model at SS and at FF
+Netlist                  The top and the lane master
+SPEF                     Each level at each corner
+SDC                      Each level in ``func`` and ``shift``
+Lane abstract            Below
+Port budgets             Each lane port's share of the link paths
+Bus plan                 Each lane's stations, repeaters, layers and
+                         feedthrough ports, with the flat slack of each
+                         segment
+Flat timing reports      Both levels with extracted parasitics, both modes,
+                         SS and FF
+=======================  ====================================================
+
+Lane abstract
+=============
+
+``bfu_lane`` is one hardened master placed eight times, R0 in the north row
+and MX in the south row. Its outline is |TBD-lane-outline|. Its LEF blocks
+M1 to M6, so the top routes only on M7 over a lane, and only in the vertical
+direction. Its supply pins are on M6.
+
+=================  ============================================================
+Lane edge          Pins
+=================  ============================================================
+West               Own link and feedthrough slots 0 to 2 (``ftw_``), 2,680
+                   pins
+East               Feedthrough slots 0 to 2 (``fte_``), 2,010 pins, each slot
+                   one band below its west-edge pins
+South              ``clk``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+=================  ============================================================
+
+The east-edge pins of slot s line up with the west-edge pins of the next
+lane's slot s - 1, so neighbouring lanes connect across a channel with straight
+wires. The lane's Liberty model gives each port's budget, and a feedthrough
+arc of about 70 ps at SS from each ``ftw_`` input to its ``fte_`` output, or
+back for the result direction.

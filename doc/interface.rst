@@ -1,0 +1,273 @@
+============================
+Boys function unit interface
+============================
+
+The unit takes packets on a valid/ready argument port and returns results on
+a valid/ready result port. A packet is an evaluation, a table write, a
+register write or a register read. Each evaluation and each register read
+gives one result, and results leave in the order their packets were
+accepted. A transfer takes place on a rising edge of ``clk`` at which valid
+and ready are both high.
+
+Ports of ``bfu``
+================
+
+================  =====  =============  ==========================================
+Port              Dir    Width          Use
+================  =====  =============  ==========================================
+``clk``           in     1              Clock, 900 ps in ``func``, 5 ns in
+                                        ``shift``
+``rst_n``         in     1              Synchronous reset, active low
+``arg_valid``     in     1              A packet is offered
+``arg_ready``     out    1              The unit accepts a packet, from a
+                                        register
+``arg_data``      in     78             Argument packet
+``res_valid``     out    1              A result is offered, from a register
+``res_ready``     in     1              The receiver accepts a result
+``res_data``      out    588            Result, from a register
+``scan_en``       in     1              Scan shift, also the clock gates' test
+                                        enable
+``scan_in``       in     4*LANES+8      Scan chain inputs
+``scan_out``      out    4*LANES+8      Scan chain outputs
+================  =====  =============  ==========================================
+
+The input delay of ``arg_valid``, ``arg_data`` and ``res_ready`` is 315 ps and
+the output delay of ``arg_ready``, ``res_valid`` and ``res_data`` is 405 ps,
+both against the mean clock arrival at the port registers. ``res_valid`` stays
+high and ``res_data`` stays unchanged until the result is taken.
+
+Packets
+=======
+
+The argument packet is ``{type, tag, order, value}``.
+
+========  =======  ==================================================
+Bits      Field    Use
+========  =======  ==================================================
+77:76     type     0 evaluate, 1 table write, 2 register write,
+                   3 register read
+75:68     tag      Evaluation tag, word address or register address
+67:64     order    Highest order M, or SRAM index
+63:0      value    Argument T, table word or register value (FP64 or
+                   raw bits)
+========  =======  ==================================================
+
+=====  ================  ===============================================
+Type   Packet            Effect
+=====  ================  ===============================================
+0      Evaluate          One result with F_0(T) to F_M(T), M = order
+1      Table write       ``value`` is written to word ``tag`` of SRAM
+                         ``order`` in all lanes, enabled or not
+2      Register write    ``value`` is written to the register at address
+                         ``tag``
+3      Register read     One result that carries the register at address
+                         ``tag``
+=====  ================  ===============================================
+
+All orders (0 to 15) and word addresses (0 to 255) of a table write is
+valid. The layout of the tables is given in the *Boys function unit
+specification*, section Tables.
+
+Results
+=======
+
+===========  =======  ===================================================
+Bits         Field    Use
+===========  =======  ===================================================
+587:584      count    M + 1 for an evaluation, 15 for an invalid one, 0
+                      for a register read
+583:576      tag      The packet's tag, unchanged
+64m+63:64m   F_m      F_m(T) for m = 0 to 8, so F0 is in bits 63:0 and F8
+                      in bits 575:512
+===========  =======  ===================================================
+
+An evaluation returns F_0 to F_M, and the orders above M are +0. Each value
+is bit-exact against the reference model and within 1e-14 of the exact
+function. A register read returns the register in F0 and +0 in F1 to F8. Tags
+are not checked, so several packets in flight can carry the same tag.
+
+Registers
+=========
+
+=======  ===============  ======  =====================  ==========================
+Address  Register         Access  Reset                  Use
+=======  ===============  ======  =====================  ==========================
+0        ``SWITCHOVER``   R/W     24.0                   T at and above which the
+                                  (0x4038000000000000)   asymptotic branch is used
+1        ``LANE_ENABLE``  R/W     Bits 0 to LANES-1 set  Bit k enables lane k
+                                  (0xFF)
+2        ``UNIT_INFO``    R       {48'b0, 8'd1, LANES}   Version 1 in bits 15:8,
+                                  (0x108)                ``LANES`` in bits 7:0
+=======  ===============  ======  =====================  ==========================
+
+A write to ``SWITCHOVER`` is clamped to the range from SWITCH_MIN to 24.0, with
+SWITCH_MIN = |TBD-switch-min| (planned 23.0, 0x4037000000000000):
+
+* A NaN is ignored, and the register keeps its value.
+* A value below SWITCH_MIN (any negative value, -0 and -Inf included) stores
+  SWITCH_MIN.
+* A value above 24.0 (+Inf included) stores 24.0.
+* Any other value is stored as written.
+
+A read returns the stored value. A write to ``LANE_ENABLE`` ignores the bits
+above ``LANES`` - 1, which read as 0. A write whose low ``LANES`` bits are all
+0 is ignored. Writes to address 2 and to any address above 2 are ignored, and
+reads of an address above 2 return 0.
+
+Special values
+==============
+
+A zero or subnormal T of either sign is read as +0 before any other test. The
+rows below are taken in order, and the first that matches applies. An
+evaluation, whatever its value, takes its lane's slot and leaves after the
+same latency.
+
+====================================  ==========================================
+Evaluation                            Result
+====================================  ==========================================
+M from 9 to 15, any T                 count 15, F0 to F8 = 0x7FF8000000000000
+T is NaN (any sign or payload)        count 15, F0 to F8 = 0x7FF8000000000000
+T negative, -Inf included             count 15, F0 to F8 = 0x7FF8000000000000
+T = +Inf                              count M + 1, F0 to F8 = +0
+T = +0 (after the zero rule)          F_m = RN(1/(2m + 1)) from table word 0
+T at or above 39.9375, finite         exp(-T) is taken as 0, within 6e-20
+T at or above ``SWITCHOVER``          Asymptotic branch
+Any other T                           Taylor branch
+====================================  ==========================================
+
+A value that falls below 2^-1022 in magnitude is returned as +0.
+
+Throughput and order
+====================
+
+The unit accepts one evaluation every 32/``LANES`` cycles on average, 4
+cycles with eight lanes, and can accept table writes in every cycle.
+``arg_ready`` falls while a packet waits in the hub's input register (for its
+lane's slot, or for the drain below), while the unit is held and during reset.
+Which lane takes an evaluation is not visible at the ports except through
+timing.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A table write, register write or register read arrives while
+       evaluations are in flight
+     - It waits in the hub until all earlier evaluations are back in the
+       hub, and the packets behind it wait too. The earlier evaluations
+       use the old state, and the later ones the new state.
+   * - Table writes back to back
+     - One is taken in every cycle after the first has drained. Each is
+       written to all lanes. Two writes to the same word leave the later
+       value.
+   * - A table write, then an evaluation that reads that word
+     - The evaluation uses the new word.
+   * - A register write, then a read of that register
+     - The read returns the new value, clamped for ``SWITCHOVER``.
+   * - A register read among evaluations
+     - The response leaves after the results of all earlier evaluations
+       and before that of any later one.
+   * - A ``LANE_ENABLE`` write that disables lanes
+     - Later evaluations go only to enabled lanes, and the slots of the
+       disabled lanes stay empty, so the rate falls to one evaluation every
+       32 cycles for each enabled lane. Disabled lanes still take table
+       writes and ``SWITCHOVER``.
+   * - A ``LANE_ENABLE`` write that enables no lane
+     - Ignored. The register keeps its value.
+   * - A ``SWITCHOVER`` write out of range or NaN
+     - Clamped or ignored as given under Registers. All lanes then use the
+       stored value.
+   * - ``res_ready`` low for any number of cycles
+     - Results wait in the 8-entry FIFO. When it nears full the hub holds
+       the lanes and its stations, so no result is lost or reordered,
+       and no packet is accepted while the unit is held.
+   * - ``rst_n`` low in mid-traffic
+     - The evaluations in flight, the results in the FIFO (the one on
+       ``res_data`` included) and the packet waiting in the hub are lost.
+       ``SWITCHOVER`` and ``LANE_ENABLE`` return to their reset values. The
+       table words written before the reset are kept.
+   * - A table write accepted within |TBD-write-window| cycles before
+       ``rst_n`` falls
+     - The order is free. The word is either written or unchanged.
+   * - A packet offered in the first cycle after reset
+     - ``arg_ready`` is low, and the packet waits until ``arg_ready`` rises,
+       |TBD-reset-ready| cycles after ``rst_n`` rises. It is then processed
+       normally with the tables from before the reset.
+   * - ``rst_n`` low for fewer than |TBD-reset-min| cycles
+     - Free. You must hold reset for at least that length.
+   * - Scan shift
+     - All registers and table words are lost. You must reset the
+       unit and load the tables again.
+
+Reset
+=====
+
+``rst_n`` is synchronous, and ``clk`` must run during reset. The unit must
+be reset for at least |TBD-reset-min| cycles of ``clk`` (planned 4). No port
+accepts a transfer during reset, because ``arg_ready`` and ``res_valid`` are low in
+every cycle with ``rst_n`` low, and stay low until all lanes are out of
+reset. The SRAM tables are not cleared, so after a reset you can go on
+evaluating without a new table load.
+
+Ports of ``bfu_lane``
+=====================
+
+The hub drives each lane's own link. A lane passes three other lanes' links
+between its west and east edges through its feedthrough slots.
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Use
+=====================  =====  =====  ============================================
+``clk``                in     1      Clock
+``rst_n``              in     1      Reset from the hub, registered in the lane
+``hold``               in     1      Freeze from the hub, registered in the lane
+``arg_valid``          in     1      A packet is present for one cycle
+``arg_data``           in     78     Packet, argument format
+``res_valid``          out    1      A result is present
+``res_data``           out    588    Result, result format
+``ftw_rst_n``          in     3      Slot s in bit s, passed to ``fte_rst_n``
+``ftw_hold``           in     3      Passed to ``fte_hold``
+``ftw_arg_valid``      in     3      Passed to ``fte_arg_valid``
+``ftw_arg_data``       in     234    Slot s in bits 78s+77:78s, passed to
+                                     ``fte_arg_data``
+``ftw_res_valid``      out    3      From ``fte_res_valid``
+``ftw_res_data``       out    1764   Slot s in bits 588s+587:588s, from
+                                     ``fte_res_data``
+``fte_rst_n``          out    3      East edge of the slots
+``fte_hold``           out    3
+``fte_arg_valid``      out    3
+``fte_arg_data``       out    234
+``fte_res_valid``      in     3
+``fte_res_data``       in     1764
+``scan_en``            in     1      Scan shift and clock gates' test enable
+``scan_in``            in     4      Chains 0 to 3 of the lane
+``scan_out``           out    4      Chains 0 to 3 of the lane
+=====================  =====  =====  ============================================
+
+Each feedthrough bit passes one buffer and no register, so
+``fte_x[s] = ftw_x[s]`` in the argument direction and
+``ftw_res_x[s] = fte_res_x[s]`` in the result direction in the same cycle.
+The top ties the unused feedthrough inputs to 0.
+
+The hub sends a lane only evaluations, table writes and ``SWITCHOVER`` writes
+(type 2, tag 0, already clamped). The outcome of any other packet at a lane is
+free. The lane needs the following of its driver:
+
+* Two evaluations start a multiple of 32 lane cycles apart. The lane asserts
+  this.
+* A table write or ``SWITCHOVER`` write arrives only when the lane has no
+  evaluation in flight. Otherwise the outcome is free.
+
+A lane cycle is a cycle in which the lane is not frozen. The lane is frozen in
+every cycle that follows one with ``hold`` high at its pin, and all its
+registers keep their state, ``res_valid`` and ``res_data`` included. The
+driver must freeze its stations in the same cycles, so a packet or a
+result counts once. With that, ``res_valid`` is high for one lane
+cycle, L = |TBD-L| lane cycles after the evaluation was in the lane's input
+register. A reset at the lane's pin clears all evaluations in flight and
+sets the lane's ``SWITCHOVER`` to 24.0. The tables keep their contents.

@@ -1,0 +1,597 @@
+================================
+Boys function unit specification
+================================
+
+The Boys function unit (``bfu``) evaluates F_m(T), the integral of
+t^(2m) exp(-T t^2) for t from 0 to 1, for each order m from 0 to a requested
+highest order M of at most 8, and returns all M + 1 orders in one result. The
+chip has 16 of these units, one for each electron-repulsion integral engine.
+The primitive-pair stage that sends the arguments is abutted on the west, and
+the recurrence stage that takes the results sits across a channel, also on
+the west.
+
+The unit is a hub in a west column and eight identical lane partitions in a
+4x2 array. The hub accepts arguments and configuration, dispatches evaluations
+round-robin and collects the results in dispatch order. Each lane evaluates one
+argument every 32 cycles on one FP64 fused multiply-add (FMA), from tables held
+in 16 SRAMs. The design is implemented in the ASAP7 PDK at 1.11 GHz (900 ps)
+at the SS corner (0.63 V, 100 C), and hold is also checked at the FF corner.
+
+Levels and names
+================
+
+=============================  ==============================================
+Item                           Name
+=============================  ==============================================
+Top level                      ``bfu``
+Lane partition                 ``bfu_lane``, one master, instances
+                               ``u_lane_0`` to ``u_lane_7``
+Clock port and SDC clock       ``clk``, ``core_clk``
+Modes                          ``func`` (900 ps), ``shift`` (``scan_en`` = 1,
+                               5 ns)
+Reset                          ``rst_n``, synchronous, active low
+Sizing parameter               ``LANES`` on ``bfu``, 5 to 8, planned 8
+SRAM macro and wrapper         ``fakeram_256x64`` behind ``bfu_sram``
+Clock gate wrapper             ``bfu_clock_gate`` around ``ICGx1_ASAP7_75t_R``
+Feedthrough buffer wrapper     ``bfu_feed_buffer`` around
+                               ``BUFx12f_ASAP7_75t_R``
+FMA                            ``bfu_fma``
+=============================  ==============================================
+
+Function and performance
+========================
+
+The results of the RTL and of the netlists are bit-exact against the
+reference model in ``model/``. The model is within 1e-14 absolute of the exact
+function for all valid arguments and orders. The exact function is
+computed with arbitrary precision.
+
+Each lane accepts one evaluation every 32 cycles, so the unit delivers
+``LANES``/32 results per cycle, one every 4 cycles with eight lanes. The
+testbench measures this as ``bench_cycles_per_result`` from the first to the
+last result of the sustained workload, so that the pipeline fill is not
+counted. The goal is at most 32/``LANES`` = 4.0.
+
+Results leave in dispatch order. An evaluation spends one cycle in the hub's
+input register and one in its dispatch station, then L = |TBD-L| cycles in
+the lane, then one cycle in a capture station before it reaches the head of
+the result FIFO. With no ``hold`` and an empty FIFO, the result is therefore
+on ``res_data`` L + 5 cycles after the argument is accepted, plus the wait for
+the lane's slot (at most 32/``LANES`` cycles with every lane enabled).
+
+The packets, registers and the outcome of each special case are given in the
+*Boys function unit interface*. In short, the argument port carries
+evaluations (type 0), table writes (type 1), register writes (type 2) and
+register reads (type 3). There are three registers: ``SWITCHOVER`` (address
+0), ``LANE_ENABLE`` (1) and ``UNIT_INFO`` (2).
+
+Hub
+===
+
+The hub holds the argument input register, the dispatcher, the registers,
+eight dispatch stations, eight capture stations, the collector and an 8-entry
+result FIFO whose head register drives ``res_valid`` and ``res_data``.
+
+Evaluations are dispatched by time slot. A 32-cycle frame counter, frozen by
+``hold`` like the lanes, gives lane k its slot at frame cycle
+floor(32k/``LANES``), which is cycle 4k for eight lanes. An evaluation goes to
+the next slot whose lane is enabled. Lanes are thus taken in round-robin order,
+and each lane starts its evaluations a multiple of 32 cycles apart, as its
+modulo schedule requires. The slot of a disabled lane stays empty.
+
+A table write, register write or register read waits in the hub until no
+evaluation is in flight (dispatched and not yet captured back in the hub).
+This drain rule makes a configuration change apply to all later evaluations
+and to no earlier one. Consecutive table writes do not wait for each other,
+so a table load streams at one word per cycle. A table write and a
+``SWITCHOVER`` write are broadcast on all links in the same cycle. The
+dispatcher sends at most one packet per cycle, and a broadcast counts as one.
+
+All lanes have the same latency and all links have the same number of
+register stages, so results reach the collector in dispatch order and at most
+one per cycle. The collector takes the one valid capture station without
+arbitration.
+
+Lane
+====
+
+=====================  =====================================================
+Unit                   Function
+=====================  =====================================================
+Input stage            Lane input register, decode of evaluations, table
+                       writes and ``SWITCHOVER`` writes, ``hold`` and
+                       ``rst_n`` registers
+Range select           Special values, branch, grid index, step, step
+                       multipliers and the reciprocal square root seed
+Table                  16 SRAMs, read as an eight-order window and one
+                       exponential word
+FMA                    One pipelined FP64 FMA, one operation per cycle
+Scheduler              Static modulo schedule with an initiation interval of
+                       32 cycles and one context for each evaluation in
+                       flight
+Result register        The assembled 588-bit result, sent to the hub
+=====================  =====================================================
+
+Special values
+--------------
+
+Range select first reads a zero or subnormal T of either sign as +0. An
+evaluation is then invalid if M is above 8, or T is NaN, or T is negative
+(-Inf included). An invalid evaluation returns count 15 and all nine orders
+as the quiet NaN 0x7FF8000000000000. T = +Inf returns count M + 1 and all
+orders zero. An evaluation, invalid or not, occupies its lane slot and
+leaves after the same latency.
+
+Range select
+------------
+
+For a finite T that is +0 or a positive normal number, range select computes
+the following:
+
+* Branch. The asymptotic branch is taken if T >= ``SWITCHOVER`` (FP64
+  compare), the Taylor branch otherwise.
+* Grid index. If T < 39.9375, j = floor(8T + 1/2), which lies in 0 to 319, the
+  step is y = j/8 - T (exact), and E is the table word exp(-j/8). At and above
+  39.9375, y = +0 and E = +0, so exp(-T) is taken as zero. In the Taylor
+  branch the window index is i = j, which is at most 192 because T < 24.
+* Step multipliers, y_k = y/k for k = 1 to 8. y1 = y, y2, y4 and y8 are exact
+  exponent shifts of y, y3 = mul(y, c3), y6 is y3 shifted by one, y5 = mul(y,
+  c5) and y7 = mul(y, c7). These use small multipliers in range select, not
+  the FMA.
+* Seed s0 of 1/sqrt(T). With the biased exponent b and fraction f of T,
+  e = b - 1023, n = floor(e/2), p = e - 2n and a = f[51:46]. A 128-entry
+  table indexed by {p, a} gives q = min(255, RNE(256 (2/sqrt(2^p xm) - 1)))
+  with xm = 1 + (a + 0.5)/64. The seed has biased exponent 1022 - n and
+  fraction q << 44. The model generates the table, and ``bfu_rsqrt_seed``
+  holds it as a case statement.
+
+Arithmetic rules
+----------------
+
+Each operation is ``fma(a, b, c)`` = a b + c computed exactly and rounded
+once to nearest even with an unbounded exponent. Subnormal inputs are read as
+zero. A rounded result below 2^-1022 in magnitude becomes +0, and an exactly
+zero result is +0. ``mul(a, b)`` is ``fma(a, b, +0)``. Multiplication by a
+power of two (2T, s/2 and h = p/2 below) is an exact exponent shift outside
+the FMA with the same flush rule. Negated operands (-t, -h, -v, -e) are
+negated in the operand path, and a zero stays +0. NaN, infinity and overflow
+never reach the FMA in a result that is used.
+
+The constants are the nearest FP64 values of sqrt(pi)/2 (C), 1/3, 1/5 and 1/7
+(c3, c5, c7) and 1/(2m - 1) for m = 2 to 8 (r_m). The odd integers 2m + 1 are
+exact.
+
+Taylor branch
+-------------
+
+The Taylor branch expands about the nearest grid point T_i = i/8 and uses
+W_m = F_m(i/8), the window word of SRAM m at word i, for m = M to M + 7:
+
+* F_M(T) = sum for k = 0 to 7 of W_(M+k) y^k/k!, by Horner steps with the
+  step multipliers (ops 0 to 6).
+* exp(-T) = E sum for k = 0 to 8 of y^k/k!, also by Horner steps (ops 7 to
+  14).
+* Downward recursion F_(m-1) = (2T F_m + exp(-T)) / (2m - 1) for m = 8 down
+  to 1 (ops 15 to 29). Each step is one FMA for w = 2T F_m + e and, for m
+  above 1, one multiply by r_m. A step with m above M is issued, but its
+  result is discarded and the current value stays F_M.
+
+Asymptotic branch
+-----------------
+
+The asymptotic branch computes s = 1/sqrt(T) by three Newton iterations from
+the seed, then h = 1/(2T) = s^2/2 and
+
+  F_0 = C s - exp(-T) h (1 - h),
+
+which keeps two terms of the exponential correction because one term misses
+the accuracy target at T = 24. It then recurses upward,
+F_(m+1) = ((2m + 1) F_m - exp(-T)) h, which is stable for T above M + 1/2.
+All eight steps are always issued, and orders above M are zeroed at the
+output. A downward recursion from an asymptotic F_M would need the full
+incomplete-gamma correction of F_M, about 44 operations at M = 8. Here exp(-T)
+takes a single step, e = E (1 + y).
+
+Operation list and modulo schedule
+----------------------------------
+
+Both branches have 30 operations, op 0 to op 29. Op k of an
+evaluation issues in lane cycle S + 5k, counted from the cycle in which the
+evaluation is in the lane input register, where S = |TBD-S|. Lane cycles
+count only cycles without ``hold``. Op k uses FMA slot (S + 5k) mod 32. The
+table gives the offset 5k mod 32, to which you add S modulo 32.
+
+The schedule is the same at every order M from 0 to 8 and in both branches.
+Only the data differ. Because 5 and 32 have no common factor, the offsets of
+ops 0 to 29 are distinct, and offsets 22 and 27 stay idle. Evaluations that
+start a multiple of 32 cycles apart therefore never meet on the FMA.
+
+====  =======  ======  ==================================  ==============================
+Op k  Cycle    Offset  Taylor branch                       Asymptotic branch
+====  =======  ======  ==================================  ==============================
+0     S        0       a = fma(W[M+7], y7, W[M+6])         e = fma(E, y, E)
+1     S+5      5       a = fma(a, y6, W[M+5])              t = mul(T, s0)
+2     S+10     10      a = fma(a, y5, W[M+4])              r = fma(-t, s0, 1)
+3     S+15     15      a = fma(a, y4, W[M+3])              s = fma(s0/2, r, s0)
+4     S+20     20      a = fma(a, y3, W[M+2])              t = mul(T, s)
+5     S+25     25      a = fma(a, y2, W[M+1])              r = fma(-t, s, 1)
+6     S+30     30      F_M = fma(a, y1, W[M])              s = fma(s/2, r, s)
+7     S+35     3       g = fma(E, y8, E)                   t = mul(T, s)
+8     S+40     8       g = fma(g, y7, E)                   r = fma(-t, s, 1)
+9     S+45     13      g = fma(g, y6, E)                   s = fma(s/2, r, s)
+10    S+50     18      g = fma(g, y5, E)                   p = mul(s, s), h = p/2
+11    S+55     23      g = fma(g, y4, E)                   u = fma(-h, h, h)
+12    S+60     28      g = fma(g, y3, E)                   v = mul(e, u)
+13    S+65     1       g = fma(g, y2, E)                   F_0 = fma(C, s, -v)
+14    S+70     6       e = fma(g, y1, E)                   w = fma(1, F_0, -e)
+15    S+75     11      w = fma(2T, F_M, e), m = 8          F_1 = mul(w, h)
+16    S+80     16      x = mul(w, r_8)                     w = fma(3, F_1, -e)
+17    S+85     21      w = fma(2T, x, e), m = 7            F_2 = mul(w, h)
+18    S+90     26      x = mul(w, r_7)                     w = fma(5, F_2, -e)
+19    S+95     31      w = fma(2T, x, e), m = 6            F_3 = mul(w, h)
+20    S+100    4       x = mul(w, r_6)                     w = fma(7, F_3, -e)
+21    S+105    9       w = fma(2T, x, e), m = 5            F_4 = mul(w, h)
+22    S+110    14      x = mul(w, r_5)                     w = fma(9, F_4, -e)
+23    S+115    19      w = fma(2T, x, e), m = 4            F_5 = mul(w, h)
+24    S+120    24      x = mul(w, r_4)                     w = fma(11, F_5, -e)
+25    S+125    29      w = fma(2T, x, e), m = 3            F_6 = mul(w, h)
+26    S+130    2       x = mul(w, r_3)                     w = fma(13, F_6, -e)
+27    S+135    7       w = fma(2T, x, e), m = 2            F_7 = mul(w, h)
+28    S+140    12      x = mul(w, r_2)                     w = fma(15, F_7, -e)
+29    S+145    17      F_0 = fma(2T, x, e), m = 1          F_8 = mul(w, h)
+====  =======  ======  ==================================  ==============================
+
+In the Taylor branch x is the running order. The multiply of step m gives
+F_(m-1) when m <= M, and for m above M the result is discarded and x stays
+F_M. In the asymptotic branch the seed s0 is replaced by s after op 3.
+
+FMA depth, latency and contexts
+-------------------------------
+
+``bfu_fma`` has four register stages. Its operand registers load at
+the end of the issue cycle t, and ``result`` holds the answer during cycle
+t + 5, where the next dependent op reads it directly. Dependent ops are
+therefore 5 cycles apart, which is the spacing of the schedule. The last op
+issues at S + 145 and its result is ready in cycle S + 150, so the lane
+latency L = |TBD-L| lane cycles is at least S + 150. The lane keeps one
+context (operands, accumulators and outputs) for each evaluation in flight,
+ceil(L/32) = |TBD-contexts| in all.
+
+Each lane asserts that two evaluation starts are a multiple of 32 lane cycles
+apart.
+
+Tables
+======
+
+SRAM m (m = 0 to 15) holds RN(F_m(i/8)) at word i for i = 0 to 192. These 193
+grid points cover T from 0 to 24 inclusive, so the nearest grid point of any
+T below 24 is in the table. The exponential word RN(exp(-j/8)) for j = 0 to
+319 is held in SRAM (j mod 16) at word 193 + (j div 16), which uses words 193
+to 212. No other word is read, and the model's table image writes zero there.
+
+The Taylor branch reads the window, SRAMs M to M + 7 at word i (512 bits), and
+one cycle later the exponential word. The asymptotic branch reads only the
+exponential word, when j exists. The read takes 218 ps in the kit's Liberty
+model, which is typical-only, so timing figures through an SRAM are
+estimate.
+
+Each SRAM's clock passes a separate clock gate, enabled only in a cycle with a
+read or a write and no ``hold``. A held or idle lane gives the macro no edge,
+so the last read data stay on its pins.
+
+Simulation model of the SRAM
+----------------------------
+
+RTL and netlist simulation use the project's own model of ``fakeram_256x64``
+(``tb/fakeram_256x64.sv``), which is named in the sign-off configuration. It
+has a plain write. The kit's model ORs a write into the old word and starts
+every word at X. Loading F_0(0) = 1.0 would then leave 54 bits unknown, and
+rewriting 0.5 over 1.0 would read back 1.0, so no table load would ever read
+back. The kit's model also drives its read data to X on an edge without a
+read, which the SRAM clock gate avoids.
+
+SWITCHOVER and accuracy
+=======================
+
+``SWITCHOVER`` resets to 24.0, where the table ends. A write is clamped to
+the range from SWITCH_MIN = |TBD-switch-min| (planned 23.0) to 24.0, which is
+where the model shows that both branches meet the accuracy target. A NaN
+write is ignored. Each lane keeps a copy, which the hub writes by broadcast.
+
+Taking exp(-T) as zero at and above T = 39.9375 (j = 320 or more) costs at most
+6e-20 in any order.
+
+The model's error sweep covers T from 0 to 1e6 at every order in both
+branches, with the asymptotic branch from SWITCH_MIN upward. The worst errors
+against the exact function are the following:
+
+======================  ==========================  ==================
+Branch                  Worst absolute error        At T, order
+======================  ==========================  ==================
+Taylor                  |TBD-err-taylor|            |TBD-err-taylor-at|
+Asymptotic              |TBD-err-asym|              |TBD-err-asym-at|
+Bound                   1e-14
+======================  ==========================  ==================
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. The unit has one clock and one reset,
+so ``rst_n`` resets the whole unit while ``clk`` runs. The hub registers
+``rst_n`` and sends the registered copy on each link, and each lane
+registers it again. Scan flops have no asynchronous reset, so a flop clears
+only on a clock edge. Each clock gate's enable is therefore (own enable or
+reset) and not ``hold``, and ``hold`` itself resets to 0.
+
+A reset clears all evaluations in flight (their results are never
+delivered), the result FIFO, ``hold``, the frame counter, ``SWITCHOVER`` (in
+the hub and all lanes) and ``LANE_ENABLE``. It does not clear the SRAM
+tables. ``arg_ready`` and ``res_valid`` stay low during reset and until all
+lanes are out of reset.
+
+The minimum reset length is |TBD-reset-min| cycles of ``clk`` with ``rst_n``
+low (planned 4). It covers the hub's and the lane's reset registers, the cycle
+in which a raised ``hold`` falls in the lane after the hub has cleared it, and
+one more edge on which the gated register groups clear. The lane's FMA
+pipeline holds no control state.
+
+Hold and result FIFO
+====================
+
+The lanes cannot stall locally. When the FIFO nears full, the hub raises
+``hold`` from a register (``hold_q``) and sends it on each link. Each lane
+registers it again (``hold_l``) and fans it out to its clock gates from that
+register, because one cycle is too short to cross three lanes and reach some
+200 clock gates. The hub's dispatcher, frame counter, input register and
+stations use a copy delayed by one register (``hold_d``), so the lanes, the
+stations and the dispatcher freeze in the same cycle and keep their state
+through clock gating.
+
+The FIFO has 8 entries. The hub raises ``hold`` when |TBD-hold-threshold|
+entries are taken or about to be, so that the 3 results already past the hold
+point always fit. A credit scheme was not used because it needs a FIFO as deep
+as the round trip, about 30 entries of 588 bits. The hub asserts that the FIFO
+never overflows and that at most one capture station is valid in any cycle.
+
+Clocking
+========
+
+``clk`` enters the top at the northeast corner, where the cluster's clock
+spine ends. The top's trunk runs south to the channel between the lane rows
+and then west along it. It taps each lane's clock pin, which faces that
+channel in both rows, and ends at the hub. The clock therefore arrives last at
+the hub and the I/O registers.
+
+=================================================  ============
+Quantity                                           Value
+=================================================  ============
+Insertion delay, corner port to flop or SRAM pin   650 ps at most
+Skew across both levels                            120 ps at most
+Lane tree, lane clock pin to flop or SRAM pin      about 250 ps
+Top tree, corner port to lane clock pin            about 400 ps
+=================================================  ============
+
+The insertion delay matches the neighbours' clock. Each SRAM's clock pin hangs
+on the register tree behind its clock gate, with no separate macro tree.
+Clock gates are ``bfu_clock_gate`` around the kit's ICG cell, with its test
+enable on ``scan_en``. Each register group of a lane is gated by its own
+enable and by ``hold``.
+
+The sign-off command counts only the top's own registers in its insertion
+delay and skew, so a script of the project measures both across the levels.
+
+Scan
+====
+
+Every flop is a scan flop. The hub has eight chains and each lane four, each
+on a separate pair of top ports, ``4*LANES + 8`` = 40 chains in all. Chains 0 to
+7 are the hub's, and chain 8 + 4k + c is chain c of lane k. Scan shifts at
+200 MHz in mode ``shift``. The longest chain has |TBD-chain-length| flops,
+so one load takes |TBD-chain-length| x 5 ns.
+
+The chains are stitched by the flow. In the RTL the hub's ``scan_out[7:0]``
+and the lanes' ``scan_out`` are tied to 0.
+
+Scan shift opens all clock gates, the SRAMs' included, while their controls
+come from shifting flops. You must treat the tables as lost after a scan
+operation and load them again.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 2.2:1, wide east-west. The hub column is
+on the west. The lanes stand in two rows of four. The north row is placed R0
+and the south row MX, so that each lane's south edge faces the middle
+channel. Plain channels between lanes, and between the hub and the first
+column, are at most 12 um wide. An east strip of at most 12 um holds the tie
+cells of the column-3 lanes' unused east-edge inputs.
+
+Lane k is in row k div 4 (row 0 north) and column k mod 4 (column 0 next to
+the hub).
+
+=====================  ====================================================
+Edge or layer          Use
+=====================  ====================================================
+Top west edge          Argument port in the north half, result port in the
+                       south half, in the bit order of the
+                       *Boys function unit integration notes*
+Top south edge         Scan ports
+Top northeast corner   ``clk``
+Lane west edge         Own link and feedthrough slots 0 to 2 (``ftw_``)
+Lane east edge         Feedthrough slots 0 to 2 (``fte_``)
+Lane south edge        ``clk`` and scan pins
+Lane routing           M1 to M6, supply pins on M6
+Top routing            Signals up to M7, power grid on M7 to M9
+=====================  ====================================================
+
+Inside a lane, the 16 SRAMs stand in two rows of eight along the north and
+south edges. Each row is four pairs placed MY then R0, so that the pin edges
+of each pair face a shared vertical channel that opens onto the central logic
+band. The FMA and the contexts are placed in the band.
+
+Bus plan
+--------
+
+M7 is vertical, so the far lanes' east-west buses cannot pass over the near
+lanes. They cross through the lanes. Each lane has three feedthrough slots,
+each carrying one other lane's 670-bit link. Slot s of the lane in column c
+carries the link of the lane in column c + 1 + s of the same row. A slot
+enters on the west edge one band above where it leaves on the east edge, so
+the east-edge pins of slot s line up with the west-edge pins of the next
+lane's slot s - 1 (slot -1 is the own link). A feedthrough is a buffered wire
+with no register, one ``BUFx12f`` for each wire and lane, on M6 over the SRAM
+rows and on M4 and M6 through the band, so that one crossing stays within
+about 70 ps. Half of the 24 slots are unused in this array, and their inputs
+are tied to 0 at the top.
+
+==============================================  =============================
+Bus                                             Bits
+==============================================  =============================
+Argument direction of one link                  81 (``rst_n``, ``hold``,
+                                                ``arg_valid``, 78 data)
+Result direction of one link                    589 (``res_valid``, 588 data)
+One link                                        670
+Feedthrough wires in one lane (3 slots)         2,010
+Pins on a lane's west edge (4 links)            2,680
+Link bits entering the hub (8 links)            5,360, 2,680 for each row
+==============================================  =============================
+
+Sizes
+-----
+
+The lane outline follows from the first synthesis at 62% utilization, with
+macros and cells counted over the core. The 16 SRAMs take 16 x 16.72 um x
+42.00 um = 11,236 um^2. The cells take |TBD-lane-cell-area| for
+|TBD-lane-cells| cells, which include the 2,010 feedthrough buffers. The lane
+core is then (cells + 11,236 um^2)/0.62.
+
+As a planning estimate, 42,000 cells at about 0.15 um^2 each take 6,300 um^2,
+and the lane is about 28,300 um^2, about 168 um square. A row of eight SRAMs is
+134 um wide, which leaves about 34 um for the four pin channels. The two SRAM
+rows take 84 um of the height, which leaves a band of about 84 um.
+
+The top outline is then 2 x 168 + 12 = 348 um high and, at 2.2:1, about 766
+um wide. Four lanes, four channels and the east strip take 732 um, which
+leaves about 34 um for the hub column. The hub's 30,000 planned cells need
+about 4,500 um^2, about 39% of that column. The final outline is
+|TBD-outline| and the lane outline |TBD-lane-outline|.
+
+A lane's west edge takes 2,680 pins. Over a 168 um edge, M6 offers 2,625
+tracks at 64 nm and M4 offers 1,750 tracks at 48 nm over the band (the SRAMs
+block M1 to M4), 4,375 in all, so the pins use about 61% of them.
+
+Timing budget
+=============
+
+The longest link runs from a dispatch station to a column-3 lane's input
+register, about 550 um through three lanes (12 + 3 x 168 + 3 x 12 um in the
+planning estimate). The hub launches late and the column-3 lane captures
+early, so this path also takes the adverse skew. At SS the budget is as
+follows:
+
+==========================================  =======
+Item                                        ps
+==========================================  =======
+Period                                      900
+Clock to output of the station flop         90
+Three feedthrough crossings                 210
+Hub and channel wire                        100
+Into the lane, to its input register        40
+Setup of the scan flop                      35
+Setup uncertainty                           27
+Left for skew and OCV                       398
+Skew, at most                               120
+5% OCV on the data path (440 ps)            22
+5% OCV on the unshared clock path (550 ps)  28
+Margin                                      228
+==========================================  =======
+
+Each link signal, ``hold`` included, ends in a register beside the lane's
+west edge.
+
+The near lanes are the hold risk, because the hub's clock arrives last. A
+column-0 lane's output register launches early and the hub's capture station
+captures late. At FF the scan flop's clock to output is about 35 ps and its
+hold about 10 ps. With 8 ps of hold uncertainty, up to 120 ps of skew and 5%
+OCV on about 400 ps of unshared clock path (20 ps), the result wires of a
+column-0 lane need up to about 125 ps of delay beyond the flop. Each picosecond of
+skew kept off the hub and the column-0 lanes saves that much delay on
+2 x 589 wires. The argument direction launches late and captures early, so
+its hold is not at risk.
+
+The top's port budgets are referenced to the mean clock arrival at the port
+registers. The argument input delay is 315 ps and the result output delay
+405 ps. The per-lane port budgets split the link paths between the levels.
+Flat timing with extracted parasitics across both levels in both modes checks
+them.
+
+Power
+=====
+
+The lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
+are on M6. The top's grid is M7 to M9, with M7 straps that reach the lanes'
+M6 pins. The top is fed from a bump array, taken as one bump for each rail
+every 50 um on the M9 straps, about 100 bumps for each rail over the planned
+outline.
+
+The static IR-drop limit of 3% for each rail is shared out as 1% in the lane
+and 2% in the top, since the drops add. At the typical 0.7 V these are 7 mV and
+14 mV. Each SRAM is taken as 2 mW at full rate, an estimate. A lane's SRAMs
+then draw 32 mW, and the eight lanes' SRAMs 256 mW, about 366 mA at 0.7 V.
+The lane's sign-off run gives its total power, |TBD-lane-power| with logic, and
+the top's IR-drop run counts that power at each lane's supply pins
+(|TBD-ir-top|).
+
+Verification plan
+=================
+
+The testbench ``tb/bfu_tb.sv`` is self-checking. It compares each result
+bit for bit with the vectors that the model writes to ``tests/cases/``, and
+also compares them with the exact function within 1e-14. Each run is chosen by
+``+test=NAME``, prints its progress and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog stops a run that hangs.
+
+==================  ========================================================
+Run                 What it covers
+==================  ========================================================
+``workload``        Sustained evaluations at full rate. Prints
+                    ``FIGURE cycles_per_result`` and gives the activity for
+                    power
+``random_gaps``     Random gaps of 1 to 40 cycles in the argument stream at
+                    full load, both branches, all orders
+``backpressure``    ``res_ready`` toggled at random, single cycles and long
+                    stretches, in sustained traffic
+``config``          Register writes and reads and ``LANE_ENABLE`` changes in
+                    mid-traffic, ``SWITCHOVER`` clamping
+``table2``          A second table load and evaluations with it
+``directed``        Special values, T = 39.9375, 39.95, 39.999 and 40.0, T
+                    at and just below 24 and ``SWITCHOVER``
+``reset``           Reset in mid-traffic, then an argument in the first cycle
+                    after reset
+``min_reset``       Reset at its minimum length from a random start state,
+                    tables kept
+==================  ========================================================
+
+The unit has one clock, so there are no transfers between clocks to test a
+reset against.
+
+The model's error sweep checks the accuracy of both branches at all orders
+against the exact function, and fixes SWITCH_MIN. Unit benches in
+``tests/unit/`` test ``bfu_fma`` and range select against the model's FP64
+arithmetic. The RTL assertions are the lane's start spacing, the FIFO's
+overflow and the single valid capture station.
+
+The sign-off command runs the testbench on the RTL and the netlists, with
+coverage and mutants, and checks equivalence, timing in both modes at the
+slow and fast corners, the layout, the power grid and the IR drop of each
+level. The project's own scripts cover the rest:
+
+* a scan shift simulation through all chains,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* flat timing with extracted parasitics across both levels in both modes,
+* clock insertion delay and skew across both levels,
+* argument and result transport in cycles,
+* SLVT share of the cells (at most 35%),
+* utilization, channel widths, pin sides, macro orientation, scan chains and
+  routing layers against the floorplan.
