@@ -1,0 +1,85 @@
+{
+  "top": "bfu_lane",
+  "files": [
+    "rtl/bfu_clock_gate.sv",
+    "rtl/bfu_const_mul.sv",
+    "rtl/bfu_feed_buffer.sv",
+    "rtl/bfu_fma.sv",
+    "rtl/bfu_lane.sv",
+    "rtl/bfu_lane_context.sv",
+    "rtl/bfu_lane_feedthrough.sv",
+    "rtl/bfu_lane_input.sv",
+    "rtl/bfu_lane_operand.sv",
+    "rtl/bfu_lane_result.sv",
+    "rtl/bfu_lane_scheduler.sv",
+    "rtl/bfu_lane_table.sv",
+    "rtl/bfu_range_select.sv",
+    "rtl/bfu_rsqrt_seed.sv",
+    "rtl/bfu_sram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bfu_tb",
+    "files": [
+      "rtl/bfu.sv",
+      "rtl/bfu_hub.sv",
+      "rtl/bfu_hub_capture_station.sv",
+      "rtl/bfu_hub_collector.sv",
+      "rtl/bfu_hub_control.sv",
+      "rtl/bfu_hub_dispatch.sv",
+      "rtl/bfu_hub_dispatch_station.sv",
+      "rtl/bfu_hub_input.sv",
+      "rtl/bfu_hub_registers.sv",
+      "rtl/bfu_hub_result_fifo.sv",
+      "tb/bfu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random_gaps",
+      "+test=backpressure",
+      "+test=config",
+      "+test=table2",
+      "+test=directed",
+      "+test=reset",
+      "+test=min_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lane.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/lane.mk",
+    "sdc": [
+      "constraints/bfu_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
