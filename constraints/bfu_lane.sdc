@@ -1,0 +1,72 @@
+# Lane constraints
+
+# Pick the mode from MODE, else from the sign-off run: func (default) or shift
+if {[info exists MODE]} {
+    set sdc_mode $MODE
+} elseif {[info exists ::env(MODE)]} {
+    set sdc_mode $::env(MODE)
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift}} {
+    error "bfu_lane.sdc: unknown mode $sdc_mode"
+}
+
+# Clock
+set period [dict get {func 900 shift 5000} $sdc_mode]
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so it takes a wider derate at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# Scan enable is held low in the functional mode and high while the chains shift.
+set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+
+# Group the ports
+set own_inputs [get_ports {rst_n hold arg_valid arg_data[*]}]
+set own_outputs [get_ports {res_valid res_data[*]}]
+set west_inputs [get_ports {ftw_rst_n[*] ftw_hold[*] ftw_arg_valid[*] ftw_arg_data[*]}]
+set east_outputs [get_ports {fte_rst_n[*] fte_hold[*] fte_arg_valid[*] fte_arg_data[*]}]
+set east_inputs [get_ports {fte_res_valid[*] fte_res_data[*]}]
+set west_outputs [get_ports {ftw_res_valid[*] ftw_res_data[*]}]
+set data_inputs [concat $own_inputs $west_inputs $east_inputs [get_ports {scan_en scan_in[*]}]]
+set data_outputs [concat $own_outputs $east_outputs $west_outputs [get_ports {scan_out[*]}]]
+
+# Drive and load the ports as the neighbours do
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $data_inputs]
+set_load 6 $data_outputs
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Budget the argument link: hub station 90, hub and channel wire 100, 70 per lane crossed
+set_input_delay {*}$outside -max 400 $own_inputs
+set_input_delay {*}$outside -min 0 $own_inputs
+set_input_delay {*}$outside -max 330 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 473 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# Budget the result link: 70 per lane crossed, channel and hub wire 100
+set_output_delay {*}$outside -max 310 $own_outputs
+set_output_delay {*}$outside -min 0 $own_outputs
+set_input_delay {*}$outside -max 270 $east_inputs
+set_input_delay {*}$outside -min 0 $east_inputs
+set_output_delay {*}$outside -max 533 $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
+
+# Budget scan: the top's port delay plus 150 of channel wire
+set scan_budget [dict get {func {465 555} shift {1650 1650}} $sdc_mode]
+set_input_delay {*}$outside -max [lindex $scan_budget 0] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max [lindex $scan_budget 1] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,65 @@
+# Lane flow settings
+
+# Paths and threads
+set kit $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(LANE_BUILD)
+set sdc_file $::env(LANE_SDC)
+set_thread_count $::env(LANE_THREADS)
+
+# Libraries: SS views of three thresholds, the SRAM last
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+lappend liberty_files $kit/lib/NLDM/fakeram_256x64.lib
+set lef_files [list $kit/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lef_files $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lef_files $kit/lef/fakeram_256x64.lef
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
+
+# Floorplan
+set utilization 0.62
+set sram_master fakeram_256x64
+set site_name asap7sc7p5t
+set die_margin 1.08
+set pair_channel 8.0
+set side_margin 8.0
+set band_count 4
+set band_step 0.192
+set pin_layers {M4 M6}
+set south_pin_layer M5
+set south_pin_pitch 0.96
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 0.54
+
+# Routing layers
+set signal_layers M1-M6
+set clock_layers M4-M6
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set sram_strap_width 0.12
+set sram_strap_pitch 2.4
+
+# Feedthrough buffers, one per wire, kept as placed by synthesis
+set feed_master BUFx12f_ASAP7_75t_R
+set feed_scope u_feedthrough.*
+
+# Scan
+set scan_chains 4
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_inverter INVx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.62
+set repair_setup_margin 10
