@@ -11,7 +11,8 @@ module bfu_fma (
   // Field layout of the sum, 163 bits wide. The product sits at bits 106:1. The addend enters
   // with its lowest bit at bit 109 and is shifted right from there. Bit 0 holds the OR of the
   // addend bits shifted below bit 1. That bit stands in for the lost bits in the sum, which
-  // keeps the rounding exact because the rounding point is then always above bit 1.
+  // keeps the rounding exact because the rounding point is then always above bit 1. The aligned
+  // addend never reaches bit 162, so that bit is not registered.
   localparam int FIELD = 163;
 
   // Unpack operands
@@ -32,8 +33,8 @@ module bfu_fma (
   assign b_significand = {1'b1, b[51:0]};
 
   // Multiply in slices and find the alignment
-  // The product is taken in three slices of the multiplier and summed in the second stage, because
-  // a whole 53 x 53 product left too little slack in the first.
+  // The product is taken in six slices of the multiplier and summed in the second stage, because
+  // wider slices left too little slack in the first stage with the cells the lane may use.
   logic               product_zero;
   logic               product_sign;
   logic signed [13:0] shift_signed;
@@ -66,10 +67,13 @@ module bfu_fma (
   end
 
   // Stage 1 registers
-  logic [70:0]        s1_product_low;
-  logic [70:0]        s1_product_middle;
-  logic [69:0]        s1_product_high;
-  logic [52:0]        s1_addend;
+  logic [61:0]        s1_product_0;
+  logic [61:0]        s1_product_1;
+  logic [61:0]        s1_product_2;
+  logic [61:0]        s1_product_3;
+  logic [61:0]        s1_product_4;
+  logic [60:0]        s1_product_5;
+  logic [51:0]        s1_addend;
   logic               s1_addend_zero;
   logic [7:0]         s1_shift;
   logic               s1_subtract;
@@ -77,10 +81,13 @@ module bfu_fma (
   logic signed [12:0] s1_scale;
 
   always_ff @(posedge clk) begin
-    s1_product_low <= a_significand * b_significand[17:0];
-    s1_product_middle <= a_significand * b_significand[35:18];
-    s1_product_high <= a_significand * b_significand[52:36];
-    s1_addend <= {1'b1, c[51:0]};
+    s1_product_0 <= a_significand * b_significand[8:0];
+    s1_product_1 <= a_significand * b_significand[17:9];
+    s1_product_2 <= a_significand * b_significand[26:18];
+    s1_product_3 <= a_significand * b_significand[35:27];
+    s1_product_4 <= a_significand * b_significand[44:36];
+    s1_product_5 <= a_significand * b_significand[52:45];
+    s1_addend <= c[51:0];
     s1_addend_zero <= c_zero;
     s1_shift <= shift_amount;
     s1_subtract <= product_sign ^ c[63];
@@ -91,41 +98,44 @@ module bfu_fma (
   // Sum the product and align the addend
   logic [105:0]       product;
   logic [213:0]       addend_wide;
-  logic [FIELD-1:0]   addend_field;
+  logic [FIELD-2:0]   addend_field;
 
-  assign product = {s1_product_high, 36'd0} + {17'd0, s1_product_middle, 18'd0} + 106'(s1_product_low);
-  assign addend_wide = {s1_addend, 161'd0} >> s1_shift;
-  assign addend_field = {1'b0, addend_wide[213:53], |addend_wide[52:0]};
+  assign product = 106'(s1_product_0) + 106'({s1_product_1, 9'd0}) + 106'({s1_product_2, 18'd0})
+                 + 106'({s1_product_3, 27'd0}) + 106'({s1_product_4, 36'd0})
+                 + 106'({s1_product_5, 45'd0});
+  assign addend_wide = {1'b1, s1_addend, 161'd0} >> s1_shift;
+  assign addend_field = {addend_wide[213:53], |addend_wide[52:0]};
 
   // Stage 2 registers
   logic [105:0]       s2_product;
-  logic [FIELD-1:0]   s2_addend;
+  logic [FIELD-2:0]   s2_addend;
   logic               s2_subtract;
   logic               s2_sign;
   logic signed [12:0] s2_scale;
 
   always_ff @(posedge clk) begin
     s2_product <= product;
-    s2_addend <= s1_addend_zero ? 163'd0 : addend_field;
+    s2_addend <= s1_addend_zero ? 162'd0 : addend_field;
     s2_subtract <= s1_subtract;
     s2_sign <= s1_sign;
     s2_scale <= s1_scale;
   end
 
-  // Add and count leading zeros
+  // Add or subtract the aligned operands
   logic [FIELD-1:0]   product_field;
+  logic [FIELD-1:0]   aligned_addend;
   logic [FIELD-1:0]   sum;
   logic [FIELD-1:0]   difference;
   logic [FIELD-1:0]   reverse_difference;
   logic               addend_larger;
   logic [FIELD-1:0]   magnitude;
-  logic [7:0]         leading_zeros;
 
   assign product_field = {56'd0, s2_product, 1'b0};
-  assign sum = product_field + s2_addend;
-  assign difference = product_field - s2_addend;
-  assign reverse_difference = s2_addend - product_field;
-  assign addend_larger = s2_addend > product_field;
+  assign aligned_addend = {1'b0, s2_addend};
+  assign sum = product_field + aligned_addend;
+  assign difference = product_field - aligned_addend;
+  assign reverse_difference = aligned_addend - product_field;
+  assign addend_larger = aligned_addend > product_field;
 
   always_comb begin
     if (!s2_subtract) begin
@@ -137,26 +147,40 @@ module bfu_fma (
     end
   end
 
-  always_comb begin
-    leading_zeros = 8'(FIELD);
-    for (int i = 0; i < FIELD; i++) begin
-      if (magnitude[i]) begin
-        leading_zeros = 8'(FIELD - 1 - i);
-      end
-    end
-  end
-
   // Stage 3 registers
   logic [FIELD-1:0]   s3_magnitude;
-  logic [7:0]         s3_leading_zeros;
   logic               s3_sign;
   logic signed [12:0] s3_scale;
 
   always_ff @(posedge clk) begin
     s3_magnitude <= magnitude;
-    s3_leading_zeros <= leading_zeros;
     s3_sign <= s2_sign ^ (s2_subtract & addend_larger);
     s3_scale <= s2_scale;
+  end
+
+  // Count leading zeros
+  logic [7:0]         leading_zeros;
+
+  always_comb begin
+    leading_zeros = 8'(FIELD);
+    for (int i = 0; i < FIELD; i++) begin
+      if (s3_magnitude[i]) begin
+        leading_zeros = 8'(FIELD - 1 - i);
+      end
+    end
+  end
+
+  // Stage 4 registers
+  logic [FIELD-2:0]   s4_magnitude;
+  logic [7:0]         s4_leading_zeros;
+  logic               s4_sign;
+  logic signed [12:0] s4_scale;
+
+  always_ff @(posedge clk) begin
+    s4_magnitude <= s3_magnitude[FIELD-2:0];
+    s4_leading_zeros <= leading_zeros;
+    s4_sign <= s3_sign;
+    s4_scale <= s3_scale;
   end
 
   // Normalize and round
@@ -171,23 +195,23 @@ module bfu_fma (
   logic               flush;
 
   // Drop the leading one, which lands in bit 162
-  assign normalized = (FIELD - 1)'(s3_magnitude << s3_leading_zeros);
+  assign normalized = s4_magnitude << s4_leading_zeros;
   assign kept = normalized[161:110];
   assign round_bit = normalized[109];
   assign sticky = |normalized[108:0];
   assign round_up = round_bit & (sticky | kept[0]);
   assign {fraction_carry, fraction} = {1'b0, kept} + 53'(round_up);
-  assign exponent = s3_scale - 13'(s3_leading_zeros) + 13'(fraction_carry);
+  assign exponent = s4_scale - 13'(s4_leading_zeros) + 13'(fraction_carry);
 
   // Flush tiny results and exact zeros to +0
-  assign flush = (s3_leading_zeros == 8'(FIELD)) | (exponent <= 13'sd0);
+  assign flush = (s4_leading_zeros == 8'(FIELD)) | (exponent <= 13'sd0);
 
-  // Stage 4 register
+  // Stage 5 register
   always_ff @(posedge clk) begin
     if (flush) begin
       result <= 64'd0;
     end else begin
-      result <= {s3_sign, exponent[10:0], fraction};
+      result <= {s4_sign, exponent[10:0], fraction};
     end
   end
 

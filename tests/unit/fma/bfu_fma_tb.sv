@@ -2,7 +2,8 @@
 
 module bfu_fma_tb;
 
-  localparam int LATENCY = 5;
+  localparam int STAGES = 5;
+  localparam int LATENCY = STAGES + 1;
   localparam int MAX_VECTORS = 65536;
 
   logic         clk;
