@@ -9,57 +9,103 @@ module bfu_const_mul #(
   output logic [63:0] half
 );
 
-  localparam int SPLIT = 26;
+  localparam int WIDTH = 108;
+  localparam int LEVELS = 10;
   localparam logic [52:0] CONSTANT_SIGNIFICAND = {1'b1, CONSTANT[51:0]};
+  localparam int ROWS = $countones(CONSTANT_SIGNIFICAND);
   localparam logic [12:0] CONSTANT_EXPONENT = {2'b00, CONSTANT[62:52]} - 13'd1023;
   localparam logic [105:0] TOP_VALUE = 106'd1 << 105;
   localparam logic [105:0] TOP_THRESHOLD = (TOP_VALUE + {53'd0, CONSTANT_SIGNIFICAND} - 106'd1) / {53'd0, CONSTANT_SIGNIFICAND};
 
-  logic [52:0]  significand;
-  logic [79:0]  high_part;
-  logic [78:0]  low_part;
-  logic         top_next;
+  function automatic int rows_after(input int levels);
+    int count = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      if (count > 2) begin
+        count = count / 3 * 2 + count % 3;
+      end
+    end
+    return count;
+  endfunction
 
-  logic [79:0]  high_q;
-  logic [78:SPLIT] low_q;
-  logic         low_zero_q;
-  logic         top_q;
-  logic         sign_q;
-  logic [10:0]  exponent_q;
+  logic [52:0]       significand;
+  logic [WIDTH-1:0]  partial [0:ROWS-1];
+  logic              top_next;
 
-  logic [80:0]  sum;
-  logic         carry;
-  logic         tie;
-  logic [51:0]  fraction;
-  logic [12:0]  biased;
-  logic         flush;
-  logic         flush_half;
+  logic [WIDTH-1:0]  sum_q;
+  logic [WIDTH-1:0]  carry_q;
+  logic              top_q;
+  logic              sign_q;
+  logic [10:0]       exponent_q;
 
-  // Split the product at bit SPLIT of the constant
+  logic [WIDTH-1:0]  rounded;
+  logic              carry;
+  logic              tie;
+  logic [51:0]       fraction;
+  logic [12:0]       biased;
+  logic              flush;
+  logic              flush_half;
+
+  // Take one shifted copy of the significand per set bit of the constant
   assign significand = {1'b1, operand[51:0]};
-  assign high_part = significand * CONSTANT_SIGNIFICAND[52:SPLIT];
-  assign low_part = significand * CONSTANT_SIGNIFICAND[SPLIT-1:0];
+  always_comb begin
+    int row;
+    row = 0;
+    for (int position = 0; position < 53; position++) begin
+      if (CONSTANT_SIGNIFICAND[position]) begin
+        partial[row] = WIDTH'(significand) << position;
+        row++;
+      end
+    end
+  end
+
+  // Reduce the rows to a sum and a carry with 3:2 counters
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int INPUTS = rows_after(level);
+    localparam int GROUPS = INPUTS > 2 ? INPUTS / 3 : 0;
+    localparam int OUTPUTS = rows_after(level + 1);
+
+    logic [WIDTH-1:0] rows [0:INPUTS-1];
+    logic [WIDTH-1:0] reduced [0:OUTPUTS-1];
+
+    for (genvar row = 0; row < INPUTS; row++) begin : g_input
+      if (level == 0) begin : g_first
+        assign rows[row] = partial[row];
+      end else begin : g_next
+        assign rows[row] = g_level[level - 1].reduced[row];
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign reduced[2 * group] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+      assign reduced[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1])
+                                      | (rows[3 * group] & rows[3 * group + 2])
+                                      | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+    end
+
+    for (genvar rest = 3 * GROUPS; rest < INPUTS; rest++) begin : g_pass
+      assign reduced[2 * GROUPS + rest - 3 * GROUPS] = rows[rest];
+    end
+  end
 
   // Predict whether the product reaches 2^105
   assign top_next = {53'd0, significand} >= TOP_THRESHOLD;
 
-  // Register both partial products
+  // Register the product in carry-save form
   always_ff @(posedge clk) begin
-    high_q <= high_part;
-    low_q <= low_part[78:SPLIT];
-    low_zero_q <= low_part[SPLIT-1:0] == '0;
+    sum_q <= g_level[LEVELS - 1].reduced[0];
+    carry_q <= g_level[LEVELS - 1].reduced[1];
     top_q <= top_next;
     sign_q <= operand[63];
     exponent_q <= operand[62:52];
   end
 
-  // Add the parts with half an ulp at the rounding position
-  assign sum = {1'b0, high_q} + {28'd0, low_q} + (top_q ? 81'd1 << (52 - SPLIT) : 81'd1 << (51 - SPLIT));
+  // Add sum and carry with half an ulp at the rounding position
+  assign rounded = sum_q + carry_q + (top_q ? WIDTH'(1) << 52 : WIDTH'(1) << 51);
 
   // Round to nearest even, which clears the last bit of a tie
-  assign carry = top_q ? sum[80] : sum[79];
-  assign tie = low_zero_q & (top_q ? sum[52-SPLIT:0] == '0 : sum[51-SPLIT:0] == '0);
-  assign fraction = top_q ? {sum[78:28], sum[27] & ~tie} : {sum[77:27], sum[26] & ~tie};
+  assign carry = top_q ? rounded[106] : rounded[105];
+  assign tie = top_q ? rounded[52:0] == '0 : rounded[51:0] == '0;
+  assign fraction = top_q ? {rounded[104:54], rounded[53] & ~tie} : {rounded[103:53], rounded[52] & ~tie};
 
   // Flush results below the normal range to +0
   assign biased = {2'b00, exponent_q} + CONSTANT_EXPONENT + {12'd0, top_q} + {12'd0, carry};

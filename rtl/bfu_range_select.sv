@@ -46,29 +46,45 @@ module bfu_range_select (
   logic [61:0] fixed_in;
   logic [8:0]  j_wide;
   logic [8:0]  j_in;
-  logic [52:0] fraction_in;
-  logic [52:0] distance_in;
-  logic [63:0] normal_in [0:6];
-  logic [5:0]  zeros_in;
-  logic [63:0] step_in;
 
-  logic        invalid_q;
-  logic        is_inf_q;
-  logic        asymptotic_q;
-  logic [3:0]  order_q;
-  logic [63:0] t_q;
+  logic        invalid_1;
+  logic        is_inf_1;
+  logic        asymptotic_1;
+  logic [3:0]  order_1;
+  logic [63:0] t_1;
+  logic        near_1;
+  logic        wide_1;
+  logic [52:0] fraction_1;
+
+  logic [52:0] distance;
+  logic [63:0] normal [0:6];
+  logic [5:0]  zeros;
+  logic [63:0] step_next;
+
+  logic        invalid_2;
+  logic        is_inf_2;
+  logic        asymptotic_2;
+  logic [3:0]  order_2;
+  logic [63:0] t_2;
   logic [63:0] step_q;
+  logic [63:0] step_third_q;
+  logic [63:0] step_fifth_q;
+  logic [63:0] step_seventh_q;
+  logic [7:0]  window_word_2;
+  logic        exp_valid_2;
+  logic [3:0]  exp_sram_2;
+  logic [7:0]  exp_word_2;
 
-  logic        invalid_m;
-  logic        is_inf_m;
-  logic        asymptotic_m;
-  logic [3:0]  order_m;
-  logic [63:0] t_m;
-  logic [63:0] step_m;
-  logic [7:0]  window_word_m;
-  logic        exp_valid_m;
-  logic [3:0]  exp_sram_m;
-  logic [7:0]  exp_word_m;
+  logic        invalid_3;
+  logic        is_inf_3;
+  logic        asymptotic_3;
+  logic [3:0]  order_3;
+  logic [63:0] t_3;
+  logic [63:0] step_3;
+  logic [7:0]  window_word_3;
+  logic        exp_valid_3;
+  logic [3:0]  exp_sram_3;
+  logic [7:0]  exp_word_3;
 
   logic [63:0] two_t_next;
   logic [63:0] third_next;
@@ -95,120 +111,140 @@ module bfu_range_select (
   assign j_wide = fixed_in[61:53] + {8'd0, fixed_in[52]};
   assign j_in = (near_in & wide_in) ? j_wide : 9'd0;
 
-  // Take the exact distance j/8 - T in units of 2^-56
-  assign fraction_in = fixed_in[52:0];
-  assign distance_in = fixed_in[52] ? 53'd0 - fraction_in : fraction_in;
-
-  // Normalize the distance
-  assign normal_in[0] = {distance_in, 11'd0};
-  for (genvar level = 0; level < 6; level++) begin : g_normalize
-    localparam int SPAN = 32 >> level;
-
-    assign zeros_in[5 - level] = normal_in[level][63 -: SPAN] == '0;
-    assign normal_in[level + 1] = zeros_in[5 - level] ? normal_in[level] << SPAN : normal_in[level];
-  end
-
-  // Select the step y, which is exact in every case
-  always_comb begin
-    if (!near_in || t_in == 64'd0) begin
-      step_in = 64'd0;
-    end else if (!wide_in) begin
-      step_in = {1'b1, t_in[62:0]};
-    end else if (distance_in == 53'd0) begin
-      step_in = 64'd0;
-    end else begin
-      step_in = {~fixed_in[52], 11'd1019 - {5'd0, zeros_in}, normal_in[6][62:11]};
-    end
-  end
-
-  // Register the first stage and the early SRAM addresses
+  // Register the aligned T and the early SRAM addresses
   always_ff @(posedge clk) begin
-    invalid_q <= invalid_in;
-    is_inf_q <= is_inf_in;
-    asymptotic_q <= asymptotic_in;
-    order_q <= order;
-    t_q <= t_in;
-    step_q <= step_in;
+    invalid_1 <= invalid_in;
+    is_inf_1 <= is_inf_in;
+    asymptotic_1 <= asymptotic_in;
+    order_1 <= order;
+    t_1 <= t_in;
+    near_1 <= near_in;
+    wide_1 <= wide_in;
+    fraction_1 <= fixed_in[52:0];
     window_word_early <= asymptotic_in ? 8'd0 : j_in[7:0];
     exp_valid_early <= near_in;
     exp_sram_early <= j_in[3:0];
     exp_word_early <= 8'd193 + {3'd0, j_in[8:4]};
   end
 
-  // Carry the first stage alongside the products
+  // Take the exact distance j/8 - T in units of 2^-56
+  assign distance = fraction_1[52] ? 53'd0 - fraction_1 : fraction_1;
+
+  // Normalize the distance
+  assign normal[0] = {distance, 11'd0};
+  for (genvar level = 0; level < 6; level++) begin : g_normalize
+    localparam int SPAN = 32 >> level;
+
+    assign zeros[5 - level] = normal[level][63 -: SPAN] == '0;
+    assign normal[level + 1] = zeros[5 - level] ? normal[level] << SPAN : normal[level];
+  end
+
+  // Select the step y, which is exact in every case
+  always_comb begin
+    if (!near_1 || t_1 == 64'd0) begin
+      step_next = 64'd0;
+    end else if (!wide_1) begin
+      step_next = {1'b1, t_1[62:0]};
+    end else if (distance == 53'd0) begin
+      step_next = 64'd0;
+    end else begin
+      step_next = {~fraction_1[52], 11'd1019 - {5'd0, zeros}, normal[6][62:11]};
+    end
+  end
+
+  // Register the step once more for each multiplier, because each bit
+  // of a copy feeds 18 to 27 partial-product rows and one register can't
+  // drive all three in the lane
   always_ff @(posedge clk) begin
-    invalid_m <= invalid_q;
-    is_inf_m <= is_inf_q;
-    asymptotic_m <= asymptotic_q;
-    order_m <= order_q;
-    t_m <= t_q;
-    step_m <= step_q;
-    window_word_m <= window_word_early;
-    exp_valid_m <= exp_valid_early;
-    exp_sram_m <= exp_sram_early;
-    exp_word_m <= exp_word_early;
+    invalid_2 <= invalid_1;
+    is_inf_2 <= is_inf_1;
+    asymptotic_2 <= asymptotic_1;
+    order_2 <= order_1;
+    t_2 <= t_1;
+    step_q <= step_next;
+    step_third_q <= step_next;
+    step_fifth_q <= step_next;
+    step_seventh_q <= step_next;
+    window_word_2 <= window_word_early;
+    exp_valid_2 <= exp_valid_early;
+    exp_sram_2 <= exp_sram_early;
+    exp_word_2 <= exp_word_early;
+  end
+
+  // Carry the step alongside the partial products
+  always_ff @(posedge clk) begin
+    invalid_3 <= invalid_2;
+    is_inf_3 <= is_inf_2;
+    asymptotic_3 <= asymptotic_2;
+    order_3 <= order_2;
+    t_3 <= t_2;
+    step_3 <= step_q;
+    window_word_3 <= window_word_2;
+    exp_valid_3 <= exp_valid_2;
+    exp_sram_3 <= exp_sram_2;
+    exp_word_3 <= exp_word_2;
   end
 
   // Double T, which saturates to +Inf at the top exponent
   always_comb begin
-    if (t_m[62:52] == 11'd0) begin
+    if (t_3[62:52] == 11'd0) begin
       two_t_next = 64'd0;
-    end else if (t_m[62:52] >= 11'd2046) begin
-      two_t_next = {t_m[63], 11'h7FF, 52'd0};
+    end else if (t_3[62:52] >= 11'd2046) begin
+      two_t_next = {t_3[63], 11'h7FF, 52'd0};
     end else begin
-      two_t_next = {t_m[63], t_m[62:52] + 11'd1, t_m[51:0]};
+      two_t_next = {t_3[63], t_3[62:52] + 11'd1, t_3[51:0]};
     end
   end
 
-  // Multiply y by the odd reciprocals
+  // Multiply y by the odd reciprocals over the last two stages
   bfu_const_mul #(.CONSTANT(C3)) u_third (
     .clk(clk),
-    .operand(step_q),
+    .operand(step_third_q),
     .product(third_next),
     .half(sixth_next)
   );
 
   bfu_const_mul #(.CONSTANT(C5)) u_fifth (
     .clk(clk),
-    .operand(step_q),
+    .operand(step_fifth_q),
     .product(fifth_next),
     .half()
   );
 
   bfu_const_mul #(.CONSTANT(C7)) u_seventh (
     .clk(clk),
-    .operand(step_q),
+    .operand(step_seventh_q),
     .product(seventh_next),
     .half()
   );
 
   bfu_rsqrt_seed u_seed (
-    .exponent(t_m[62:52]),
-    .fraction_top(t_m[51:46]),
+    .exponent(t_3[62:52]),
+    .fraction_top(t_3[51:46]),
     .seed(seed_next)
   );
 
   // Register the outputs
   always_ff @(posedge clk) begin
-    invalid <= invalid_m;
-    is_inf <= is_inf_m;
-    asymptotic <= asymptotic_m;
-    order_out <= order_m;
-    t <= t_m;
+    invalid <= invalid_3;
+    is_inf <= is_inf_3;
+    asymptotic <= asymptotic_3;
+    order_out <= order_3;
+    t <= t_3;
     two_t <= two_t_next;
-    y1 <= step_m;
-    y2 <= halve(step_m, 2'd1);
+    y1 <= step_3;
+    y2 <= halve(step_3, 2'd1);
     y3 <= third_next;
-    y4 <= halve(step_m, 2'd2);
+    y4 <= halve(step_3, 2'd2);
     y5 <= fifth_next;
     y6 <= sixth_next;
     y7 <= seventh_next;
-    y8 <= halve(step_m, 2'd3);
+    y8 <= halve(step_3, 2'd3);
     seed <= seed_next;
-    window_word <= window_word_m;
-    exp_valid <= exp_valid_m;
-    exp_sram <= exp_sram_m;
-    exp_word <= exp_word_m;
+    window_word <= window_word_3;
+    exp_valid <= exp_valid_3;
+    exp_sram <= exp_sram_3;
+    exp_word <= exp_word_3;
   end
 
   function automatic logic [63:0] halve(input logic [63:0] operand, input logic [1:0] power);

@@ -2,7 +2,7 @@
 
 module range_select_tb;
 
-  localparam int LATENCY = 3;
+  parameter int LATENCY = 4;
   localparam int EARLY_LATENCY = 1;
   localparam int LINE_BITS = 880;
   localparam int MAX_VECTORS = 65536;
