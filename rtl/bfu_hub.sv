@@ -163,9 +163,18 @@ module bfu_hub #(
   );
 
 `ifndef SYNTHESIS
+  // Start checking after the first reset, since a random start state breaks every invariant
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that results never meet in the collector
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert ($onehot0(capture_valid))
         else $error("more than one capture station is valid");
       assert (!(register_read && (capture_valid != '0)))

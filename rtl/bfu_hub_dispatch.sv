@@ -101,9 +101,18 @@ module bfu_hub_dispatch #(
   end
 
 `ifndef SYNTHESIS
+  // Start checking after the first reset, since a random start state breaks every invariant
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check the in-flight count
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(count_up && !count_down && in_flight == 8'hFF))
         else $error("in-flight count overflows");
       assert (!(count_down && !count_up && in_flight == 8'd0))

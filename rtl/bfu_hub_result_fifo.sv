@@ -113,9 +113,18 @@ module bfu_hub_result_fifo (
   assign occupancy = 4'(res_valid) + 4'(count);
 
 `ifndef SYNTHESIS
+  // Start checking after the first reset, since a random start state breaks every invariant
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that hold is raised early enough
   always_ff @(posedge clk) begin
-    if (!reset && open) begin
+    if (checking && !reset && open) begin
       assert (!(write && !res_ready && occupancy == 4'd8))
         else $error("result FIFO overflows");
     end
