@@ -29,6 +29,10 @@ read_rtl -top bfu_lane {*}$rtl_files
 set MODE func
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Leave room for wires, derates and scan: the netlist is mapped against 150 ps more uncertainty
+# than the specification's, since at the plain figure the mapper trims every path to its own wire estimate
+set_clock_uncertainty -setup 150 [all_clocks]
+
 synthesize -stages $out_dir/synth_stages
 write_netlist $out_dir/synth.v
 write_cell_counts -netlist $out_dir/synth.v -top bfu_lane $out_dir/synth_cells.txt
