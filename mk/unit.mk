@@ -7,7 +7,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 .PHONY: unit unit-fma unit-range
 
-unit: unit-fma unit-range
+unit: unit-fma unit-range unit-lane
 
 unit-fma:
 	mkdir -p $(UNIT_BUILD)/fma

@@ -10,24 +10,15 @@ module bfu_range_select (
   output logic        asymptotic,
   output logic [3:0]  order_out,
   output logic [63:0] t,
-  output logic [63:0] two_t,
   output logic [63:0] y1,
-  output logic [63:0] y2,
   output logic [63:0] y3,
-  output logic [63:0] y4,
   output logic [63:0] y5,
-  output logic [63:0] y6,
   output logic [63:0] y7,
-  output logic [63:0] y8,
   output logic [63:0] seed,
   output logic [7:0]  window_word,
   output logic        exp_valid,
   output logic [3:0]  exp_sram,
-  output logic [7:0]  exp_word,
-  output logic [7:0]  window_word_early,
-  output logic        exp_valid_early,
-  output logic [3:0]  exp_sram_early,
-  output logic [7:0]  exp_word_early
+  output logic [7:0]  exp_word
 );
 
   localparam logic [63:0] PLUS_INF = 64'h7FF0000000000000;
@@ -55,6 +46,10 @@ module bfu_range_select (
   logic        near_1;
   logic        wide_1;
   logic [52:0] fraction_1;
+  logic [7:0]  window_word_1;
+  logic        exp_valid_1;
+  logic [3:0]  exp_sram_1;
+  logic [7:0]  exp_word_1;
 
   logic [52:0] distance;
   logic [63:0] normal [0:6];
@@ -86,9 +81,7 @@ module bfu_range_select (
   logic [3:0]  exp_sram_3;
   logic [7:0]  exp_word_3;
 
-  logic [63:0] two_t_next;
   logic [63:0] third_next;
-  logic [63:0] sixth_next;
   logic [63:0] fifth_next;
   logic [63:0] seventh_next;
   logic [63:0] seed_next;
@@ -111,7 +104,7 @@ module bfu_range_select (
   assign j_wide = fixed_in[61:53] + {8'd0, fixed_in[52]};
   assign j_in = (near_in & wide_in) ? j_wide : 9'd0;
 
-  // Register the aligned T and the early SRAM addresses
+  // Register the aligned T and the SRAM addresses
   always_ff @(posedge clk) begin
     invalid_1 <= invalid_in;
     is_inf_1 <= is_inf_in;
@@ -121,10 +114,10 @@ module bfu_range_select (
     near_1 <= near_in;
     wide_1 <= wide_in;
     fraction_1 <= fixed_in[52:0];
-    window_word_early <= asymptotic_in ? 8'd0 : j_in[7:0];
-    exp_valid_early <= near_in;
-    exp_sram_early <= j_in[3:0];
-    exp_word_early <= 8'd193 + {3'd0, j_in[8:4]};
+    window_word_1 <= asymptotic_in ? 8'd0 : j_in[7:0];
+    exp_valid_1 <= near_in;
+    exp_sram_1 <= j_in[3:0];
+    exp_word_1 <= 8'd193 + {3'd0, j_in[8:4]};
   end
 
   // Take the exact distance j/8 - T in units of 2^-56
@@ -165,10 +158,10 @@ module bfu_range_select (
     step_third_q <= step_next;
     step_fifth_q <= step_next;
     step_seventh_q <= step_next;
-    window_word_2 <= window_word_early;
-    exp_valid_2 <= exp_valid_early;
-    exp_sram_2 <= exp_sram_early;
-    exp_word_2 <= exp_word_early;
+    window_word_2 <= window_word_1;
+    exp_valid_2 <= exp_valid_1;
+    exp_sram_2 <= exp_sram_1;
+    exp_word_2 <= exp_word_1;
   end
 
   // Carry the step alongside the partial products
@@ -185,23 +178,12 @@ module bfu_range_select (
     exp_word_3 <= exp_word_2;
   end
 
-  // Double T, which saturates to +Inf at the top exponent
-  always_comb begin
-    if (t_3[62:52] == 11'd0) begin
-      two_t_next = 64'd0;
-    end else if (t_3[62:52] >= 11'd2046) begin
-      two_t_next = {t_3[63], 11'h7FF, 52'd0};
-    end else begin
-      two_t_next = {t_3[63], t_3[62:52] + 11'd1, t_3[51:0]};
-    end
-  end
-
   // Multiply y by the odd reciprocals over the last two stages
   bfu_const_mul #(.CONSTANT(C3)) u_third (
     .clk(clk),
     .operand(step_third_q),
     .product(third_next),
-    .half(sixth_next)
+    .half()
   );
 
   bfu_const_mul #(.CONSTANT(C5)) u_fifth (
@@ -231,27 +213,15 @@ module bfu_range_select (
     asymptotic <= asymptotic_3;
     order_out <= order_3;
     t <= t_3;
-    two_t <= two_t_next;
     y1 <= step_3;
-    y2 <= halve(step_3, 2'd1);
     y3 <= third_next;
-    y4 <= halve(step_3, 2'd2);
     y5 <= fifth_next;
-    y6 <= sixth_next;
     y7 <= seventh_next;
-    y8 <= halve(step_3, 2'd3);
     seed <= seed_next;
     window_word <= window_word_3;
     exp_valid <= exp_valid_3;
     exp_sram <= exp_sram_3;
     exp_word <= exp_word_3;
   end
-
-  function automatic logic [63:0] halve(input logic [63:0] operand, input logic [1:0] power);
-    if (operand[62:52] <= {9'd0, power}) begin
-      return 64'd0;
-    end
-    return {operand[63], operand[62:52] - {9'd0, power}, operand[51:0]};
-  endfunction
 
 endmodule

@@ -3,7 +3,6 @@
 module range_select_tb;
 
   parameter int LATENCY = 4;
-  localparam int EARLY_LATENCY = 1;
   localparam int LINE_BITS = 880;
   localparam int MAX_VECTORS = 65536;
   localparam int MAX_REPORTS = 10;
@@ -17,24 +16,15 @@ module range_select_tb;
   logic                 asymptotic;
   logic [3:0]           order_out;
   logic [63:0]          t;
-  logic [63:0]          two_t;
   logic [63:0]          y1;
-  logic [63:0]          y2;
   logic [63:0]          y3;
-  logic [63:0]          y4;
   logic [63:0]          y5;
-  logic [63:0]          y6;
   logic [63:0]          y7;
-  logic [63:0]          y8;
   logic [63:0]          seed;
   logic [7:0]           window_word;
   logic                 exp_valid;
   logic [3:0]           exp_sram;
   logic [7:0]           exp_word;
-  logic [7:0]           window_word_early;
-  logic                 exp_valid_early;
-  logic [3:0]           exp_sram_early;
-  logic [7:0]           exp_word_early;
 
   logic [LINE_BITS-1:0] vectors [0:MAX_VECTORS];
   string                path;
@@ -52,24 +42,15 @@ module range_select_tb;
     .asymptotic(asymptotic),
     .order_out(order_out),
     .t(t),
-    .two_t(two_t),
     .y1(y1),
-    .y2(y2),
     .y3(y3),
-    .y4(y4),
     .y5(y5),
-    .y6(y6),
     .y7(y7),
-    .y8(y8),
     .seed(seed),
     .window_word(window_word),
     .exp_valid(exp_valid),
     .exp_sram(exp_sram),
-    .exp_word(exp_word),
-    .window_word_early(window_word_early),
-    .exp_valid_early(exp_valid_early),
-    .exp_sram_early(exp_sram_early),
-    .exp_word_early(exp_word_early)
+    .exp_word(exp_word)
   );
 
   always #500 clk = ~clk;
@@ -99,30 +80,13 @@ module range_select_tb;
       expect_field(index, "exp_sram", 64'(exp_sram), 64'(line[715:712]));
       expect_field(index, "exp_word", 64'(exp_word), 64'(line[711:704]));
       expect_field(index, "t", t, line[703:640]);
-      expect_field(index, "two_t", two_t, line[639:576]);
       expect_field(index, "y1", y1, line[575:512]);
-      expect_field(index, "y2", y2, line[511:448]);
       expect_field(index, "y3", y3, line[447:384]);
-      expect_field(index, "y4", y4, line[383:320]);
       expect_field(index, "y5", y5, line[319:256]);
-      expect_field(index, "y6", y6, line[255:192]);
       expect_field(index, "y7", y7, line[191:128]);
-      expect_field(index, "y8", y8, line[127:64]);
       expect_field(index, "seed", seed, line[63:0]);
     end
     checked++;
-  endtask
-
-  // Check the early SRAM addresses against one vector
-  task automatic check_early(input int index);
-    logic [LINE_BITS-1:0] line;
-    line = vectors[index + 1];
-    if (line[876]) begin
-      expect_field(index, "window_word_early", 64'(window_word_early), 64'(line[727:720]));
-      expect_field(index, "exp_valid_early", 64'(exp_valid_early), 64'(line[716]));
-      expect_field(index, "exp_sram_early", 64'(exp_sram_early), 64'(line[715:712]));
-      expect_field(index, "exp_word_early", 64'(exp_word_early), 64'(line[711:704]));
-    end
   endtask
 
   initial begin
@@ -147,9 +111,6 @@ module range_select_tb;
       @(negedge clk);
       if (cycle >= LATENCY) begin
         check_outputs(cycle - LATENCY);
-      end
-      if (cycle >= EARLY_LATENCY && cycle - EARLY_LATENCY < count) begin
-        check_early(cycle - EARLY_LATENCY);
       end
       if (cycle < count) begin
         order = vectors[cycle + 1][875:872];

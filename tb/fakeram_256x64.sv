@@ -1,0 +1,31 @@
+// Simulation model of the 256x64 SRAM macro
+
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output logic [63:0] rd_out;
+  input  logic [7:0]  addr_in;
+  input  logic        we_in;
+  input  logic [63:0] wd_in;
+  input  logic        clk;
+  input  logic        ce_in;
+
+  logic [63:0] memory [0:255];
+
+  // Write the new word in place and register the old word as read data
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
