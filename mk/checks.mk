@@ -1,0 +1,93 @@
+# Project checks beyond the sign-off command
+
+CHECKS_DIR := $(BUILD)/checks
+
+# Inputs of the checks, by level
+CHECK_TOP_SYNTH ?= $(BUILD)/bfu/synth.v
+CHECK_LANE_SYNTH ?= $(BUILD)/bfu_lane/synth.v
+CHECK_TOP_DEF ?= $(BUILD)/bfu/final/bfu.def
+CHECK_LANE_DEF ?= $(BUILD)/bfu_lane/final/bfu_lane.def
+CHECK_TOP_FINAL ?= $(BUILD)/signoff/bfu/layout/final.v
+CHECK_LANE_FINAL ?= $(BUILD)/signoff/bfu_lane/layout/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/signoff/bfu/parasitics/{corner}.spef
+CHECK_LANE_SPEF ?= $(BUILD)/signoff/bfu_lane/parasitics/{corner}.spef
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/bfu/report.json
+CHECK_LANE_REPORT ?= $(BUILD)/signoff/bfu_lane/report.json
+CHECK_SEED ?= 1
+
+# Timer sessions run through the layout tool, one script each
+CHECK_FLAT_ARGS = --top-netlist $(CHECK_TOP_FINAL) --lane-netlist $(CHECK_LANE_FINAL) \
+	--top-spef '$(CHECK_TOP_SPEF)' --lane-spef '$(CHECK_LANE_SPEF)' --sdc constraints/bfu.sdc --jobs 2
+CHECK_FLAT_ENV = FLAT_COMMAND='$(call layout_step,)'
+
+# The simulator runs a file list with a top and a seed, through sim_run of tools/tools.mk
+define check_sim
+$(if $(value sim_run),$(call sim_run,$(1),$(2),$(CHECK_SEED)),$(error sim_run is not defined in tools/tools.mk))
+endef
+
+.PHONY: checks checks-bad check-slvt check-transport check-latency check-flat-timing check-ir-share \
+	check-reset-x check-scan-shift check-slvt-bad check-transport-bad check-latency-bad \
+	check-flat-timing-bad check-ir-share-bad check-reset-x-bad check-scan-shift-bad
+
+checks: check-slvt check-transport check-latency check-flat-timing check-ir-share check-reset-x check-scan-shift
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py --top $(CHECK_TOP_DEF) --lane $(CHECK_LANE_DEF)
+
+check-transport:
+	$(PYTHON) scripts/check_transport.py --top $(CHECK_TOP_SYNTH) --lane $(CHECK_LANE_SYNTH)
+
+check-latency:
+	$(CHECK_FLAT_ENV) $(PYTHON) scripts/clock_latency.py $(CHECK_FLAT_ARGS) --out-dir $(CHECKS_DIR)/flat
+
+check-flat-timing:
+	$(CHECK_FLAT_ENV) $(PYTHON) scripts/flat_timing.py $(CHECK_FLAT_ARGS) --out-dir $(CHECKS_DIR)/flat \
+		--table $(CHECKS_DIR)/flat/flat_timing.txt
+
+check-ir-share:
+	$(PYTHON) scripts/check_ir_share.py --lane-report $(CHECK_LANE_REPORT) --top-report $(CHECK_TOP_REPORT)
+
+# Reset both levels' RTL from all X for the minimum length
+check-reset-x:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@echo "reset xcheck: simulating, log $(CHECKS_DIR)/reset/sim.log"
+	$(call check_sim,tb/reset_xcheck.f,reset_xcheck_tb) > $(CHECKS_DIR)/reset/sim.log 2>&1; \
+		status=$$?; grep "^reset xcheck:\|^RESET XCHECK" $(CHECKS_DIR)/reset/sim.log; \
+		test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(CHECKS_DIR)/reset/sim.log
+
+check-scan-shift:
+	@mkdir -p $(CHECKS_DIR)/scan
+	SCAN_SIM_COMMAND='$(call check_sim,$(CHECKS_DIR)/scan/files.f,scan_shift_tb)' \
+		$(PYTHON) scripts/scan_shift.py --top $(CHECK_TOP_FINAL) --lane $(CHECK_LANE_FINAL) \
+		--out-dir $(CHECKS_DIR)/scan --seed $(CHECK_SEED)
+
+# Show that each check fails on a bad input, with exit status 1 (a miss) rather than 2 (cannot run)
+checks-bad: check-slvt-bad check-transport-bad check-latency-bad check-flat-timing-bad check-ir-share-bad \
+	check-reset-x-bad check-scan-shift-bad
+
+check-slvt-bad:
+	$(PYTHON) scripts/check_slvt.py --bad-case; test $$? -eq 1
+
+check-transport-bad:
+	$(PYTHON) scripts/check_transport.py --bad-case; test $$? -eq 1
+
+check-latency-bad:
+	$(PYTHON) scripts/clock_latency.py --bad-case; test $$? -eq 1
+
+check-flat-timing-bad:
+	$(PYTHON) scripts/flat_timing.py --bad-case; test $$? -eq 1
+
+check-ir-share-bad:
+	$(PYTHON) scripts/check_ir_share.py --bad-case; test $$? -eq 1
+
+# A one-cycle reset leaves lane control bits unknown
+check-reset-x-bad:
+	@mkdir -p $(CHECKS_DIR)/reset
+	$(call check_sim,tb/reset_xcheck.f,reset_xcheck_tb) +reset_cycles=1 > $(CHECKS_DIR)/reset/bad.log 2>&1; \
+		test $$? -eq 1
+	grep -m3 "^reset xcheck: cycle\|^RESET XCHECK" $(CHECKS_DIR)/reset/bad.log
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	SCAN_SIM_COMMAND='$(call check_sim,$(CHECKS_DIR)/scan_bad/files.f,scan_shift_tb)' \
+		$(PYTHON) scripts/scan_shift.py --bad-case --out-dir $(CHECKS_DIR)/scan_bad; test $$? -eq 1

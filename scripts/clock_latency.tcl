@@ -1,0 +1,26 @@
+# Flat clock arrival at every register and SRAM clock pin
+
+source [file join [file dirname [info script]] flat_open.tcl]
+
+# Collect flop clock pins and the SRAMs' clock pins, clock gates left out
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $master]} {
+        lappend sinks $pin
+    }
+}
+foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
+    lappend sinks [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
+}
+set sinks [lsort -unique $sinks]
+puts "clock latency: [llength $sinks] clock pins"
+
+# Write the latest and earliest rising arrival of each
+set out [open $::env(FLAT_OUT) w]
+foreach pin $sinks {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    puts $out "[get_full_name $pin]\t$master\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
+}
+close $out
+puts "clock latency: written $::env(FLAT_OUT)"
