@@ -1,0 +1,46 @@
+# Top constraints
+
+# Choose the mode
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {![info exists sdc_mode]} {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift}} {
+    error "bfu.sdc: mode $sdc_mode is neither func nor shift"
+}
+
+# Core clock
+create_clock -name core_clk -period [dict get {func 900 shift 5000} $sdc_mode] [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan enable is tied low for functional timing and high while the chains shift.
+set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+
+# Port groups
+set argument_inputs [get_ports {arg_valid arg_data[*] res_ready}]
+set argument_outputs [get_ports {arg_ready res_valid res_data[*]}]
+set control_inputs [get_ports {rst_n}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set inputs [concat $argument_inputs $control_inputs $scan_inputs]
+set outputs [concat $argument_outputs $scan_outputs]
+
+# Neighbour drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inputs]
+set_load 6 $outputs
+
+# Port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set input_budget [dict get {func 315 shift 1500} $sdc_mode]
+set output_budget [dict get {func 405 shift 1500} $sdc_mode]
+set_input_delay {*}$outside -max $input_budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $output_budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

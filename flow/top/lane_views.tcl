@@ -1,0 +1,15 @@
+# Lane views for the top
+
+set design_input $::env(LANE_VIEW_INPUT)
+set view_dir $::env(LANE_VIEW_DIR)
+set view_corner $::env(LANE_VIEW_CORNER)
+source [file join [file dirname [info script]] .. lane open.tcl]
+
+# Write the abstract with every used layer blocked over the lane
+# The top routes over the lanes only on M7, so no channel through a lane is offered.
+write_abstract_lef -bloat_occupied_layers $view_dir/bfu_lane.lef
+
+# Write the timing view of this corner from placed wires
+estimate_parasitics -placement
+write_timing_model -library_name bfu_lane_$view_corner -cell_name bfu_lane $view_dir/bfu_lane_$view_corner.lib
+report_worst_slack -max -digits 1

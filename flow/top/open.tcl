@@ -1,0 +1,28 @@
+# Top session start
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the kit and the lane views
+foreach lef $lef_files {
+    read_lef $lef
+}
+foreach lib $liberty_files {
+    read_liberty $lib
+}
+
+# Load the design
+if {[file extension $design_input] eq ".odb"} {
+    read_db $design_input
+} else {
+    read_verilog $design_input
+    link_design bfu
+}
+
+# Read constraints and wire values
+# M8 and M9 carry only the grid, and the kit gives them no resistance, so set the extraction rules' values.
+set sdc_mode func
+read_sdc $sdc_file
+source $kit/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+set_dont_use $dont_use_cells

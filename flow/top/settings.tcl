@@ -1,0 +1,73 @@
+# Top flow settings
+
+# Paths and threads
+set kit $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(TOP_BUILD)
+set sdc_file $::env(TOP_SDC)
+set view_dir $::env(LANE_VIEWS)
+set_thread_count $::env(TOP_THREADS)
+
+# Libraries: SS views of three thresholds, then the lane
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+lappend liberty_files $view_dir/bfu_lane_ss.lib
+set lef_files [list $kit/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lef_files $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lef_files $view_dir/bfu_lane.lef
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
+
+# Floorplan
+set lane_master bfu_lane
+set site_name asap7sc7p5t
+set die_margin 1.08
+set channel_width 10.8
+set east_strip 10.8
+set hub_utilization 0.45
+set pin_layers {M4 M6}
+set south_pin_layer M5
+set clock_pin_layer M7
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tie_master TIELOx1_ASAP7_75t_R
+set tie_fanout 16
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Scan
+set hub_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_inverter INVx2_ASAP7_75t_R
+
+# Clock tree
+set clock_trunk_cell BUFx12f_ASAP7_75t_L
+set clock_tap_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set repair_hold_margin 5
+
+# Placement
+set place_density 0.55
+set repair_setup_margin 10

@@ -1,0 +1,88 @@
+# Top build: lane views, synthesis, floorplan and placement into build/bfu
+
+TOP_DIR := $(BUILD)/bfu
+TOP_THREADS := 4
+TOP_SDC := constraints/bfu.sdc
+TOP_FLOW := flow/top
+TOP_SYNTH_SCRIPT := tools/synth_top.tcl
+TOP_RTL := rtl/bfu.sv $(sort $(wildcard rtl/bfu_hub*.sv)) rtl/bfu_clock_gate.sv rtl/bfu_lane.sv
+TOP_FLOW_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/open.tcl $(TOP_SDC)
+
+# Lane views, from the lane's latest stage
+LANE_VIEW_DIR := $(LANE_DIR)/views
+LANE_VIEW_SOURCE ?= $(LANE_DIR)/3_3_detail_place.odb
+LANE_VIEWS := $(LANE_VIEW_DIR)/bfu_lane.lef $(LANE_VIEW_DIR)/bfu_lane_ss.lib
+
+TOP_ENV := TOP_BUILD=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) TOP_THREADS=$(TOP_THREADS)
+
+.PHONY: lane-views top-synth top-floorplan top-place top-cts top-global-route top-check top-force
+
+lane-views: $(LANE_VIEWS)
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/2_3_scan_swap.odb
+top-place: $(TOP_DIR)/3_3_detail_place.odb
+top-cts: $(TOP_DIR)/4_1_clock_tree.odb
+top-global-route: $(TOP_DIR)/5_1_global_route.odb
+
+# Rewrite a stage's input hash only when the content changed, so dates alone redo nothing
+# $(call top_hash,DIR,STAGE,FILES)
+define top_hash
+	@mkdir -p $(1)/logs
+	@sha256sum $(3) > $(1)/$(2).inputs.new
+	@if cmp -s $(1)/$(2).inputs.new $(1)/$(2).inputs; then \
+		rm $(1)/$(2).inputs.new; \
+	else \
+		mv $(1)/$(2).inputs.new $(1)/$(2).inputs; echo "top: $(2) inputs changed"; \
+	fi
+endef
+
+top-force:
+
+# Lane abstract and SS timing view
+# The view SDC drops the port drivers, so that the clock driver's delay stays out of every arc.
+$(LANE_VIEW_DIR)/views.inputs: $(LANE_VIEW_SOURCE) top-force
+	$(call top_hash,$(LANE_VIEW_DIR),views,$(LANE_VIEW_SOURCE) $(LANE_SDC) $(TOP_FLOW)/lane_views.tcl $(LANE_FLOW_COMMON))
+
+$(LANE_VIEWS) &: $(LANE_VIEW_DIR)/views.inputs
+	@echo "top: lane views"
+	grep -v '^set_driving_cell' $(LANE_SDC) > $(LANE_VIEW_DIR)/view.sdc
+	LANE_BUILD=$(abspath $(LANE_VIEW_DIR)) LANE_SDC=$(abspath $(LANE_VIEW_DIR))/view.sdc LANE_THREADS=1 \
+		LANE_VIEW_INPUT=$(abspath $(LANE_VIEW_SOURCE)) LANE_VIEW_DIR=$(abspath $(LANE_VIEW_DIR)) LANE_VIEW_CORNER=ss \
+		$(call layout_step,$(TOP_FLOW)/lane_views.tcl) > $(LANE_VIEW_DIR)/logs/views_ss.log 2>&1
+
+# Synthesis of the hub with the lanes as blocks
+$(TOP_DIR)/synth.inputs: $(LANE_VIEWS) top-force
+	$(call top_hash,$(TOP_DIR),synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(LANE_VIEW_DIR)/bfu_lane_ss.lib)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
+	@echo "top: synthesis"
+	TOP_THREADS=$(TOP_THREADS) $(SYNTH) $(TOP_SYNTH_SCRIPT) $(abspath $(TOP_DIR)) $(TOP_SDC) \
+		$(LANE_VIEW_DIR)/bfu_lane_ss.lib $(TOP_RTL) > $(TOP_DIR)/logs/1_synth.log 2>&1
+	@grep -m1 "cells$$" $(TOP_DIR)/synth_cells.txt
+
+# Layout steps, each from the one before
+# $(call top_step,STAGE,SCRIPT,INPUT)
+define top_step
+$(TOP_DIR)/$(1).inputs: $(3) $(LANE_VIEWS) top-force
+	$$(call top_hash,$(TOP_DIR),$(1),$(3) $(LANE_VIEWS) $(TOP_FLOW)/$(2).tcl $(TOP_FLOW_COMMON))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).inputs
+	@echo "top: $(1)"
+	$(TOP_ENV) TOP_INPUT=$(abspath $(3)) $$(call layout_step,$(TOP_FLOW)/$(2).tcl) > $(TOP_DIR)/logs/$(1).log 2>&1
+endef
+
+$(eval $(call top_step,2_1_floorplan,floorplan,$(TOP_DIR)/synth.v))
+$(eval $(call top_step,2_2_power_grid,power_grid,$(TOP_DIR)/2_1_floorplan.odb))
+$(eval $(call top_step,2_3_scan_swap,scan_swap,$(TOP_DIR)/2_2_power_grid.odb))
+$(eval $(call top_step,3_1_global_place,global_place,$(TOP_DIR)/2_3_scan_swap.odb))
+$(eval $(call top_step,3_2_scan_stitch,scan_stitch,$(TOP_DIR)/3_1_global_place.odb))
+$(eval $(call top_step,3_3_detail_place,detail_place,$(TOP_DIR)/3_2_scan_stitch.odb))
+$(eval $(call top_step,4_1_clock_tree,clock_tree,$(TOP_DIR)/3_3_detail_place.odb))
+$(eval $(call top_step,5_1_global_route,global_route,$(TOP_DIR)/4_1_clock_tree.odb))
+
+# Hold the placed top to its floorplan and scan targets
+top-check: $(TOP_DIR)/3_3_detail_place.odb
+	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_DIR)/3_3_detail_place.def \
+		--lane-lef $(LANE_VIEW_DIR)/bfu_lane.lef --settings $(TOP_FLOW)/settings.tcl \
+		--chains $(TOP_DIR)/scan_chains.txt
