@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work, and again
 after a later change. Each row gives a case that fails under the plan as it
 was, its severity, the fix now in the design or the reason for none, and the
 test or run that covers it. No target was eased. Rows 1 to 12 come from the
-first review and rows A and B from the later one.
+first review and rows A and B from the later one. Rows C and D were found
+afterwards, row D by the first placement of the lane.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +56,10 @@ first review and rows A and B from the later one.
        synchronous reset, keeps its power-up value, and later retires a
        result that was never dispatched.
      - Serious
-     - Every gate enable is (own enable or reset) and not ``hold``, ``hold``
-       resets to 0, and the minimum reset length counts the cycle in which
-       ``hold`` falls.
+     - Every gate enable is (own enable or reset) and not ``hold``, and
+       ``hold`` resets to 0. The lane registers ``hold`` as ``hold`` and
+       ``rst_n``, so every gated group clears in the lane's second reset
+       cycle. The minimum reset length is 4 cycles.
      - Four-state simulation. ``min_reset`` run from a random state.
        ``reset`` run with an argument in the first cycle after reset.
    * - 6
@@ -77,8 +79,8 @@ first review and rows A and B from the later one.
      - One strong buffer for each feedthrough wire and lane, tie cells shared
        among pins. The first synthesis counts each level and corrects the
        planned size. The cell ceilings are twice the estimates.
-     - First synthesis and placement records in ``runs/``
-       (|TBD-lane-cells| cells in a lane).
+     - First synthesis and placement records in ``runs/`` (44,244 cells in
+       a lane, and 18,213 of the top's own against the planned 30,000).
    * - 8
      - The column-3 lanes' unused east-edge inputs have no room for their tie
        cells.
@@ -96,9 +98,9 @@ first review and rows A and B from the later one.
        assumed. One term of the exponential correction misses the target at
        T = 24.
      - Minor
-     - ceil(L/32) contexts, |TBD-contexts| at L = |TBD-L|. F_0 keeps two
-       correction terms.
-     - Model error sweep over T from 24 to 1e6 at every order. ``directed``
+     - ceil(L/32) contexts, 6 at L = 190. F_0 keeps two correction terms.
+     - Model error sweep over T from 20 to the largest double at every
+       order (one term gives 1.55e-14 over T from 24 to 30). ``directed``
        run at T = 24 and just below.
    * - 11
      - T = +Inf gives NaN through the Newton iteration.
@@ -134,3 +136,23 @@ first review and rows A and B from the later one.
        the same as the neighbours' registers seeing the matched insertion
        delay.
      - The sign-off ``sdc`` and ``clocks`` checks, and the flat timing run.
+   * - C
+     - Scan shift opens every SRAM clock gate through its test enable while
+       the SRAM controls come from shifting flops, so a shift could write
+       any word.
+     - Serious
+     - Each SRAM wrapper blocks the chip enable and the write enable while
+       ``scan_en`` is high.
+     - The scan shift simulation (``scripts/scan_shift.py``) through every
+       chain. The tables' survival is not yet a directed test. The testbench
+       keeps ``scan_en`` low, so no run shifts and then evaluates with the
+       old tables.
+   * - D
+     - The plan gives 70 ps for each feedthrough crossing. One ``BUFx12f``
+       across the 184 um lane of the first placement gave about 105 ps on
+       M6 and 180 ps with average wires. The longest link takes three
+       crossings.
+     - Minor
+     - A budget of 110 ps for each crossing. The longest link then keeps
+       about 288 ps for skew and OCV, and 112 ps after them.
+     - Flat timing of every link.

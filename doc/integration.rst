@@ -34,8 +34,11 @@ Argument input delay         315 ps
 Result output delay          405 ps
 Reference                    Mean clock arrival at the unit's port registers
 Driver and load assumed      ``BUFx4_ASAP7_75t_R``, 6 fF
-Transport, port to lane      3 cycles (limit 4)
-Transport, lane to port      2 cycles (limit 4)
+Transport, port to lane      3 cycles, 4 through the input stage's
+                             spare entry (limit 4)
+Transport, lane to port      2 cycles, 3 when the FIFO holds results
+                             (limit 4)
+Latency, no wait             195 cycles from acceptance to ``res_data``
 ===========================  ===============================================
 
 The delays are referenced to the clock at the port registers, after the
@@ -51,10 +54,11 @@ any flop or SRAM clock pin is at most 650 ps, and the skew across both levels
 at most 120 ps. The unit has no other clock and no asynchronous input.
 
 ``rst_n`` is synchronous and active low. You must hold it low for at least
-|TBD-reset-min| clock cycles (planned 4) while ``clk`` runs. The unit then
-keeps ``arg_ready`` and ``res_valid`` low until all lanes are out of reset.
+4 clock cycles while ``clk`` runs. ``arg_ready`` and ``res_valid`` fall in the
+cycle after the first cycle with ``rst_n`` low and rise 3 cycles after
+``rst_n`` returns high, so a transfer on the first edge of the reset is lost.
 The SRAM tables survive a reset, so they need loading only after power-up or
-scan.
+a scan test.
 
 Scan
 ====
@@ -72,7 +76,9 @@ Chains              Scan flops of
 
 Scan shift runs at 200 MHz with ``scan_en`` high. The longest chain has
 |TBD-chain-length| flops. ``scan_en`` is also the test enable of all clock
-gates. A scan operation corrupts the SRAM tables.
+gates. The SRAM wrappers block their chip and write enables while ``scan_en``
+is high, so shift keeps the tables, but a capture cycle can write them.
+Reload the tables after a scan test.
 
 Power
 =====
@@ -114,7 +120,11 @@ Lane abstract
 =============
 
 ``bfu_lane`` is one hardened master placed eight times, R0 in the north row
-and MX in the south row. Its outline is |TBD-lane-outline|. Its LEF blocks
+and MX in the south row. The instances are ``u_lane_0`` to ``u_lane_4`` and
+``g_lane_5.u_lane_5`` to ``g_lane_7.u_lane_7``, because lanes 5 to 7 sit in
+generate blocks for ``LANES`` below 8. The first synthesis gave a die of
+184.356 x 159.030 um (core 182.196 x 156.870 um). The outline is derived again
+from the synthesis of the revised lane. Its LEF blocks
 M1 to M6, so the top routes only on M7 over a lane, and only in the vertical
 direction. Its supply pins are on M6.
 
@@ -131,5 +141,5 @@ South              ``clk``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
 The east-edge pins of slot s line up with the west-edge pins of the next
 lane's slot s - 1, so neighbouring lanes connect across a channel with straight
 wires. The lane's Liberty model gives each port's budget, and a feedthrough
-arc of about 70 ps at SS from each ``ftw_`` input to its ``fte_`` output, or
-back for the result direction.
+arc from each ``ftw_`` input to its ``fte_`` output, or back for the result
+direction, budgeted at 110 ps at SS.

@@ -101,7 +101,7 @@ Address  Register         Access  Reset                  Use
 =======  ===============  ======  =====================  ==========================
 
 A write to ``SWITCHOVER`` is clamped to the range from SWITCH_MIN to 24.0, with
-SWITCH_MIN = |TBD-switch-min| (planned 23.0, 0x4037000000000000):
+SWITCH_MIN = 23.0 (0x4037000000000000):
 
 * A NaN is ignored, and the register keeps its value.
 * A value below SWITCH_MIN (any negative value, -0 and -Inf included) stores
@@ -142,8 +142,11 @@ Throughput and order
 
 The unit accepts one evaluation every 32/``LANES`` cycles on average, 4
 cycles with eight lanes, and can accept table writes in every cycle.
-``arg_ready`` falls while a packet waits in the hub's input register (for its
-lane's slot, or for the drain below), while the unit is held and during reset.
+The hub's input stage holds a register and one spare entry. ``arg_ready``
+falls when both are taken, which happens when packets wait for their lane's
+slot, for the drain below or while the unit is held. It is also low during
+reset. Because ``arg_ready`` comes from a register, the spare entry takes the
+packet that arrives in the cycle in which the register fills.
 Which lane takes an evaluation is not visible at the ports except through
 timing.
 
@@ -158,8 +161,8 @@ Requests that meet
      - Outcome
    * - A table write, register write or register read arrives while
        evaluations are in flight
-     - It waits in the hub until all earlier evaluations are back in the
-       hub, and the packets behind it wait too. The earlier evaluations
+     - It waits in the hub until the results of all earlier evaluations
+       are in the result FIFO, and the packets behind it wait too. The earlier evaluations
        use the old state, and the later ones the new state.
    * - Table writes back to back
      - One is taken in every cycle after the first has drained. Each is
@@ -188,31 +191,49 @@ Requests that meet
        and no packet is accepted while the unit is held.
    * - ``rst_n`` low in mid-traffic
      - The evaluations in flight, the results in the FIFO (the one on
-       ``res_data`` included) and the packet waiting in the hub are lost.
+       ``res_data`` included) and the packets waiting in the hub's input
+       stage are lost.
        ``SWITCHOVER`` and ``LANE_ENABLE`` return to their reset values. The
        table words written before the reset are kept.
+   * - A transfer on the edge at the end of the first cycle with ``rst_n``
+       low
+     - It takes place, because ``arg_ready`` and ``res_valid`` fall only in
+       the next cycle. The packet or the result is lost.
    * - A table write accepted within |TBD-write-window| cycles before
        ``rst_n`` falls
      - The order is free. The word is either written or unchanged.
    * - A packet offered in the first cycle after reset
      - ``arg_ready`` is low, and the packet waits until ``arg_ready`` rises,
-       |TBD-reset-ready| cycles after ``rst_n`` rises. It is then processed
+       3 cycles after ``rst_n`` rises. It is then processed
        normally with the tables from before the reset.
-   * - ``rst_n`` low for fewer than |TBD-reset-min| cycles
+   * - ``rst_n`` low for fewer than 4 cycles
      - Free. You must hold reset for at least that length.
    * - Scan shift
-     - All registers and table words are lost. You must reset the
-       unit and load the tables again.
+     - All registers are lost. The tables are kept through the shift,
+       because the SRAMs' chip and write enables are blocked while
+       ``scan_en`` is high, but a capture cycle can write them. After a scan
+       test you must reset the unit and load the tables again.
 
 Reset
 =====
 
 ``rst_n`` is synchronous, and ``clk`` must run during reset. The unit must
-be reset for at least |TBD-reset-min| cycles of ``clk`` (planned 4). No port
-accepts a transfer during reset, because ``arg_ready`` and ``res_valid`` are low in
-every cycle with ``rst_n`` low, and stay low until all lanes are out of
-reset. The SRAM tables are not cleared, so after a reset you can go on
-evaluating without a new table load.
+be reset for at least 4 cycles of ``clk``.
+
+=================================================  ==========================
+Event                                              Cycle
+=================================================  ==========================
+First cycle with ``rst_n`` low                     r
+``arg_ready`` and ``res_valid`` low                r + 1 onward
+Last cycle with ``rst_n`` low, at the earliest     r + 3
+First cycle with ``rst_n`` high                    h
+``arg_ready`` high, ``res_valid`` can rise         h + 3
+=================================================  ==========================
+
+A transfer on the edge at the end of cycle r still takes place, and its
+packet or result is lost. After that no port accepts a transfer until every
+lane is out of reset. The SRAM tables are not cleared, so after a reset you
+can go on evaluating without a new table load.
 
 Ports of ``bfu_lane``
 =====================
@@ -264,10 +285,10 @@ free. The lane needs the following of its driver:
   evaluation in flight. Otherwise the outcome is free.
 
 A lane cycle is a cycle in which the lane is not frozen. The lane is frozen in
-every cycle that follows one with ``hold`` high at its pin, and all its
-registers keep their state, ``res_valid`` and ``res_data`` included. The
-driver must freeze its stations in the same cycles, so a packet or a
-result counts once. With that, ``res_valid`` is high for one lane
-cycle, L = |TBD-L| lane cycles after the evaluation was in the lane's input
-register. A reset at the lane's pin clears all evaluations in flight and
-sets the lane's ``SWITCHOVER`` to 24.0. The tables keep their contents.
+every cycle that follows one with ``hold`` and ``rst_n`` both high at its
+pins, and all its registers keep their state, ``res_valid`` and ``res_data``
+included. The driver must freeze its stations in the same cycles, so a packet
+or a result counts once. With that, ``res_valid`` is high for one lane cycle,
+L = 190 lane cycles after the evaluation was in the lane's input register. A
+reset of at least 2 cycles at the lane's pin clears all evaluations in flight
+and sets the lane's ``SWITCHOVER`` to 24.0. The tables keep their contents.

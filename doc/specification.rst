@@ -25,7 +25,9 @@ Item                           Name
 =============================  ==============================================
 Top level                      ``bfu``
 Lane partition                 ``bfu_lane``, one master, instances
-                               ``u_lane_0`` to ``u_lane_7``
+                               ``u_lane_0`` to ``u_lane_4`` and
+                               ``g_lane_5.u_lane_5`` to
+                               ``g_lane_7.u_lane_7``
 Clock port and SDC clock       ``clk``, ``core_clk``
 Modes                          ``func`` (900 ps), ``shift`` (``scan_en`` = 1,
                                5 ns)
@@ -37,6 +39,9 @@ Feedthrough buffer wrapper     ``bfu_feed_buffer`` around
                                ``BUFx12f_ASAP7_75t_R``
 FMA                            ``bfu_fma``
 =============================  ==============================================
+
+Lanes 5 to 7 exist only when ``LANES`` is large enough, so they sit in
+generate blocks and their instance paths carry the block name.
 
 Function and performance
 ========================
@@ -52,12 +57,23 @@ testbench measures this as ``bench_cycles_per_result`` from the first to the
 last result of the sustained workload, so that the pipeline fill is not
 counted. The goal is at most 32/``LANES`` = 4.0.
 
-Results leave in dispatch order. An evaluation spends one cycle in the hub's
-input register and one in its dispatch station, then L = |TBD-L| cycles in
-the lane, then one cycle in a capture station before it reaches the head of
-the result FIFO. With no ``hold`` and an empty FIFO, the result is therefore
-on ``res_data`` L + 5 cycles after the argument is accepted, plus the wait for
-the lane's slot (at most 32/``LANES`` cycles with every lane enabled).
+Results leave in dispatch order. The latency of an evaluation is made up as
+follows, with no ``hold`` in between:
+
+=============================================  ==============================
+Path                                           Cycles
+=============================================  ==============================
+Argument port to the lane input register       3, or 4 when the argument
+                                               waited in the input stage's
+                                               spare entry
+Lane input register to lane output register    L = 190
+Lane output register to ``res_data``           2, or 3 when the FIFO holds
+                                               earlier results
+=============================================  ==============================
+
+An argument that finds its lane's slot and an empty FIFO is therefore on
+``res_data`` 195 cycles after it is accepted. An argument that waits for its
+lane's slot waits at most 32/``LANES`` cycles with every lane enabled.
 
 The packets, registers and the outcome of each special case are given in the
 *Boys function unit interface*. In short, the argument port carries
@@ -68,8 +84,8 @@ register reads (type 3). There are three registers: ``SWITCHOVER`` (address
 Hub
 ===
 
-The hub holds the argument input register, the dispatcher, the registers,
-eight dispatch stations, eight capture stations, the collector and an 8-entry
+The hub holds the argument input stage (a register and one spare entry), the
+dispatcher, the registers, eight dispatch stations, eight capture stations, the collector and an 8-entry
 result FIFO whose head register drives ``res_valid`` and ``res_data``.
 
 Evaluations are dispatched by time slot. A 32-cycle frame counter, frozen by
@@ -80,7 +96,8 @@ and each lane starts its evaluations a multiple of 32 cycles apart, as its
 modulo schedule requires. The slot of a disabled lane stays empty.
 
 A table write, register write or register read waits in the hub until no
-evaluation is in flight (dispatched and not yet captured back in the hub).
+evaluation is in flight. An evaluation is in flight from its dispatch until
+its result is written into the FIFO.
 This drain rule makes a configuration change apply to all later evaluations
 and to no earlier one. Consecutive table writes do not wait for each other,
 so a table load streams at one word per cycle. A table write and a
@@ -102,13 +119,15 @@ Input stage            Lane input register, decode of evaluations, table
                        writes and ``SWITCHOVER`` writes, ``hold`` and
                        ``rst_n`` registers
 Range select           Special values, branch, grid index, step, step
-                       multipliers and the reciprocal square root seed
+                       multipliers and the reciprocal square root seed,
+                       4 register stages
 Table                  16 SRAMs, read as an eight-order window and one
                        exponential word
-FMA                    One pipelined FP64 FMA, one operation per cycle
+FMA                    One FP64 FMA with 5 register stages, one operation
+                       per cycle
 Scheduler              Static modulo schedule with an initiation interval of
-                       32 cycles and one context for each evaluation in
-                       flight
+                       32 cycles and six contexts, one for each evaluation
+                       in flight
 Result register        The assembled 588-bit result, sent to the hub
 =====================  =====================================================
 
@@ -126,7 +145,8 @@ Range select
 ------------
 
 For a finite T that is +0 or a positive normal number, range select computes
-the following:
+the following. Its outputs are valid 4 cycles after the lane input register
+holds the evaluation, and the SRAM address leaves in cycle 1.
 
 * Branch. The asymptotic branch is taken if T >= ``SWITCHOVER`` (FP64
   compare), the Taylor branch otherwise.
@@ -185,7 +205,7 @@ the seed, then h = 1/(2T) = s^2/2 and
   F_0 = C s - exp(-T) h (1 - h),
 
 which keeps two terms of the exponential correction because one term misses
-the accuracy target at T = 24. It then recurses upward,
+the accuracy target (see SWITCHOVER and accuracy). It then recurses upward,
 F_(m+1) = ((2m + 1) F_m - exp(-T)) h, which is stable for T above M + 1/2.
 All eight steps are always issued, and orders above M are zeroed at the
 output. A downward recursion from an asymptotic F_M would need the full
@@ -195,67 +215,98 @@ takes a single step, e = E (1 + y).
 Operation list and modulo schedule
 ----------------------------------
 
-Both branches have 30 operations, op 0 to op 29. Op k of an
-evaluation issues in lane cycle S + 5k, counted from the cycle in which the
-evaluation is in the lane input register, where S = |TBD-S|. Lane cycles
-count only cycles without ``hold``. Op k uses FMA slot (S + 5k) mod 32. The
-table gives the offset 5k mod 32, to which you add S modulo 32.
+Both branches have 30 operations, op 0 to op 29. Op k of an evaluation issues
+in lane cycle S + OFFSET(k), counted from the cycle in which the evaluation is
+in the lane input register, with S = 7 and
 
-The schedule is the same at every order M from 0 to 8 and in both branches.
-Only the data differ. Because 5 and 32 have no common factor, the offsets of
-ops 0 to 29 are distinct, and offsets 22 and 27 stay idle. Evaluations that
-start a multiple of 32 cycles apart therefore never meet on the FMA.
+* OFFSET(k) = 6k for k = 0 to 15,
+* OFFSET(k) = 6k + 1 for k = 16 to 29.
 
-====  =======  ======  ==================================  ==============================
-Op k  Cycle    Offset  Taylor branch                       Asymptotic branch
-====  =======  ======  ==================================  ==============================
-0     S        0       a = fma(W[M+7], y7, W[M+6])         e = fma(E, y, E)
-1     S+5      5       a = fma(a, y6, W[M+5])              t = mul(T, s0)
-2     S+10     10      a = fma(a, y5, W[M+4])              r = fma(-t, s0, 1)
-3     S+15     15      a = fma(a, y4, W[M+3])              s = fma(s0/2, r, s0)
-4     S+20     20      a = fma(a, y3, W[M+2])              t = mul(T, s)
-5     S+25     25      a = fma(a, y2, W[M+1])              r = fma(-t, s, 1)
-6     S+30     30      F_M = fma(a, y1, W[M])              s = fma(s/2, r, s)
-7     S+35     3       g = fma(E, y8, E)                   t = mul(T, s)
-8     S+40     8       g = fma(g, y7, E)                   r = fma(-t, s, 1)
-9     S+45     13      g = fma(g, y6, E)                   s = fma(s/2, r, s)
-10    S+50     18      g = fma(g, y5, E)                   p = mul(s, s), h = p/2
-11    S+55     23      g = fma(g, y4, E)                   u = fma(-h, h, h)
-12    S+60     28      g = fma(g, y3, E)                   v = mul(e, u)
-13    S+65     1       g = fma(g, y2, E)                   F_0 = fma(C, s, -v)
-14    S+70     6       e = fma(g, y1, E)                   w = fma(1, F_0, -e)
-15    S+75     11      w = fma(2T, F_M, e), m = 8          F_1 = mul(w, h)
-16    S+80     16      x = mul(w, r_8)                     w = fma(3, F_1, -e)
-17    S+85     21      w = fma(2T, x, e), m = 7            F_2 = mul(w, h)
-18    S+90     26      x = mul(w, r_7)                     w = fma(5, F_2, -e)
-19    S+95     31      w = fma(2T, x, e), m = 6            F_3 = mul(w, h)
-20    S+100    4       x = mul(w, r_6)                     w = fma(7, F_3, -e)
-21    S+105    9       w = fma(2T, x, e), m = 5            F_4 = mul(w, h)
-22    S+110    14      x = mul(w, r_5)                     w = fma(9, F_4, -e)
-23    S+115    19      w = fma(2T, x, e), m = 4            F_5 = mul(w, h)
-24    S+120    24      x = mul(w, r_4)                     w = fma(11, F_5, -e)
-25    S+125    29      w = fma(2T, x, e), m = 3            F_6 = mul(w, h)
-26    S+130    2       x = mul(w, r_3)                     w = fma(13, F_6, -e)
-27    S+135    7       w = fma(2T, x, e), m = 2            F_7 = mul(w, h)
-28    S+140    12      x = mul(w, r_2)                     w = fma(15, F_7, -e)
-29    S+145    17      F_0 = fma(2T, x, e), m = 1          F_8 = mul(w, h)
-====  =======  ======  ==================================  ==============================
+Lane cycles count only cycles without ``hold``. Op k uses FMA slot
+OFFSET(k) mod 32 of the evaluation's 32-cycle frame. Evaluations in one lane
+start a multiple of 32 lane cycles apart, so op k of every evaluation uses
+the same slot, and the 30 slots are distinct. Slots 21 and 27 stay idle.
+Evaluations therefore never meet on the FMA. The schedule is the same at every
+order M from 0 to 8 and in both branches. Only the data differ.
+
+Op 0 issues in cycle 7 because the asymptotic op 0 reads the exponential word
+E, which reaches its context entry in cycle 7.
+
+====  ======  =====  ====  ==================================  ===============================
+Op k  Offset  Cycle  Slot  Taylor branch                       Asymptotic branch
+====  ======  =====  ====  ==================================  ===============================
+0     0       7      0     a = fma(W[M+7], y7, W[M+6])         e = fma(E, y, E)
+1     6       13     6     a = fma(a, y6, W[M+5])              t = mul(T, s0)
+2     12      19     12    a = fma(a, y5, W[M+4])              r = fma(-t, s0, 1)
+3     18      25     18    a = fma(a, y4, W[M+3])              s = fma(s0/2, r, s0)
+4     24      31     24    a = fma(a, y3, W[M+2])              t = mul(T, s)
+5     30      37     30    a = fma(a, y2, W[M+1])              r = fma(-t, s, 1)
+6     36      43     4     F_M = fma(a, y1, W[M])              s = fma(s/2, r, s)
+7     42      49     10    g = fma(E, y8, E)                   t = mul(T, s)
+8     48      55     16    g = fma(g, y7, E)                   r = fma(-t, s, 1)
+9     54      61     22    g = fma(g, y6, E)                   s = fma(s/2, r, s)
+10    60      67     28    g = fma(g, y5, E)                   p = mul(s, s), h = p/2
+11    66      73     2     g = fma(g, y4, E)                   u = fma(-h, h, h)
+12    72      79     8     g = fma(g, y3, E)                   v = mul(e, u)
+13    78      85     14    g = fma(g, y2, E)                   F_0 = fma(C, s, -v)
+14    84      91     20    e = fma(g, y1, E)                   w = fma(1, F_0, -e)
+15    90      97     26    w = fma(2T, F_M, e), m = 8          F_1 = mul(w, h)
+16    97      104    1     x = mul(w, r_8)                     w = fma(3, F_1, -e)
+17    103     110    7     w = fma(2T, x, e), m = 7            F_2 = mul(w, h)
+18    109     116    13    x = mul(w, r_7)                     w = fma(5, F_2, -e)
+19    115     122    19    w = fma(2T, x, e), m = 6            F_3 = mul(w, h)
+20    121     128    25    x = mul(w, r_6)                     w = fma(7, F_3, -e)
+21    127     134    31    w = fma(2T, x, e), m = 5            F_4 = mul(w, h)
+22    133     140    5     x = mul(w, r_5)                     w = fma(9, F_4, -e)
+23    139     146    11    w = fma(2T, x, e), m = 4            F_5 = mul(w, h)
+24    145     152    17    x = mul(w, r_4)                     w = fma(11, F_5, -e)
+25    151     158    23    w = fma(2T, x, e), m = 3            F_6 = mul(w, h)
+26    157     164    29    x = mul(w, r_3)                     w = fma(13, F_6, -e)
+27    163     170    3     w = fma(2T, x, e), m = 2            F_7 = mul(w, h)
+28    169     176    9     x = mul(w, r_2)                     w = fma(15, F_7, -e)
+29    175     182    15    F_0 = fma(2T, x, e), m = 1          F_8 = mul(w, h)
+====  ======  =====  ====  ==================================  ===============================
 
 In the Taylor branch x is the running order. The multiply of step m gives
 F_(m-1) when m <= M, and for m above M the result is discarded and x stays
 F_M. In the asymptotic branch the seed s0 is replaced by s after op 3.
 
-FMA depth, latency and contexts
--------------------------------
+FMA depth and spacing
+---------------------
 
-``bfu_fma`` has four register stages. Its operand registers load at
-the end of the issue cycle t, and ``result`` holds the answer during cycle
-t + 5, where the next dependent op reads it directly. Dependent ops are
-therefore 5 cycles apart, which is the spacing of the schedule. The last op
-issues at S + 145 and its result is ready in cycle S + 150, so the lane
-latency L = |TBD-L| lane cycles is at least S + 150. The lane keeps one
-context (operands, accumulators and outputs) for each evaluation in flight,
-ceil(L/32) = |TBD-contexts| in all.
+``bfu_fma`` has 5 register stages. Its operand registers load at the end of
+the issue cycle t, and ``result`` holds the answer during cycle t + 6, where a
+dependent op issued in that cycle reads it directly. Dependent ops are
+therefore at least 6 cycles apart, and every op of the schedule depends only
+on earlier ops. The FMA has 5 stages and range select 4 because the lane's
+first placement missed 900 ps by about 150 ps in the FMA's first stage and in
+the range select's constant multipliers.
+
+A spacing of 6 alone would repeat the slots after 16 ops, because 6 and 32
+share a factor (16 x 6 = 3 x 32). Ops 16 to 29 therefore issue one cycle later,
+on the odd slots. Op 16 issues 7 cycles after op 15, when op 15's result has
+left the FMA output. In the Taylor branch op 15's result w is written to a
+spare context entry and op 16 reads it from there. In the asymptotic branch
+op 15 gives F_1, which is kept in its output entry and read from there. The
+schedule thus needs no idle slot to keep a result.
+
+Latency and contexts
+--------------------
+
+The last op issues in cycle 182 and its result is ready in cycle 188. The
+result register holds the assembled result in cycle 190, so the lane latency
+is L = 190 lane cycles from the input register to the output register. The
+lane keeps ceil(190/32) = 6 contexts.
+
+Each context holds ten 64-bit entries, and most of them are reused as the
+evaluation goes on. T is later replaced by F_0, the steps (y1, y3, y5, y7)
+and the seed by the outputs, and E by e. The asymptotic branch keeps p in the
+entry of F_8 until op 29 writes F_8.
+
+The 512-bit window register is shared by all contexts. The next evaluation
+reloads it in cycle 37 (its own cycle 5), while op 6 reads it until cycle 43.
+The word of order M, which only op 6 reads, is therefore copied into a free
+entry of the context in cycle 6.
 
 Each lane asserts that two evaluation starts are a multiple of 32 lane cycles
 apart.
@@ -294,24 +345,35 @@ SWITCHOVER and accuracy
 =======================
 
 ``SWITCHOVER`` resets to 24.0, where the table ends. A write is clamped to
-the range from SWITCH_MIN = |TBD-switch-min| (planned 23.0) to 24.0, which is
-where the model shows that both branches meet the accuracy target. A NaN
-write is ignored. Each lane keeps a copy, which the hub writes by broadcast.
+the range from SWITCH_MIN = 23.0 (0x4037000000000000) to 24.0, in which the
+model shows that both branches meet the accuracy target. A NaN write is
+ignored. Each lane keeps a copy, which the hub writes by broadcast.
 
 Taking exp(-T) as zero at and above T = 39.9375 (j = 320 or more) costs at most
 6e-20 in any order.
 
-The model's error sweep covers T from 0 to 1e6 at every order in both
-branches, with the asymptotic branch from SWITCH_MIN upward. The worst errors
-against the exact function are the following:
+The model's error sweep (``model/error_sweep.py``, about 57 s) runs 21,923
+Taylor arguments at each of the 9 orders and 23,312 asymptotic arguments from
+T = 20 up to the largest finite double. It compares the bit-accurate lane
+algorithm with the exact function. The worst absolute errors are the
+following:
 
-======================  ==========================  ==================
-Branch                  Worst absolute error        At T, order
-======================  ==========================  ==================
-Taylor                  |TBD-err-taylor|            |TBD-err-taylor-at|
-Asymptotic              |TBD-err-asym|              |TBD-err-asym-at|
-Bound                   1e-14
-======================  ==========================  ==================
+==================================  ========  ==============================
+Branch, range of T                  Error     Worst case
+==================================  ========  ==============================
+Taylor, below 24                    3.75e-16  T = 5.3125 - 2 ulp, M = 4,
+                                              order 0
+Asymptotic, from 23                 6.84e-15  T = 23.0625 - 1 ulp, order 0
+Asymptotic, from 24                 2.37e-15
+Asymptotic, from 40                 3.5e-17
+Asymptotic, from 22.75              8.96e-15
+Asymptotic with one correction      1.55e-14  Misses the target
+term, 24 to 30
+Bound                               1e-14
+==================================  ========  ==============================
+
+The lowest switchover on a grid of quarter steps that meets 1e-14 is 22.75.
+SWITCH_MIN is set a quarter step higher, at 23.0, to keep a margin.
 
 Reset
 =====
@@ -324,16 +386,21 @@ only on a clock edge. Each clock gate's enable is therefore (own enable or
 reset) and not ``hold``, and ``hold`` itself resets to 0.
 
 A reset clears all evaluations in flight (their results are never
-delivered), the result FIFO, ``hold``, the frame counter, ``SWITCHOVER`` (in
-the hub and all lanes) and ``LANE_ENABLE``. It does not clear the SRAM
-tables. ``arg_ready`` and ``res_valid`` stay low during reset and until all
-lanes are out of reset.
+delivered), the input stage, the result FIFO, ``hold``, the frame counter,
+``SWITCHOVER`` (in the hub and all lanes) and ``LANE_ENABLE``. It does not
+clear the SRAM tables.
 
-The minimum reset length is |TBD-reset-min| cycles of ``clk`` with ``rst_n``
-low (planned 4). It covers the hub's and the lane's reset registers, the cycle
-in which a raised ``hold`` falls in the lane after the hub has cleared it, and
-one more edge on which the gated register groups clear. The lane's FMA
-pipeline holds no control state.
+``arg_ready`` and ``res_valid`` fall in the cycle after the first cycle with
+``rst_n`` low, and rise 3 cycles after ``rst_n`` returns high, when every lane
+is out of reset. A transfer on the edge at the end of the first cycle with
+``rst_n`` low still takes place, and its packet or result is lost.
+
+The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low. The hub
+needs two of them and the lane two more. The hub registers ``rst_n``
+(``rst_q``) and the lane registers it again (``rst_l``). The lane registers
+``hold`` as ``hold`` and ``rst_n`` (``hold_l``), so ``hold_l`` is low from
+the lane's first reset cycle and every gated register group clears in its
+second. The lane's FMA pipeline holds no control state.
 
 Hold and result FIFO
 ====================
@@ -342,14 +409,17 @@ The lanes cannot stall locally. When the FIFO nears full, the hub raises
 ``hold`` from a register (``hold_q``) and sends it on each link. Each lane
 registers it again (``hold_l``) and fans it out to its clock gates from that
 register, because one cycle is too short to cross three lanes and reach some
-200 clock gates. The hub's dispatcher, frame counter, input register and
+200 clock gates. The hub's dispatcher, frame counter and
 stations use a copy delayed by one register (``hold_d``), so the lanes, the
 stations and the dispatcher freeze in the same cycle and keep their state
-through clock gating.
+through clock gating. The input stage is not frozen. It goes on accepting
+packets into its register and spare entry, and only the dispatcher's taking
+from it stops.
 
-The FIFO has 8 entries. The hub raises ``hold`` when |TBD-hold-threshold|
-entries are taken or about to be, so that the 3 results already past the hold
-point always fit. A credit scheme was not used because it needs a FIFO as deep
+The FIFO has 8 entries. The hub raises ``hold`` when the FIFO holds 5 or more
+entries, with 3 free. At most two results can arrive after that level is
+reached, one while ``hold_q`` loads and one while ``hold_d`` follows, so one
+entry is spare. A credit scheme was not used because it needs a FIFO as deep
 as the round trip, about 30 entries of 588 bits. The hub asserts that the FIFO
 never overflows and that at most one capture station is valid in any cycle.
 
@@ -392,9 +462,12 @@ so one load takes |TBD-chain-length| x 5 ns.
 The chains are stitched by the flow. In the RTL the hub's ``scan_out[7:0]``
 and the lanes' ``scan_out`` are tied to 0.
 
-Scan shift opens all clock gates, the SRAMs' included, while their controls
-come from shifting flops. You must treat the tables as lost after a scan
-operation and load them again.
+Scan shift opens every clock gate through its test enable, the SRAMs' gates
+included, while the SRAM controls come from shifting flops. To keep the tables
+through a shift, each SRAM wrapper blocks the chip enable and the write enable
+while ``scan_en`` is high. A capture cycle runs with ``scan_en`` low from the
+shifted state, so it can write the tables. After a scan test with capture
+cycles you must reset the unit and load the tables again.
 
 Floorplan
 =========
@@ -440,8 +513,10 @@ enters on the west edge one band above where it leaves on the east edge, so
 the east-edge pins of slot s line up with the west-edge pins of the next
 lane's slot s - 1 (slot -1 is the own link). A feedthrough is a buffered wire
 with no register, one ``BUFx12f`` for each wire and lane, on M6 over the SRAM
-rows and on M4 and M6 through the band, so that one crossing stays within
-about 70 ps. Half of the 24 slots are unused in this array, and their inputs
+rows and on M4 and M6 through the band. One crossing is budgeted at 110 ps.
+A ``BUFx12f`` across the 184 um lane of the first placement gave about 105 ps
+on M6 and 180 ps with average wires, so the budget holds only while the
+feedthroughs stay on the upper layers. Half of the 24 slots are unused in this array, and their inputs
 are tied to 0 at the top.
 
 ==============================================  =============================
@@ -459,33 +534,44 @@ Link bits entering the hub (8 links)            5,360, 2,680 for each row
 Sizes
 -----
 
-The lane outline follows from the first synthesis at 62% utilization, with
-macros and cells counted over the core. The 16 SRAMs take 16 x 16.72 um x
-42.00 um = 11,236 um^2. The cells take |TBD-lane-cell-area| for
-|TBD-lane-cells| cells, which include the 2,010 feedthrough buffers. The lane
-core is then (cells + 11,236 um^2)/0.62.
+The lane outline follows from synthesis at 62% utilization, with macros and
+cells counted over the core. The 16 SRAMs take 16 x 16.72 um x 42.00 um =
+11,236 um^2. The first synthesis of the lane gave 44,244 cells in 6,279 um^2,
+the 2,010 feedthrough buffers included. The core width is set by a row of
+eight SRAMs, four 8 um pair channels and 8 um at each side, and the height by
+the utilization. The first floorplan came out as follows:
 
-As a planning estimate, 42,000 cells at about 0.15 um^2 each take 6,300 um^2,
-and the lane is about 28,300 um^2, about 168 um square. A row of eight SRAMs is
-134 um wide, which leaves about 34 um for the four pin channels. The two SRAM
-rows take 84 um of the height, which leaves a band of about 84 um.
+==================  ======================  ===========
+Lane outline        Size                    Area
+==================  ======================  ===========
+Core                182.196 x 156.870 um    28,581 um^2
+Die                 184.356 x 159.030 um    29,318 um^2
+==================  ======================  ===========
 
-The top outline is then 2 x 168 + 12 = 348 um high and, at 2.2:1, about 766
-um wide. Four lanes, four channels and the east strip take 732 um, which
-leaves about 34 um for the hub column. The hub's 30,000 planned cells need
-about 4,500 um^2, about 39% of that column. The final outline is
-|TBD-outline| and the lane outline |TBD-lane-outline|.
+These figures are from the first synthesis. The outline is derived again
+after the synthesis of the revised lane (5-stage FMA, 4-stage range select and
+six contexts). The two SRAM rows take 84 um of the core height, which leaves a
+logic band of about 73 um.
 
-A lane's west edge takes 2,680 pins. Over a 168 um edge, M6 offers 2,625
-tracks at 64 nm and M4 offers 1,750 tracks at 48 nm over the band (the SRAMs
-block M1 to M4), 4,375 in all, so the pins use about 61% of them.
+The top's first synthesis gave 18,213 cells of its own (lanes excluded),
+against the 30,000 of the plan. At the lane's average of about 0.14 um^2 per
+cell they take about 2,600 um^2. The top is 2 x 159 + 12 = 330 um high. Four
+lanes, four channels and the east strip take 4 x 184.4 + 5 x 12 = 797 um of
+the width, and the hub column at 45% utilization about 18 um more. With the
+lane of the first synthesis the outline is thus about 815 x 330 um, about
+2.5:1, because the SRAM rows make the lane wider than it is high. The final
+outline is |TBD-outline|.
+
+A lane's west edge takes 2,680 pins. Over the 159 um edge, M6 offers 2,484
+tracks at 64 nm, and M4 offers 1,518 tracks at 48 nm over the band (the SRAMs
+block M1 to M4), 4,002 in all, so the pins use about 67% of them.
 
 Timing budget
 =============
 
 The longest link runs from a dispatch station to a column-3 lane's input
-register, about 550 um through three lanes (12 + 3 x 168 + 3 x 12 um in the
-planning estimate). The hub launches late and the column-3 lane captures
+register, about 600 um through three lanes (12 + 3 x 184 + 3 x 12 um with the
+lane of the first synthesis). The hub launches late and the column-3 lane captures
 early, so this path also takes the adverse skew. At SS the budget is as
 follows:
 
@@ -494,16 +580,16 @@ Item                                        ps
 ==========================================  =======
 Period                                      900
 Clock to output of the station flop         90
-Three feedthrough crossings                 210
+Three feedthrough crossings of 110 ps       330
 Hub and channel wire                        100
 Into the lane, to its input register        40
-Setup of the scan flop                      35
+Setup of the scan flop, about               25
 Setup uncertainty                           27
-Left for skew and OCV                       398
+Left for skew and OCV                       288
 Skew, at most                               120
-5% OCV on the data path (440 ps)            22
+5% OCV on the data path (560 ps)            28
 5% OCV on the unshared clock path (550 ps)  28
-Margin                                      228
+Margin                                      112
 ==========================================  =======
 
 Each link signal, ``hold`` included, ends in a register beside the lane's
