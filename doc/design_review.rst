@@ -7,7 +7,9 @@ after a later change. Each row gives a case that fails under the plan as it
 was, its severity, the fix now in the design or the reason for none, and the
 test or run that covers it. No target was eased. Rows 1 to 12 come from the
 first review and rows A and B from the later one. Rows C and D were found
-afterwards, row D by the first placement of the lane.
+afterwards, row D by the first placement of the lane. Rows E to M were found
+by the review of the revised lane schedule (a 5-stage FMA, op k at
+S + OFFSET(k)). Row F lies outside that change.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ afterwards, row D by the first placement of the lane.
        read is never loaded, and a NaN there reaches every order.
      - Serious
      - exp(-T) is taken as 0 where j would be 320 or more (T at or above
-       39.9375), at a cost of at most 6e-20.
+       39.9375), at a cost of at most 7e-20 (row J).
      - ``directed`` run at T = 39.9375, 39.95, 39.999 and 40.0.
    * - 3
      - The kit's SRAM model ORs a write into the old word and starts at X.
@@ -92,7 +94,7 @@ afterwards, row D by the first placement of the lane.
      - Minor
      - Measure from the first to the last result of the sustained run. The
        goal is 32/``LANES`` cycles for each result.
-     - ``workload`` run, ``FIGURE cycles_per_result``.
+     - ``workload`` run, ``bench_cycles_per_result``.
    * - 10
      - The asymptotic chain is long, so the lane needs more contexts than
        assumed. One term of the exponential correction misses the target at
@@ -156,3 +158,89 @@ afterwards, row D by the first placement of the lane.
      - A budget of 110 ps for each crossing. The longest link then keeps
        about 288 ps for skew and OCV, and 112 ps after them.
      - Flat timing of every link.
+   * - E
+     - The 110 ps crossing budget holds only on M6. In the first lane
+       outline (159 um high) the 84 um of SRAM rows give 1,312 M6 tracks and
+       the 73 um band 1,140, against 2,680 west-edge pins. At least 214
+       feedthrough wires of slots 0 and 1 then run on M4, where a crossing
+       took about 180 ps. A column-3 argument link with two M4 crossings
+       needs 935 ps against 900 ps.
+     - Serious
+     - The lane is made taller. The current floorplan is 184.356 x
+       187.920 um with a band of about 100 um, planned to give about 1,560
+       M6 tracks over the band and 1,312 over the SRAM rows. Feedthrough pins
+       are placed on M6 first. The track counts are planned figures until
+       the next lane run.
+     - Flat timing of the column-3 links at SS with extracted parasitics.
+       Floorplan check of pin layers.
+   * - F
+     - The outline of about 2.2:1 cannot be met with the first lane. At
+       184 x 159 um the top comes to about 2.47:1.
+     - Serious
+     - The taller lane (184.356 x 187.920 um) gives about 2.1 to 2.2:1 with
+       a hub column of 25 to 40 um, four 10.8 um channels and a 10.8 um
+       east strip. The exact outline is |TBD-outline|.
+     - The top's floorplan check.
+   * - G
+     - The window register's timing was given two ways, with the address in
+       cycle 1 and with a reload in cycle 37, which do not agree on when the
+       window register loads.
+     - Minor
+     - One statement that follows the RTL. The SRAMs are read at the end of
+       cycle 4 and the window register loads at the end of cycle 5, so it
+       holds the evaluation's words from cycle 6 to cycle 37. Op 6's word is
+       copied in cycle 6.
+     - ``workload`` and ``random_gaps`` runs (back-to-back Taylor
+       evaluations in one lane).
+   * - H
+     - The wait for a slot was given as at most 32/``LANES`` cycles, which
+       fails below eight lanes. With ``LANES`` = 5 the slots are frame
+       cycles 0, 6, 12, 19 and 25, and the wait can be 7 cycles.
+     - Minor
+     - The bound is ceil(32/``LANES``) cycles.
+     - The slot formula. No run simulates ``LANES`` = 5.
+   * - I
+     - The interface said that no packet is accepted while the unit is
+       held, but the input stage is not held. With ``hold_d`` rising in
+       cycle c and ``arg_valid`` high, packets are accepted at the end of
+       cycle c (input register) and c + 1 (spare entry), and ``arg_ready``
+       falls in cycle c + 2.
+     - Minor
+     - The interface gives exactly this sequence.
+     - ``backpressure`` run.
+   * - J
+     - The bound of 6e-20 for taking exp(-T) as zero from T = 39.9375 is
+       exceeded. The model gives 6.2e-20 at order 4 and 6.92e-20 at
+       order 8.
+     - Minor
+     - The bound is at most 7e-20, stated with those figures.
+     - ``directed`` run at T = 39.9375, 39.95, 39.999 and 40 against 1e-14.
+   * - K
+     - The FIFO depth given for the rejected credit scheme (about 30
+       entries) was stale. The round trip is 3 + 190 + 2 = 195 cycles, so
+       about 49 entries at one result every 4 cycles, with 48 evaluations in
+       flight in eight lanes of six contexts.
+     - Minor
+     - The specification gives the corrected depth. The choice of
+       ``hold`` over credits stands.
+     - None needed, since the figure describes no behaviour of the unit.
+   * - L
+     - The window in which a table write meets a reset was a placeholder.
+       With r the first cycle with ``rst_n`` low, a write that the
+       dispatcher takes in cycle r - 1 or earlier is written, and one taken
+       in cycle r or later is lost, because the lanes are in reset from
+       cycle r + 2. A write accepted earlier but still waiting behind an
+       evaluation under the drain rule (up to about 195 cycles, longer under
+       hold) is lost too.
+     - Minor
+     - The interface gives these cases, says that the outcome of a table
+       write accepted less than its drain time before a reset is not
+       defined, and requires that software does not reset the unit during a
+       table load.
+     - Not tested.
+   * - M
+     - The throughput figure had two names.
+     - Minor
+     - The sign-off figure is ``bench_cycles_per_result``, which the
+       testbench prints as ``FIGURE cycles_per_result``.
+     - ``workload`` run.

@@ -122,11 +122,11 @@ Lane abstract
 ``bfu_lane`` is one hardened master placed eight times, R0 in the north row
 and MX in the south row. The instances are ``u_lane_0`` to ``u_lane_4`` and
 ``g_lane_5.u_lane_5`` to ``g_lane_7.u_lane_7``, because lanes 5 to 7 sit in
-generate blocks for ``LANES`` below 8. The first synthesis gave a die of
-184.356 x 159.030 um (core 182.196 x 156.870 um). The outline is derived again
-from the synthesis of the revised lane. Its LEF blocks
-M1 to M6, so the top routes only on M7 over a lane, and only in the vertical
-direction. Its supply pins are on M6.
+generate blocks for ``LANES`` below 8. The current floorplan gives a die of
+184.356 x 187.920 um (core 182.196 x 185.760 um). It is taller than the first
+outline (159.030 um) so that the feedthrough pins find M6 tracks. Its LEF
+blocks M1 to M6, so the top routes only on M7 over a lane, and only in the
+vertical direction. Its supply pins are on M6.
 
 =================  ============================================================
 Lane edge          Pins
@@ -142,4 +142,5 @@ The east-edge pins of slot s line up with the west-edge pins of the next
 lane's slot s - 1, so neighbouring lanes connect across a channel with straight
 wires. The lane's Liberty model gives each port's budget, and a feedthrough
 arc from each ``ftw_`` input to its ``fte_`` output, or back for the result
-direction, budgeted at 110 ps at SS.
+direction, budgeted at 110 ps at SS. The budget assumes the feedthrough on
+M6, so feedthrough pins take M6 before M4.

@@ -130,7 +130,7 @@ T is NaN (any sign or payload)        count 15, F0 to F8 = 0x7FF8000000000000
 T negative, -Inf included             count 15, F0 to F8 = 0x7FF8000000000000
 T = +Inf                              count M + 1, F0 to F8 = +0
 T = +0 (after the zero rule)          F_m = RN(1/(2m + 1)) from table word 0
-T at or above 39.9375, finite         exp(-T) is taken as 0, within 6e-20
+T at or above 39.9375, finite         exp(-T) is taken as 0, within 7e-20
 T at or above ``SWITCHOVER``          Asymptotic branch
 Any other T                           Taylor branch
 ====================================  ==========================================
@@ -187,8 +187,13 @@ Requests that meet
        stored value.
    * - ``res_ready`` low for any number of cycles
      - Results wait in the 8-entry FIFO. When it nears full the hub holds
-       the lanes and its stations, so no result is lost or reordered,
-       and no packet is accepted while the unit is held.
+       the lanes, its stations and its dispatcher, so no result is lost or
+       reordered. The input stage is not held. If the dispatcher's hold
+       (``hold_d``) rises in cycle c while ``arg_valid`` is high and the
+       input stage is empty, packets are still accepted at the end of cycle
+       c (into the input register) and of cycle c + 1 (into the spare
+       entry), and ``arg_ready`` is low from cycle c + 2. No further packet
+       is accepted until the hold ends.
    * - ``rst_n`` low in mid-traffic
      - The evaluations in flight, the results in the FIFO (the one on
        ``res_data`` included) and the packets waiting in the hub's input
@@ -199,9 +204,16 @@ Requests that meet
        low
      - It takes place, because ``arg_ready`` and ``res_valid`` fall only in
        the next cycle. The packet or the result is lost.
-   * - A table write accepted within |TBD-write-window| cycles before
-       ``rst_n`` falls
-     - The order is free. The word is either written or unchanged.
+   * - A table write and a reset, with r the first cycle with ``rst_n``
+       low
+     - A table write that the dispatcher takes in cycle r - 1 or earlier is
+       written. One taken in cycle r or later is lost, because the lanes are
+       in reset from cycle r + 2. A write that was accepted earlier but
+       still waits behind an evaluation under the drain rule (up to about
+       195 cycles, longer under hold) is lost as well. The outcome of a
+       table write accepted less than its drain time before cycle r is
+       therefore not defined, and you must not reset the unit during a table
+       load.
    * - A packet offered in the first cycle after reset
      - ``arg_ready`` is low, and the packet waits until ``arg_ready`` rises,
        3 cycles after ``rst_n`` rises. It is then processed

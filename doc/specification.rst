@@ -53,9 +53,10 @@ computed with arbitrary precision.
 
 Each lane accepts one evaluation every 32 cycles, so the unit delivers
 ``LANES``/32 results per cycle, one every 4 cycles with eight lanes. The
-testbench measures this as ``bench_cycles_per_result`` from the first to the
-last result of the sustained workload, so that the pipeline fill is not
-counted. The goal is at most 32/``LANES`` = 4.0.
+sign-off figure is ``bench_cycles_per_result``, the cycles for each result
+from the first to the last result of the ``workload`` run, so that the
+pipeline fill is not counted. The testbench prints it as
+``FIGURE cycles_per_result``. The goal is at most 32/``LANES`` = 4.0.
 
 Results leave in dispatch order. The latency of an evaluation is made up as
 follows, with no ``hold`` in between:
@@ -72,8 +73,10 @@ Lane output register to ``res_data``           2, or 3 when the FIFO holds
 =============================================  ==============================
 
 An argument that finds its lane's slot and an empty FIFO is therefore on
-``res_data`` 195 cycles after it is accepted. An argument that waits for its
-lane's slot waits at most 32/``LANES`` cycles with every lane enabled.
+``res_data`` 195 cycles after it is accepted. With every lane enabled, an
+argument waits at most ceil(32/``LANES``) cycles for the next slot. Below
+eight lanes the slots are not evenly spaced. With ``LANES`` = 5 they are frame
+cycles 0, 6, 12, 19 and 25, so the wait can be 7 cycles.
 
 The packets, registers and the outcome of each special case are given in the
 *Boys function unit interface*. In short, the argument port carries
@@ -145,8 +148,8 @@ Range select
 ------------
 
 For a finite T that is +0 or a positive normal number, range select computes
-the following. Its outputs are valid 4 cycles after the lane input register
-holds the evaluation, and the SRAM address leaves in cycle 1.
+the following. Its outputs, the SRAM addresses included, are valid 4 cycles
+after the lane input register holds the evaluation.
 
 * Branch. The asymptotic branch is taken if T >= ``SWITCHOVER`` (FP64
   compare), the Taylor branch otherwise.
@@ -303,10 +306,12 @@ evaluation goes on. T is later replaced by F_0, the steps (y1, y3, y5, y7)
 and the seed by the outputs, and E by e. The asymptotic branch keeps p in the
 entry of F_8 until op 29 writes F_8.
 
-The 512-bit window register is shared by all contexts. The next evaluation
-reloads it in cycle 37 (its own cycle 5), while op 6 reads it until cycle 43.
-The word of order M, which only op 6 reads, is therefore copied into a free
-entry of the context in cycle 6.
+The 512-bit window register is shared by all contexts. The SRAMs are read
+at the end of cycle 4 and the window register loads at the end of cycle 5, so
+it holds an evaluation's words from cycle 6 to cycle 37. The next evaluation
+loads its own words at the end of cycle 37. Ops 0 to 5 (cycles 7 to 37) read
+the window directly. Op 6 issues in cycle 43, so the word of order M, which
+only op 6 reads, is copied into a free entry of the context in cycle 6.
 
 Each lane asserts that two evaluation starts are a multiple of 32 lane cycles
 apart.
@@ -349,8 +354,9 @@ the range from SWITCH_MIN = 23.0 (0x4037000000000000) to 24.0, in which the
 model shows that both branches meet the accuracy target. A NaN write is
 ignored. Each lane keeps a copy, which the hub writes by broadcast.
 
-Taking exp(-T) as zero at and above T = 39.9375 (j = 320 or more) costs at most
-6e-20 in any order.
+Taking exp(-T) as zero at and above T = 39.9375 (j = 320 or more) costs at
+most 7e-20 in any order. The model gives 6.2e-20 at order 4 and 6.92e-20 at
+order 8.
 
 The model's error sweep (``model/error_sweep.py``, about 57 s) runs 21,923
 Taylor arguments at each of the 9 orders and 23,312 asymptotic arguments from
@@ -419,9 +425,11 @@ from it stops.
 The FIFO has 8 entries. The hub raises ``hold`` when the FIFO holds 5 or more
 entries, with 3 free. At most two results can arrive after that level is
 reached, one while ``hold_q`` loads and one while ``hold_d`` follows, so one
-entry is spare. A credit scheme was not used because it needs a FIFO as deep
-as the round trip, about 30 entries of 588 bits. The hub asserts that the FIFO
-never overflows and that at most one capture station is valid in any cycle.
+entry is spare. A credit scheme was not used because its FIFO would have
+to cover the round trip of 3 + 190 + 2 = 195 cycles, about 49 entries of 588
+bits at one result every 4 cycles (eight lanes of six contexts keep 48
+evaluations in flight). The hub asserts that the FIFO never overflows and
+that at most one capture station is valid in any cycle.
 
 Clocking
 ========
@@ -512,12 +520,12 @@ carries the link of the lane in column c + 1 + s of the same row. A slot
 enters on the west edge one band above where it leaves on the east edge, so
 the east-edge pins of slot s line up with the west-edge pins of the next
 lane's slot s - 1 (slot -1 is the own link). A feedthrough is a buffered wire
-with no register, one ``BUFx12f`` for each wire and lane, on M6 over the SRAM
-rows and on M4 and M6 through the band. One crossing is budgeted at 110 ps.
-A ``BUFx12f`` across the 184 um lane of the first placement gave about 105 ps
-on M6 and 180 ps with average wires, so the budget holds only while the
-feedthroughs stay on the upper layers. Half of the 24 slots are unused in this array, and their inputs
-are tied to 0 at the top.
+with no register, one ``BUFx12f`` for each wire and lane. One crossing is
+budgeted at 110 ps. A ``BUFx12f`` across the 184 um lane of the first
+placement gave about 105 ps on M6 and about 180 ps on M4, so the budget holds
+only while the feedthroughs run on M6. Feedthrough pins are therefore given
+M6 tracks first, over the SRAM rows and over the band. Half of the 24 slots
+are unused in this array, and their inputs are tied to 0 at the top.
 
 ==============================================  =============================
 Bus                                             Bits
@@ -534,46 +542,45 @@ Link bits entering the hub (8 links)            5,360, 2,680 for each row
 Sizes
 -----
 
-The lane outline follows from synthesis at 62% utilization, with macros and
-cells counted over the core. The 16 SRAMs take 16 x 16.72 um x 42.00 um =
-11,236 um^2. The first synthesis of the lane gave 44,244 cells in 6,279 um^2,
-the 2,010 feedthrough buffers included. The core width is set by a row of
-eight SRAMs, four 8 um pair channels and 8 um at each side, and the height by
-the utilization. The first floorplan came out as follows:
+The lane's core width is set by a row of eight SRAMs, four 8 um pair
+channels and 8 um at each side. The 16 SRAMs take 16 x 16.72 um x 42.00 um =
+11,236 um^2, and the two SRAM rows take 84 um of the core height. The first
+synthesis of the lane gave 44,244 cells in 6,279 um^2, the 2,010 feedthrough
+buffers included, and at 62% utilization its outline was 159.030 um high.
 
-==================  ======================  ===========
-Lane outline        Size                    Area
-==================  ======================  ===========
-Core                182.196 x 156.870 um    28,581 um^2
-Die                 184.356 x 159.030 um    29,318 um^2
-==================  ======================  ===========
+That outline is too short for the edge pins. A lane's west edge takes 2,680
+pins and its east edge 2,010, and the feedthrough pins need M6 (64 nm pitch),
+because a crossing on M4 misses its budget. The SRAM rows give 1,312 M6
+tracks and the 73 um band of the first outline 1,140, 2,452 in all, so at
+least 214 feedthrough wires of slots 0 and 1 would have run on M4. The lane is
+therefore made taller than its utilization alone would require. The current
+floorplan leaves a band of about 100 um, which is planned to give about 1,560
+M6 tracks, 2,872 with those over the SRAM rows.
 
-These figures are from the first synthesis. The outline is derived again
-after the synthesis of the revised lane (5-stage FMA, 4-stage range select and
-six contexts). The two SRAM rows take 84 um of the core height, which leaves a
-logic band of about 73 um.
+==================  ======================  ======================
+Lane outline        Core                    Die
+==================  ======================  ======================
+First synthesis     182.196 x 156.870 um    184.356 x 159.030 um
+Current floorplan   182.196 x 185.760 um    184.356 x 187.920 um
+==================  ======================  ======================
 
 The top's first synthesis gave 18,213 cells of its own (lanes excluded),
 against the 30,000 of the plan. At the lane's average of about 0.14 um^2 per
-cell they take about 2,600 um^2. The top is 2 x 159 + 12 = 330 um high. Four
-lanes, four channels and the east strip take 4 x 184.4 + 5 x 12 = 797 um of
-the width, and the hub column at 45% utilization about 18 um more. With the
-lane of the first synthesis the outline is thus about 815 x 330 um, about
-2.5:1, because the SRAM rows make the lane wider than it is high. The final
+cell they take about 2,600 um^2. With the current lane the top's core is
+2 x 187.920 + 10.8 = 386.6 um high. Four lanes, four 10.8 um channels and a
+10.8 um east strip take 4 x (184.356 + 10.8) + 10.8 = 791.4 um of the width,
+and the hub column 25 to 40 um more. The outline is thus about 819 to 834 um
+by 389 um, 2.1 to 2.15:1. The lane of the first synthesis gave about 2.47:1,
+because the SRAM rows make a short lane much wider than it is high. The final
 outline is |TBD-outline|.
-
-A lane's west edge takes 2,680 pins. Over the 159 um edge, M6 offers 2,484
-tracks at 64 nm, and M4 offers 1,518 tracks at 48 nm over the band (the SRAMs
-block M1 to M4), 4,002 in all, so the pins use about 67% of them.
 
 Timing budget
 =============
 
 The longest link runs from a dispatch station to a column-3 lane's input
-register, about 600 um through three lanes (12 + 3 x 184 + 3 x 12 um with the
-lane of the first synthesis). The hub launches late and the column-3 lane captures
-early, so this path also takes the adverse skew. At SS the budget is as
-follows:
+register, about 600 um through three lanes (10.8 + 3 x 184.4 + 3 x 10.8 um).
+The hub launches late and the column-3 lane captures early, so this path also
+takes the adverse skew. At SS the budget is as follows:
 
 ==========================================  =======
 Item                                        ps
@@ -591,6 +598,9 @@ Skew, at most                               120
 5% OCV on the unshared clock path (550 ps)  28
 Margin                                      112
 ==========================================  =======
+
+The table assumes every crossing on M6. With two of the three crossings on M4
+at about 180 ps, the path needs about 935 ps against the 900 ps period.
 
 Each link signal, ``hold`` included, ends in a register beside the lane's
 west edge.
@@ -640,8 +650,8 @@ also compares them with the exact function within 1e-14. Each run is chosen by
 ==================  ========================================================
 Run                 What it covers
 ==================  ========================================================
-``workload``        Sustained evaluations at full rate. Prints
-                    ``FIGURE cycles_per_result`` and gives the activity for
+``workload``        Sustained evaluations at full rate. Measures
+                    ``bench_cycles_per_result`` and gives the activity for
                     power
 ``random_gaps``     Random gaps of 1 to 40 cycles in the argument stream at
                     full load, both branches, all orders
