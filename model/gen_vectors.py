@@ -5,6 +5,7 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 import mpmath
 
@@ -19,6 +20,8 @@ RESULT_DIGITS = 147
 EXACT_DIGITS = 144
 TABLE2_POWER = -1
 TARGET = 1e-14
+MIDPOINT_RUNS = 288
+CANCEL_ORDER = 8
 
 
 def bits(x):
@@ -51,8 +54,12 @@ class Stream:
     def __init__(self):
         self.packets = []
         self.tag = 0
+        self.series = set()
 
-    def evaluate(self, value, order):
+    def evaluate(self, value, order, series=False):
+        # Mark evaluations on made-up table words, which have no exact function
+        if series:
+            self.series.add(len(self.packets))
         self.packets.append(evaluate(self.tag, order, value))
         self.tag = (self.tag + 1) & 0xFF
 
@@ -82,13 +89,47 @@ def mixed_argument(rng):
     return 10 ** rng.uniform(math.log10(60), 12)
 
 
+def cancellation_cases():
+    """Window words and arguments whose last F_M series step cancels.
+
+    With every word above order M + 1 at zero, op 6 computes W_(M+1) y + W_M. The
+    words cancel 1 to 96 leading bits of it, or all of them, so that the leading one
+    of the FMA's sum lands on each bit down to bit 9.
+    """
+    cases = []
+    step = -2.0 ** -6
+    for depth in range(53, 97):
+        multiplier = step * (1 + 2.0 ** -(depth - 52))
+        addend = -fp.from_bits(fp.mul(bits(1 + 2.0 ** -52), bits(multiplier)))
+        cases.append((1 + 2.0 ** -52, multiplier, addend))
+    for depth in range(1, 53):
+        cases.append((1.0, step, -step * (1 - 2.0 ** -depth)))
+    cases.append((1.0, step, -step))
+    cases.append((1 + 2.0 ** -20, step * (1 + 2.0 ** -30), -(1 + 2.0 ** -20) * step * (1 + 2.0 ** -30)))
+
+    # Place case k at grid word k + 1, where T = word/8 - y is exact (the deep cases
+    # need the fine steps of small T)
+    placed = []
+    for k, (upper, multiplier, addend) in enumerate(cases):
+        word = k + 1
+        value = Fraction(word, 8) - Fraction(multiplier)
+        assert Fraction(fp.from_bits(bits(float(value)))) == value
+        assert lane.grid_index(bits(float(value))) == (word, bits(multiplier))
+        placed.append((word, bits(float(value)), bits(upper), bits(addend)))
+    return placed
+
+
+def table_write(sram, word, value):
+    return unit.pack_argument(unit.TABLE_WRITE, word, sram, value)
+
+
 # Scenarios
 
 def workload(rng):
     stream = Stream()
     for _ in range(1500):
         stream.evaluate(bits(mixed_argument(rng)), rng.randrange(9))
-    return stream.packets
+    return stream
 
 
 def random_scenario(rng):
@@ -104,7 +145,7 @@ def random_scenario(rng):
         else:
             x = 10 ** rng.uniform(math.log10(60), 300)
         stream.evaluate(bits(x), order)
-    return stream.packets
+    return stream
 
 
 def directed(rng):
@@ -144,7 +185,29 @@ def directed(rng):
     stream.add(write(unit.SWITCHOVER, unit.SWITCHOVER_RESET))
     for value in (below(switch_min), unit.SWITCH_MIN, above(switch_min), below(24.0)):
         stream.evaluate(value, 8)
-    return stream.packets
+
+    # Land near the midpoints, where the step multipliers weigh most, with the
+    # multipliers in either bank of a context
+    for orders in ((5, 6, 7, 8), (0, 1, 2, 3, 4)):
+        for _ in range(MIDPOINT_RUNS):
+            middle = (2 * rng.randrange(8) + 1) / 16
+            stream.evaluate(bits(middle + rng.uniform(-2.0 ** -8, 2.0 ** -8)), rng.choice(orders))
+
+    # Cancel the series step to every depth on every lane, then restore the words
+    cases = cancellation_cases()
+    image = tables.table_image()
+    for word, value, upper, addend in cases:
+        stream.add(table_write(CANCEL_ORDER, word, addend))
+        stream.add(table_write(CANCEL_ORDER + 1, word, upper))
+        for sram in range(CANCEL_ORDER + 2, tables.SRAMS):
+            stream.add(table_write(sram, word, 0))
+    for word, value, upper, addend in cases:
+        for _ in range(8):
+            stream.evaluate(value, CANCEL_ORDER, series=True)
+    for word, value, upper, addend in cases:
+        for sram in range(CANCEL_ORDER, tables.SRAMS):
+            stream.add(table_write(sram, word, image[sram][word]))
+    return stream
 
 
 def config(rng):
@@ -202,7 +265,7 @@ def config(rng):
     stream.add(write(unit.LANE_ENABLE, 0xFF))
     reads()
     burst()
-    return stream.packets
+    return stream
 
 
 def table2(rng):
@@ -212,7 +275,7 @@ def table2(rng):
         stream.evaluate(value, 8)
     for _ in range(300):
         stream.evaluate(bits(mixed_argument(rng)), rng.randrange(9))
-    return stream.packets
+    return stream
 
 
 def reset_post(rng):
@@ -221,7 +284,7 @@ def reset_post(rng):
         stream.add(read(address))
     for _ in range(40):
         stream.evaluate(bits(mixed_argument(rng)), rng.randrange(9))
-    return stream.packets
+    return stream
 
 
 SCENARIOS = [
@@ -256,9 +319,32 @@ def exact_line(value, order, asymptotic, scale_power):
     return [fp.nearest(boys.to_fraction(values[m])) if m <= order else 0 for m in range(lane.TOP_ORDER + 1)]
 
 
-def run_scenario(packets, model, scale_power):
+def series_line(value, order, table):
+    """FP64 nearest the exact Taylor series and downward recursion on the words in the table.
+
+    This stands in for the function where the table holds made-up words.
+    """
+    t = Fraction(fp.from_bits(value))
+    j, y = lane.grid_index(value)
+    y = Fraction(fp.from_bits(y))
+
+    def word(sram, address):
+        return Fraction(fp.from_bits(table[sram][address]))
+
+    sram, address = tables.exp_location(j)
+    e = word(sram, address) * sum(y ** k / math.factorial(k) for k in range(9))
+    current = sum(word(order + k, j) * y ** k / math.factorial(k) for k in range(8))
+    values = [Fraction(0)] * (lane.TOP_ORDER + 1)
+    values[order] = current
+    for m in range(order, 0, -1):
+        current = (2 * t * current + e) / (2 * m - 1)
+        values[m - 1] = current
+    return [fp.nearest(values[m]) if m <= order else 0 for m in range(lane.TOP_ORDER + 1)]
+
+
+def run_scenario(packets, model, scale_power, series=()):
     results, exacts, worst = [], [], 0.0
-    for packet in packets:
+    for index, packet in enumerate(packets):
         kind, tag, order, value = unit.unpack_argument(packet)
         asymptotic = fp.from_bits(value) >= fp.from_bits(model.switchover)
         result = model.process(packet)
@@ -268,7 +354,10 @@ def run_scenario(packets, model, scale_power):
         if kind != unit.EVALUATE:
             exacts.append([0] * (lane.TOP_ORDER + 1))
             continue
-        line = exact_line(value, order, asymptotic, scale_power)
+        if index in series:
+            line = series_line(value, order, model.table)
+        else:
+            line = exact_line(value, order, asymptotic, scale_power)
         exacts.append(line)
         count = result >> 584
         if count <= lane.TOP_ORDER + 1:
@@ -309,9 +398,10 @@ def main():
     failed = False
     for name, generator, scale_power, seed in SCENARIOS:
         rng = random.Random(seed)
-        packets = generator(rng)
+        stream = generator(rng)
+        packets = stream.packets
         model = unit.Unit(images[scale_power], lanes=args.lanes)
-        results, exacts, worst = run_scenario(packets, model, scale_power)
+        results, exacts, worst = run_scenario(packets, model, scale_power, stream.series)
         write_hex(os.path.join(args.out, f"{name}.args.hex"), packets, ARG_DIGITS)
         write_hex(os.path.join(args.out, f"{name}.results.hex"), results, RESULT_DIGITS)
         write_hex(os.path.join(args.out, f"{name}.exact.hex"), [pack_exact(line) for line in exacts], EXACT_DIGITS)
