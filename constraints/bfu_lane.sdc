@@ -48,20 +48,22 @@ set_load 6 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Budget the argument link: hub station 90, hub and channel wire 100, 70 per lane crossed
-set_input_delay {*}$outside -max 400 $own_inputs
+# Budget the argument link: hub station 90, hub and channel wire 100, 110 per lane crossed
+# Own inputs come from the third lane west at worst, feedthrough inputs from the second.
+set_input_delay {*}$outside -max 520 $own_inputs
 set_input_delay {*}$outside -min 0 $own_inputs
-set_input_delay {*}$outside -max 330 $west_inputs
+set_input_delay {*}$outside -max 410 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 473 $east_outputs
+set_output_delay {*}$outside -max 353 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
-# Budget the result link: 70 per lane crossed, channel and hub wire 100
-set_output_delay {*}$outside -max 310 $own_outputs
+# Budget the result link: result register 90 and 40 to the edge, 110 per lane crossed, channel and hub wire 100
+# The own outputs also carry the capture station's setup (30), which the argument side counts inside the lane.
+set_output_delay {*}$outside -max 460 $own_outputs
 set_output_delay {*}$outside -min 0 $own_outputs
-set_input_delay {*}$outside -max 270 $east_inputs
+set_input_delay {*}$outside -max 350 $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max 533 $west_outputs
+set_output_delay {*}$outside -max 413 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
 # Budget scan: the top's port delay plus 150 of channel wire

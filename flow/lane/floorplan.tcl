@@ -53,6 +53,8 @@ source $kit/openRoad/make_tracks.tcl
 
 # Place the SRAM rows: order m runs west to east, 0 to 7 south and 8 to 15 north
 # Each pair is MY then R0, so the two pin edges face the pair's channel.
+# The placer moves each macro by a little, so that its pins lie on their tracks.
+# Backs of neighbouring pairs abut exactly, since a sliver between their M4 obstructions breaks the spacing rule.
 set north_y [expr {$die_margin + floor(($core_height - $sram_height) / $row_height) * $row_height}]
 set south_y $die_margin
 for {set index 0} {$index < 16} {incr index} {
@@ -60,10 +62,12 @@ for {set index 0} {$index < 16} {incr index} {
     if {$column == 0} {
         set x [expr {$die_margin + $side_margin}]
     }
-    set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    if {$column % 2 || $column == 0} {
+        set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    }
     set y [expr {$index < 8 ? $south_y : $north_y}]
     set orientation [expr {$column % 2 ? "R0" : "MY"}]
-    place_macro -macro_name [lindex $srams $index] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [lindex $srams $index] -location [list $x $y] -orientation $orientation
     [$block findInst [lindex $srams $index]] setPlacementStatus FIRM
     set x [expr {$x + $sram_width + ($column % 2 ? 0 : $pair_channel)}]
 }

@@ -2,12 +2,21 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Read the kit
+# Read the kit, with the fast corner too once a stage sets lane_corners
 foreach lef $lef_files {
     read_lef $lef
 }
-foreach lib $liberty_files {
-    read_liberty $lib
+if {[info exists lane_corners]} {
+    define_corners {*}$lane_corners
+    foreach corner $lane_corners {
+        foreach lib [dict get $corner_liberty $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $liberty_files {
+        read_liberty $lib
+    }
 }
 
 # Load the design
@@ -22,20 +31,24 @@ if {[file extension $design_input] eq ".odb"} {
 set MODE func
 read_sdc $sdc_file
 source $kit/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
-# Keep the feedthrough buffers and their wires as they are
+# Keep the feedthrough buffers and their wires as they are, the wires on the upper layers
 # The contract asks for exactly one strong buffer per wire and lane, so repairs may neither remove nor add any.
 set feed_count 0
+set feed_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $feed_master && [string match $feed_scope [$inst getName]]} {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
                 [$iterm getNet] setDoNotTouch 1
+                lappend feed_nets [[$iterm getNet] getName]
             }
         }
         incr feed_count
     }
 }
-puts "open: $feed_count feedthrough buffers kept"
+set_net_routing -layers $feed_layers [get_nets $feed_nets]
+puts "open: $feed_count feedthrough buffers kept, [llength $feed_nets] nets on $feed_layers"

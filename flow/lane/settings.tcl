@@ -6,15 +6,22 @@ set build_dir $::env(LANE_BUILD)
 set sdc_file $::env(LANE_SDC)
 set_thread_count $::env(LANE_THREADS)
 
-# Libraries: SS views of three thresholds, the SRAM last
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Libraries by corner: three thresholds each, the SRAM last
+# The SRAM has one view, which serves every corner under the SDC's wider derate.
+# The fast corner ships two SIMPLE libraries: the older one matches the other corners.
+set corner_liberty {}
+foreach {corner tag} {slow SS typical TT fast FF} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            lappend files [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+        }
+        lappend files [glob $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
     }
-    lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    lappend files $kit/lib/NLDM/fakeram_256x64.lib
+    dict set corner_liberty $corner $files
 }
-lappend liberty_files $kit/lib/NLDM/fakeram_256x64.lib
+set liberty_files [dict get $corner_liberty slow]
 set lef_files [list $kit/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
     lappend lef_files $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -23,7 +30,7 @@ lappend lef_files $kit/lef/fakeram_256x64.lef
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
 
 # Floorplan
-set utilization 0.62
+set utilization 0.55
 set sram_master fakeram_256x64
 set site_name asap7sc7p5t
 set die_margin 1.08
@@ -63,3 +70,18 @@ set scan_inverter INVx2_ASAP7_75t_R
 # Placement
 set place_density 0.62
 set repair_setup_margin 10
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_max_skew 30
+set sram_gate_master ICGx4_ASAP7_75t_SL
+set repair_hold_margin 10
+
+# Global route
+set route_adjustments {M1 0.5 M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
+set feed_layers M4-M6
+
+# Detailed route
+set route_time_limit 2400

@@ -1,0 +1,32 @@
+# Lane repair on routed wires
+
+set lane_corners {slow fast}
+set design_input $::env(LANE_INPUT)
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair setup and hold on extracted wires, routing each round again
+# A round that loses is taken back, so the database never ends worse than the route.
+file mkdir $build_dir/reports
+set drc_report $build_dir/reports/5_3_route_drc.rpt
+set extract_args [list -ext_model_file $kit/rcx_patterns.rules]
+set route_args [list -droute_time_limit $route_time_limit -output_drc $drc_report]
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 -extract_args $extract_args -route_args $route_args
+
+# Count the markers and antennas left, and report timing on extracted wires
+set markers 0
+if {[file exists $drc_report]} {
+    set markers [llength [regexp -all -inline {violation type} [read [open $drc_report]]]]
+}
+puts "route repair: $markers markers"
+set antennas [check_antennas -report_file $build_dir/reports/5_3_antenna.rpt]
+puts "route repair: $antennas antenna violations"
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_stage 5_3
+
+write_db $build_dir/5_3_route_repair.odb
+write_def $build_dir/5_3_route_repair.def
