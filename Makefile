@@ -19,3 +19,23 @@ model-check:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Sign-off groups that CI runs on every landing
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci-function-top ci-function-lane ci-checks
+
+ci-function-top:
+	$(SIGNOFF) run signoff/bfu.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff-bfu
+
+ci-function-lane:
+	$(SIGNOFF) run signoff/bfu_lane.toml --only lock,design,bench --out $(CI_DIR)/signoff-bfu_lane
+
+ci-checks: check-slvt check-transport check-reset-x
+
+CI_STEPS := model-check unit ci-function-top ci-function-lane \
+	lane-place lane-check lane-early top-place top-check top-early ci-checks
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
