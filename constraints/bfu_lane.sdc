@@ -48,22 +48,25 @@ set_load 6 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Budget the argument link: hub station 90, hub and channel wire 100, 110 per lane crossed
-# Own inputs come from the third lane west at worst, feedthrough inputs from the second.
-set_input_delay {*}$outside -max 520 $own_inputs
+# Budget the argument link: hub station 90, hub and channel wire 100, 180 per lane crossed
+# Own inputs come through three lanes at worst, feedthrough inputs through two.
+# A feedthrough arc gets 220 here for 180 at the top, because its ends count from one register's
+# clock arrival, late at the input and early at the output, which costs about 40 that the flat
+# link does not see.
+set_input_delay {*}$outside -max 730 $own_inputs
 set_input_delay {*}$outside -min 0 $own_inputs
-set_input_delay {*}$outside -max 410 $west_inputs
+set_input_delay {*}$outside -max 550 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 353 $east_outputs
+set_output_delay {*}$outside -max 103 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
-# Budget the result link: result register 90 and 40 to the edge, 110 per lane crossed, channel and hub wire 100
+# Budget the result link: result register 90 and 40 to the edge, 180 per lane crossed, channel and hub wire 100
 # The own outputs also carry the capture station's setup (30), which the argument side counts inside the lane.
-set_output_delay {*}$outside -max 460 $own_outputs
+set_output_delay {*}$outside -max 670 $own_outputs
 set_output_delay {*}$outside -min 0 $own_outputs
-set_input_delay {*}$outside -max 350 $east_inputs
+set_input_delay {*}$outside -max 490 $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max 413 $west_outputs
+set_output_delay {*}$outside -max 163 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
 # Budget scan: the top's port delay plus 150 of channel wire

@@ -1,10 +1,13 @@
 include = "signoff/bfu_lane.limits.toml"
 design = "designs/bfu_lane.json"
 
+[vars]
+lane_dir = "build/bfu_lane"
+
 [files]
-synth = "build/bfu_lane/synth.v"
-def = "build/bfu_lane/final/bfu_lane.def"
-gds = "build/bfu_lane/final/bfu_lane.gds"
+synth = "$lane_dir/synth.v"
+def = "$lane_dir/final/bfu_lane.def"
+gds = "$lane_dir/final/bfu_lane.gds"
 
 [[mode]]
 name = "func"
@@ -26,34 +29,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
-# Argument link: hub station 90, hub and channel wire 100, 110 per lane crossed
+# Argument link: hub station 90, hub and channel wire 100, 180 per lane crossed
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.73]
 
 [[timing.port]]
 name = "hold"
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.73]
 
 [[timing.port]]
 name = "arg_*"
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.73]
 
-# Result link: 110 per lane crossed, channel and hub wire 100, capture setup 30
+# Result link: 180 per lane crossed, channel and hub wire 100, capture setup 30
 [[timing.port]]
 name = "res_*"
-output_ns = [0.0, 0.46]
+output_ns = [0.0, 0.67]
 
-# Feedthrough slots: 110 from each edge's arrival to the other
+# Feedthrough slots: 220 from each edge's arrival to the other (180 at the top and the clock pessimism of a lane-level arc)
 [[timing.port]]
 name = "ftw_*"
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.413]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.163]
 
 [[timing.port]]
 name = "fte_*"
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.353]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.103]
 
 # Scan: the top's port delay and 150 of channel wire
 [[timing.port]]
