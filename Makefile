@@ -24,7 +24,12 @@ clean:
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci-function-top ci-function-lane ci-checks
+.PHONY: ci-function-top ci-function-lane ci-checks lane-gate
+
+# Hold the lane's routed slack and router markers to the open items
+lane-gate: lane-final
+	$(PYTHON) scripts/flow_gate.py --level bfu_lane --summary $(BUILD)/bfu_lane/reports/5_3_summary.rpt \
+		--drc $(BUILD)/bfu_lane/reports/5_3_route_drc.rpt
 
 ci-function-top:
 	$(SIGNOFF) run signoff/bfu.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff-bfu
@@ -35,7 +40,8 @@ ci-function-lane:
 ci-checks: check-slvt check-transport check-reset-x
 
 CI_STEPS := model-check unit ci-function-top ci-function-lane \
-	lane-place lane-check lane-early top-place top-check top-early ci-checks
+	lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
+	top-place top-check top-early ci-checks
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
