@@ -44,3 +44,9 @@ set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# In func mode scan_en is 0 and scan_out carries only the last scan flop's functional state, which the specification
+# says no receiver samples. The chains are timed in shift mode against the shift budget.
+if {$sdc_mode eq "func"} {
+    set_false_path -to [get_ports scan_out*]
+}

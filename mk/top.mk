@@ -1,4 +1,4 @@
-# Top build: lane views, synthesis, floorplan and placement into build/bfu
+# Top build: lane views, synthesis, layout, stream and picture into build/bfu
 
 TOP_DIR := $(BUILD)/bfu
 TOP_THREADS := 4
@@ -8,22 +8,30 @@ TOP_SYNTH_SCRIPT := tools/synth_top.tcl
 TOP_RTL := rtl/bfu.sv $(sort $(wildcard rtl/bfu_hub*.sv)) rtl/bfu_clock_gate.sv rtl/bfu_lane.sv
 TOP_FLOW_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/open.tcl $(TOP_SDC)
 
-# Lane views, from the lane's latest stage
-LANE_VIEW_DIR := $(LANE_DIR)/views
-LANE_VIEW_SOURCE ?= $(LANE_DIR)/3_3_detail_place.odb
-LANE_VIEWS := $(LANE_VIEW_DIR)/bfu_lane.lef $(LANE_VIEW_DIR)/bfu_lane_ss.lib
+# Lane views: the lane's routed views once they exist, else views of its latest placed or clock-tree database
+LANE_ROUTED_VIEW_DIR := $(LANE_DIR)/views
+LANE_PLACED_VIEW_DIR := $(LANE_DIR)/views_placed
+LANE_PLACED_SOURCE ?= $(lastword $(wildcard $(addprefix $(LANE_DIR)/,3_3_detail_place.odb 4_1_cts.odb 5_1_global_route.odb)))
+LANE_PLACED_VIEWS := $(LANE_PLACED_VIEW_DIR)/bfu_lane.lef $(LANE_PLACED_VIEW_DIR)/bfu_lane_ss.lib
+TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_ROUTED_VIEW_DIR)/final_views.done),routed,placed)
+TOP_LANE_VIEW_DIR := $(if $(filter routed,$(TOP_LANE_VIEWS)),$(LANE_ROUTED_VIEW_DIR),$(LANE_PLACED_VIEW_DIR))
+TOP_LANE_VIEW_FILES := $(TOP_LANE_VIEW_DIR)/bfu_lane.lef $(TOP_LANE_VIEW_DIR)/bfu_lane_ss.lib
 
 TOP_ENV := TOP_BUILD=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
-	LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) TOP_THREADS=$(TOP_THREADS)
+	LANE_VIEWS=$(abspath $(TOP_LANE_VIEW_DIR)) TOP_THREADS=$(TOP_THREADS)
 
-.PHONY: lane-views top-synth top-floorplan top-place top-cts top-global-route top-check top-force
+.PHONY: lane-views-placed top-synth top-floorplan top-place top-cts top-global-route top-route top-final \
+	top-picture top-check top-early top-force
 
-lane-views: $(LANE_VIEWS)
+lane-views-placed: $(LANE_PLACED_VIEWS)
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_3_scan_swap.odb
 top-place: $(TOP_DIR)/3_3_detail_place.odb
 top-cts: $(TOP_DIR)/4_1_clock_tree.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
+top-route: $(TOP_DIR)/5_2_detail_route.odb
+top-final: $(TOP_DIR)/final/bfu.gds
+top-picture: $(TOP_DIR)/final/bfu.png
 
 # Rewrite a stage's input hash only when the content changed, so dates alone redo nothing
 # $(call top_hash,DIR,STAGE,FILES)
@@ -39,33 +47,35 @@ endef
 
 top-force:
 
-# Lane abstract and SS timing view
+# Lane abstract and SS timing view from the placed lane
+# The lane's database is hashed, not named as a prerequisite, so that this never starts the lane's own stages.
 # The view SDC drops the port drivers, so that the clock driver's delay stays out of every arc.
-$(LANE_VIEW_DIR)/views.inputs: $(LANE_VIEW_SOURCE) top-force
-	$(call top_hash,$(LANE_VIEW_DIR),views,$(LANE_VIEW_SOURCE) $(LANE_SDC) $(TOP_FLOW)/lane_views.tcl $(LANE_FLOW_COMMON))
+$(LANE_PLACED_VIEW_DIR)/views.inputs: top-force
+	@test -n "$(LANE_PLACED_SOURCE)" || { echo "top: no placed lane database in $(LANE_DIR)"; exit 1; }
+	$(call top_hash,$(LANE_PLACED_VIEW_DIR),views,$(LANE_PLACED_SOURCE) $(LANE_SDC) $(TOP_FLOW)/lane_views.tcl $(LANE_FLOW_COMMON))
 
-$(LANE_VIEWS) &: $(LANE_VIEW_DIR)/views.inputs
-	@echo "top: lane views"
-	grep -v '^set_driving_cell' $(LANE_SDC) > $(LANE_VIEW_DIR)/view.sdc
-	LANE_BUILD=$(abspath $(LANE_VIEW_DIR)) LANE_SDC=$(abspath $(LANE_VIEW_DIR))/view.sdc LANE_THREADS=1 \
-		LANE_VIEW_INPUT=$(abspath $(LANE_VIEW_SOURCE)) LANE_VIEW_DIR=$(abspath $(LANE_VIEW_DIR)) LANE_VIEW_CORNER=ss \
-		$(call layout_step,$(TOP_FLOW)/lane_views.tcl) > $(LANE_VIEW_DIR)/logs/views_ss.log 2>&1
+$(LANE_PLACED_VIEWS) &: $(LANE_PLACED_VIEW_DIR)/views.inputs
+	@echo "top: placed lane views from $(notdir $(LANE_PLACED_SOURCE))"
+	grep -v '^set_driving_cell' $(LANE_SDC) > $(LANE_PLACED_VIEW_DIR)/view.sdc
+	LANE_BUILD=$(abspath $(LANE_PLACED_VIEW_DIR)) LANE_SDC=$(abspath $(LANE_PLACED_VIEW_DIR))/view.sdc LANE_THREADS=$(TOP_THREADS) \
+		LANE_VIEW_INPUT=$(abspath $(LANE_PLACED_SOURCE)) LANE_VIEW_DIR=$(abspath $(LANE_PLACED_VIEW_DIR)) LANE_VIEW_CORNER=ss \
+		$(call layout_step,$(TOP_FLOW)/lane_views.tcl) > $(LANE_PLACED_VIEW_DIR)/logs/views_ss.log 2>&1
 
 # Synthesis of the hub with the lanes as blocks
-$(TOP_DIR)/synth.inputs: $(LANE_VIEWS) top-force
-	$(call top_hash,$(TOP_DIR),synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(LANE_VIEW_DIR)/bfu_lane_ss.lib)
+$(TOP_DIR)/synth.inputs: $(TOP_LANE_VIEW_FILES) top-force
+	$(call top_hash,$(TOP_DIR),synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_LANE_VIEW_DIR)/bfu_lane_ss.lib)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 	@echo "top: synthesis"
 	TOP_THREADS=$(TOP_THREADS) $(SYNTH) $(TOP_SYNTH_SCRIPT) $(abspath $(TOP_DIR)) $(TOP_SDC) \
-		$(LANE_VIEW_DIR)/bfu_lane_ss.lib $(TOP_RTL) > $(TOP_DIR)/logs/1_synth.log 2>&1
+		$(TOP_LANE_VIEW_DIR)/bfu_lane_ss.lib $(TOP_RTL) > $(TOP_DIR)/logs/1_synth.log 2>&1
 	@grep -m1 "cells$$" $(TOP_DIR)/synth_cells.txt
 
 # Layout steps, each from the one before
 # $(call top_step,STAGE,SCRIPT,INPUT)
 define top_step
-$(TOP_DIR)/$(1).inputs: $(3) $(LANE_VIEWS) top-force
-	$$(call top_hash,$(TOP_DIR),$(1),$(3) $(LANE_VIEWS) $(TOP_FLOW)/$(2).tcl $(TOP_FLOW_COMMON))
+$(TOP_DIR)/$(1).inputs: $(3) $(TOP_LANE_VIEW_FILES) top-force
+	$$(call top_hash,$(TOP_DIR),$(1),$(3) $(TOP_LANE_VIEW_FILES) $(TOP_FLOW)/$(2).tcl $(TOP_FLOW_COMMON))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).inputs
 	@echo "top: $(1)"
@@ -80,9 +90,41 @@ $(eval $(call top_step,3_2_scan_stitch,scan_stitch,$(TOP_DIR)/3_1_global_place.o
 $(eval $(call top_step,3_3_detail_place,detail_place,$(TOP_DIR)/3_2_scan_stitch.odb))
 $(eval $(call top_step,4_1_clock_tree,clock_tree,$(TOP_DIR)/3_3_detail_place.odb))
 $(eval $(call top_step,5_1_global_route,global_route,$(TOP_DIR)/4_1_clock_tree.odb))
+$(eval $(call top_step,5_2_detail_route,detail_route,$(TOP_DIR)/5_1_global_route.odb))
+$(eval $(call top_step,6_1_final,final,$(TOP_DIR)/5_2_detail_route.odb))
+
+# Stream the final layout with the kit's cells and the lane's own stream
+KLAYOUT ?= klayout
+LANE_GDS := $(LANE_DIR)/final/bfu_lane.gds
+TOP_GDS_INPUTS := $(TOP_DIR)/6_1_final.odb $(TOP_FLOW)/stream.py $(TOP_LANE_VIEW_DIR)/bfu_lane.lef
+
+$(TOP_DIR)/final/bfu.gds.inputs: $(TOP_GDS_INPUTS) top-force
+	$(call top_hash,$(TOP_DIR),final/bfu.gds,$(TOP_GDS_INPUTS) $(wildcard $(LANE_GDS)))
+
+$(TOP_DIR)/final/bfu.gds: $(TOP_DIR)/final/bfu.gds.inputs
+	@echo "top: stream"
+	$(KLAYOUT) -zz -rd design=$(abspath $(TOP_DIR))/final/bfu.def -rd out=$(abspath $@) \
+		-rd lane_lef=$(abspath $(TOP_LANE_VIEW_DIR))/bfu_lane.lef -rd lane_gds=$(abspath $(LANE_GDS)) \
+		-r $(TOP_FLOW)/stream.py > $(TOP_DIR)/logs/6_2_stream.log 2>&1
+	@grep "^stream:" $(TOP_DIR)/logs/6_2_stream.log
+
+# Draw the final layout
+TOP_PICTURE_INPUTS := $(TOP_DIR)/6_1_final.odb $(TOP_FLOW)/picture.tcl
+
+$(TOP_DIR)/final/bfu.png.inputs: $(TOP_PICTURE_INPUTS) top-force
+	$(call top_hash,$(TOP_DIR),final/bfu.png,$(TOP_PICTURE_INPUTS))
+
+$(TOP_DIR)/final/bfu.png: $(TOP_DIR)/final/bfu.png.inputs
+	@echo "top: picture"
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit \
+		$(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/6_3_picture.log 2>&1
 
 # Hold the placed top to its floorplan and scan targets
 top-check: $(TOP_DIR)/3_3_detail_place.odb
 	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_DIR)/3_3_detail_place.def \
-		--lane-lef $(LANE_VIEW_DIR)/bfu_lane.lef --settings $(TOP_FLOW)/settings.tcl \
+		--lane-lef $(TOP_LANE_VIEW_DIR)/bfu_lane.lef --settings $(TOP_FLOW)/settings.tcl \
 		--chains $(TOP_DIR)/scan_chains.txt
+
+# Check constraints and taps before routing
+top-early: $(TOP_DIR)/3_3_detail_place.odb
+	signoff run signoff/bfu.toml --early $(TOP_DIR)/3_3_detail_place.def --out $(BUILD)/signoff-early-top

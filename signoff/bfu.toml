@@ -2,7 +2,7 @@ include = "signoff/bfu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/bfu/synth/bfu.v"
+synth = "build/bfu/synth.v"
 def = "build/bfu/final/bfu.def"
 gds = "build/bfu/final/bfu.gds"
 

@@ -33,7 +33,7 @@ if {[dict size $lane_boxes] != 8} {
     error "clock tree: [dict size $lane_boxes] lane clock pins, expected 8"
 }
 
-# Find the channels from the lanes and the hub fence
+# Find the middle channel, the east strip and the hub's east edge
 set south_top [microns [[dict get $lane_boxes 4] yMax]]
 set north_bottom [microns [[dict get $lane_boxes 0] yMin]]
 set middle_y [expr {($south_top + $north_bottom) / 2}]
@@ -42,75 +42,137 @@ set die_top [microns [$die yMax]]
 set east_x [expr {([microns [[dict get $lane_boxes 3] xMax]] + [microns [$die xMax]] - $die_margin) / 2}]
 set hub_east [microns [[lindex [[$block findRegion hub] getBoundaries] 0] xMax]]
 
-# Lay out the trunk: south down the east strip, then west along the middle channel
-# A buffer stands at each lane column, where it drives the pair of lanes, and at each channel crossing between.
-set points [list [list drop_0 $east_x [expr {$die_top - 6.0}]] \
-    [list drop_1 $east_x [expr {($die_top + $middle_y) / 2}]] \
-    [list turn $east_x $middle_y]]
-for {set column 3} {$column >= 0} {incr column -1} {
-    set box [dict get $lane_boxes $column]
-    lappend points [list column_$column [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $middle_y]
-    lappend points [list crossing_$column [expr {[microns [$box xMin]] - $channel_width / 2}] $middle_y]
+# Read the lane's own tree latency from its timing view
+# The first table entry is taken, since the trunk's taps give the lane pin a sharp edge.
+set view [open $view_dir/bfu_lane_ss.lib]
+set view_text [read $view]
+close $view
+set clock_section [string range $view_text [string first {pin("clk")} $view_text] end]
+foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[0-9.\]+)" $clock_section -> value]} {
+        error "clock tree: the lane view has no ${kind}_clock_tree_path"
+    }
+    set lane_latency($kind) $value
 }
-lappend points [list hub [expr {$hub_east - 4.0}] $middle_y]
+puts [format "clock tree: lane tree %.1f to %.1f ps from its clock pin" $lane_latency(min) $lane_latency(max)]
+
+# Place one clock cell on the row under a point, as the row's orientation asks
+proc place_cell {name master_name x y} {
+    global db block dbu die_margin row_height site_width
+    set row [expr {int(floor(($y - $die_margin) / $row_height))}]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {round(round($x / $site_width) * $site_width * $dbu)}] \
+        [expr {round(($die_margin + $row * $row_height) * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
 
 # Take every sink off the port net
 foreach iterm [concat {*}[dict values $lane_pins] $hub_pins] {
     $iterm disconnect
 }
 
+# Lay out the trunk: down the east strip, then west along the middle channel
+# A buffer stands at each lane column's clock pins, with more between where the stretch exceeds the spacing.
+set stops [list [list drop $east_x [expr {$die_top - 4.0}]]]
+set drop_length [expr {$die_top - 4.0 - $middle_y}]
+set drop_count [expr {int(ceil($drop_length / $clock_trunk_spacing))}]
+for {set step 1} {$step < $drop_count} {incr step} {
+    lappend stops [list drop_$step $east_x [expr {$die_top - 4.0 - $step * $drop_length / $drop_count}]]
+}
+set previous_x $east_x
+set column_x [dict create]
+for {set column 3} {$column >= 0} {incr column -1} {
+    set pin_box [[lindex [dict get $lane_pins $column] 0] getBBox]
+    dict set column_x $column [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+}
+set west_stops {}
+dict for {column x} $column_x {
+    lappend west_stops [list column_$column $x]
+}
+lappend west_stops [list hub [expr {$hub_east - 3.0}]]
+lappend stops [list turn $east_x $middle_y]
+foreach stop $west_stops {
+    lassign $stop name x
+    set gap [expr {$previous_x - $x}]
+    set count [expr {int(ceil($gap / $clock_trunk_spacing))}]
+    for {set step 1} {$step < $count} {incr step} {
+        lappend stops [list ${name}_$step [expr {$previous_x - $step * $gap / $count}] $middle_y]
+    }
+    if {$name ne "hub"} {
+        lappend stops [list $name $x $middle_y]
+    }
+    set previous_x $x
+}
+
 # Place the trunk buffers and chain them from the port
-set trunk_master [$db findMaster $clock_trunk_cell]
 set previous $clock_net
+set trunk_cells {}
 set trunk_nets {}
-set lane_taps {}
-foreach point $points {
-    lassign $point name x y
-    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$name]
-    set row [expr {int(floor(($y - $die_margin) / $row_height))}]
-    $buffer setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $buffer setLocation [expr {round($x / $site_width) * round($site_width * $dbu)}] [expr {round(($die_margin + $row * $row_height) * $dbu)}]
-    $buffer setPlacementStatus PLACED
+set column_nets [dict create]
+foreach stop $stops {
+    lassign $stop name x y
+    set buffer [place_cell clock_trunk_$name $clock_trunk_cell $x $y]
     [$buffer findITerm A] connect $previous
-    set previous [odb::dbNet_create $block clock_trunk_$name]
-    $previous setSigType CLOCK
+    set previous [clock_net clock_trunk_$name]
     [$buffer findITerm Y] connect $previous
+    lappend trunk_cells $buffer
     lappend trunk_nets $previous
     if {[regexp {^column_([0-9])$} $name -> column]} {
-        foreach iterm [dict get $lane_pins $column] {
-            lappend lane_taps [list $iterm $previous]
-        }
+        dict set column_nets $column $previous
     }
 }
+set trunk_end $previous
+
+# Give each column a tap beside its pair of lane pins, on the channel's north half
+set taps [dict create]
+dict for {column trunk_net} $column_nets {
+    set tap [place_cell clock_tap_$column $clock_tap_cell [dict get $column_x $column] [expr {$middle_y + $row_height}]]
+    [$tap findITerm A] connect $trunk_net
+    set tap_net [clock_net clock_tap_$column]
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm [dict get $lane_pins $column] {
+        $iterm connect $tap_net
+    }
+    dict set taps $column $tap
+    lappend trunk_cells $tap
+    lappend trunk_nets $tap_net
+}
+
+# Put the hub's tree root at the hub's east edge
+set root [place_cell clock_hub_root $clock_root_cell [expr {$hub_east - 3.0}] [expr {$middle_y - $row_height}]]
+[$block findGroup hub] addInst $root
+[$root findITerm A] connect $trunk_end
+set root_net [clock_net clock_hub_root]
+[$root findITerm Y] connect $root_net
 foreach iterm $hub_pins {
-    $iterm connect $previous
+    $iterm connect $root_net
 }
+lappend trunk_cells $root
+lappend trunk_nets $trunk_end
+puts "clock tree: trunk of [llength $stops] buffers, [dict size $taps] lane taps, [llength $hub_pins] hub sinks"
 
-# Give each lane its own tap beside its clock pin, so that the lane's pin load stays off the trunk
-set tap_master [$db findMaster $clock_tap_cell]
-foreach tap $lane_taps {
-    lassign $tap iterm trunk_net
-    set lane [$iterm getInst]
-    set pin_box [$iterm getBBox]
-    set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set y [expr {[microns [$pin_box yMin]] > $middle_y ? $north_bottom - 2 * $row_height : $south_top + $row_height}]
-    set row [expr {int(floor(($y - $die_margin) / $row_height))}]
-    set name [regsub -all {[^A-Za-z0-9_]} [$lane getName] _]
-    set buffer [odb::dbInst_create $block $tap_master clock_tap_$name]
-    $buffer setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $buffer setLocation [expr {round($x / $site_width) * round($site_width * $dbu)}] [expr {round(($die_margin + $row * $row_height) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $trunk_net
-    set tap_net [odb::dbNet_create $block clock_tap_$name]
-    $tap_net setSigType CLOCK
-    [$buffer findITerm Y] connect $tap_net
-    $iterm connect $tap_net
+# Pull the hub's clock gates toward the root, halfway across and three quarters of the way up or down
+# A gate's branch is balanced against the latest one anyway, so the gate's own wire from the root is what counts.
+set root_box [$root getBBox]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] gate_x gate_y
+        $inst setLocation [expr {round(($gate_x + [$root_box xMin]) / 2.0)}] [expr {round(($gate_y + 3 * [$root_box yMin]) / 4.0)}]
+    }
 }
-puts "clock tree: trunk of [llength $points] buffers, [llength $hub_pins] hub sinks"
+detailed_placement
 
-# Build the hub's tree below the trunk, the gated branches included
+# Build the hub's tree below its root, the gated branches included
 # Only the listed nets get a tree, so the trunk stays as laid out.
-set tree_nets [list [$previous getName]]
+set tree_nets [list [$root_net getName]]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
@@ -119,12 +181,259 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf $clock_trunk_cell \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 20
+set_wire_rc -clock -layer $clock_tree_layer
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf $clock_root_cell \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 50 -max_skew 20 -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Free the nets from the lanes to the hub for hold repair, as the hub's clock comes last
+# Price the trunk on its own upper layers
+set_wire_rc -clock -layer $clock_trunk_layer
+set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets { $net getName }]]
+estimate_parasitics -placement
+
+# Measure the arrivals at the lane pins, the hub's root and the hub's registers
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+proc lane_pin {column} {
+    global lane_pins
+    set iterm [lindex [dict get $lane_pins $column] 0]
+    return [get_pins "[[$iterm getInst] getName]/clk"]
+}
+set hub_sinks {}
+foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master ne $lane_master && ![string match ICG* $master]} {
+        lappend hub_sinks $pin
+    }
+}
+proc hub_spread {} {
+    global hub_sinks
+    set arrivals [lmap pin $hub_sinks { arrival $pin }]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+# Put a chain of delay buffers ahead of a clock pin, rebuilt whole each time
+proc build_chain {name driver_net load_iterm count x y} {
+    global block clock_delay_cell site_width
+    foreach inst [$block getInsts] {
+        if {[string match ${name}_* [$inst getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
+    $load_iterm disconnect
+    set net $driver_net
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [place_cell ${name}_$index $clock_delay_cell [expr {$x - 1.0 - $index * 4 * $site_width}] $y]
+        [$cell findITerm A] connect $net
+        set net [clock_net ${name}_$index]
+        [$cell findITerm Y] connect $net
+    }
+    $load_iterm connect $net
+}
+
+set root_pin [get_pins clock_hub_root/Y]
+
+# Collect the registers behind a clock net, through the tree's buffers, stopping at clock gates
+proc clock_loads {net} {
+    set loads {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set master [[$iterm getInst] getMaster]
+                if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+                    set output [[$iterm getInst] findITerm Y]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                } else {
+                    lappend loads $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    return $loads
+}
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival [iterm_pin $iterm]]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# Balance the hub's gated branches against each other and against its free registers
+# The tree builder leaves branches behind clock gates unbalanced, so each early branch gets a delay chain ahead of its gate or register.
+proc hub_branches {} {
+    global root_net
+    set branches {}
+    foreach iterm [clock_loads $root_net] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            set sinks [expr {$gated eq "NULL" ? {} : [clock_loads $gated]}]
+            if {[llength $sinks] == 0} {
+                continue
+            }
+            lappend branches [list $iterm $sinks]
+        } else {
+            lappend branches [list $iterm [list $iterm]]
+        }
+    }
+    return $branches
+}
+set branch_chains [dict create]
+set branches [hub_branches]
+set starts [dict create]
+foreach branch $branches {
+    dict set starts [[[lindex $branch 0] getInst] getId] [mean_arrival [lindex $branch 1]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $starts]]
+foreach round {1 2} {
+    foreach branch $branches {
+        lassign $branch iterm sinks
+        set inst [$iterm getInst]
+        set name clock_delay_branch_[$inst getId]
+        set start [dict get $starts [$inst getId]]
+        set built [expr {[dict exists $branch_chains $name] ? [dict get $branch_chains $name] : 0}]
+        set stage [expr {$built ? ([mean_arrival $sinks] - $start) / $built : $clock_delay_guess}]
+        set count [expr {max(0, round(($latest - $start) / $stage))}]
+        if {$count == $built} {
+            continue
+        }
+        dict set branch_chains $name $count
+        set driver_net [expr {$built ? [[[$block findInst ${name}_0] findITerm A] getNet] : [$iterm getNet]}]
+        lassign [$inst getLocation] x y
+        build_chain $name $driver_net $iterm $count [microns $x] [microns $y]
+    }
+    estimate_parasitics -placement
+}
+set branches [hub_branches]
+set means [lmap branch $branches { mean_arrival [lindex $branch 1] }]
+puts [format "clock tree: %d hub branches, %d delay chains, branch means %.1f to %.1f ps" [llength $branches] \
+    [llength [lsearch -all -not [dict values $branch_chains] 0]] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+
+lassign [hub_spread] hub_first hub_last
+set hub_below [expr {($hub_first + $hub_last) / 2 - [arrival $root_pin]}]
+set lane_middle [expr {($lane_latency(min) + $lane_latency(max)) / 2}]
+
+# Aim every lane's registers and the hub's at one middle arrival, as early as the latest part allows
+set natural [dict create]
+dict for {column tap} $taps {
+    dict set natural $column [arrival [lane_pin $column]]
+}
+set register_middle [expr {max([tcl::mathfunc::max {*}[dict values $natural]] + $lane_middle, [arrival $root_pin] + $hub_below)}]
+set lane_target [expr {$register_middle - $lane_middle}]
+set root_target [expr {$register_middle - $hub_below}]
+puts [format "clock tree: hub tree %.1f ps below its root, lane pins aimed at %.1f ps, hub root at %.1f ps" \
+    $hub_below $lane_target $root_target]
+
+# Size each chain from a first guess of the stage delay, then twice more from what it gave
+set stage_delay $clock_delay_guess
+set chains [dict create]
+dict for {column tap} $taps {
+    dict set chains $column [list clock_delay_$column [dict get $column_nets $column] [$tap findITerm A] \
+        [dict get $column_x $column] [expr {$middle_y + $row_height}] $lane_target [lane_pin $column]]
+}
+dict set chains hub [list clock_delay_hub $trunk_end [$root findITerm A] [expr {$hub_east - 3.0}] \
+    [expr {$middle_y - $row_height}] $root_target $root_pin]
+set counts [dict create]
+dict for {key chain} $chains {
+    lassign $chain name driver_net load_iterm x y target pin
+    set start [arrival $pin]
+    set count [expr {max(0, round(($target - $start) / $stage_delay))}]
+    dict set counts $key [list $count $start]
+    build_chain $name $driver_net $load_iterm $count $x $y
+}
+estimate_parasitics -placement
+foreach pass {1 2} {
+    dict for {key chain} $chains {
+        lassign $chain name driver_net load_iterm x y target pin
+        lassign [dict get $counts $key] count start
+        if {$count == 0} {
+            continue
+        }
+        set measured [expr {([arrival $pin] - $start) / $count}]
+        set better [expr {max(0, round(($target - $start) / $measured))}]
+        if {$better != $count} {
+            dict set counts $key [list $better $start]
+            build_chain $name $driver_net $load_iterm $better $x $y
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# Trim each chain by the size of its last cell, which moves its arrival a few ps
+dict for {key chain} $chains {
+    lassign $chain name driver_net load_iterm x y target pin
+    set last NULL
+    foreach iterm [[$load_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+            set last [$iterm getInst]
+        }
+    }
+    if {$last eq "NULL"} {
+        continue
+    }
+    set best_master [$last getMaster]
+    set best_error [expr {abs([arrival $pin] - $target)}]
+    foreach master_name $clock_trim_cells {
+        $last swapMaster [$db findMaster $master_name]
+        set error [expr {abs([arrival $pin] - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_master [$last getMaster]
+        }
+    }
+    $last swapMaster $best_master
+}
+
+# Keep the trunk, taps and chains as built
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|tap|delay|hub_root)} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
+# Report the trunk's arrival at every tap
+proc report_trunk {stream} {
+    global taps lane_pins lane_latency chains root_pin
+    puts $stream [format "%-10s %6s %10s %14s" tap cells "pin ps" "registers ps"]
+    dict for {column tap} $taps {
+        set pin_arrival [arrival [lane_pin $column]]
+        set cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] clock_delay_${column}_*]]
+        foreach iterm [dict get $lane_pins $column] {
+            set lane [[$iterm getInst] getName]
+            puts $stream [format "%-10s %6d %10.1f %6.1f - %5.1f" [regsub {.*\.} $lane {}] $cells $pin_arrival \
+                [expr {$pin_arrival + $lane_latency(min)}] [expr {$pin_arrival + $lane_latency(max)}]]
+        }
+    }
+    lassign [hub_spread] first last
+    set cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] clock_delay_hub_*]]
+    puts $stream [format "%-10s %6d %10.1f %6.1f - %5.1f" hub_root $cells [arrival $root_pin] $first $last]
+}
+file mkdir $build_dir/reports
+set stream [open $build_dir/reports/4_1_trunk.rpt w]
+report_trunk $stream
+close $stream
+report_trunk stdout
+
+# Free the nets from the lanes to the hub for hold repair
 # The lane-to-lane feedthrough nets and the tie nets stay kept.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $lane_master} {
@@ -158,8 +467,11 @@ repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose
 
-# Report clock arrivals at the lanes and the hub
+# Report clock arrivals and timing after the tree
 estimate_parasitics -placement
+set stream [open $build_dir/reports/4_1_trunk_repaired.rpt w]
+report_trunk $stream
+close $stream
 report_clock_skew > $build_dir/reports/4_1_clock_skew.rpt
 report_clock_latency > $build_dir/reports/4_1_clock_latency.rpt
 report_worst_slack -max -digits 1 > $build_dir/reports/4_1_worst_slack.rpt

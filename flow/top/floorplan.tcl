@@ -60,6 +60,71 @@ initialize_floorplan -site $site_name \
     -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $kit/openRoad/make_tracks.tcl
 
+# Find the shift that puts a lane's pins on the top's tracks, searching east and, by sense, north or south
+# The lane's pins lie on its own tracks, which meet the top's only at some origins. Mirrored, the stock M4 and M6
+# tracks can't both meet the lane's pins, so then the layer with the most pins is aligned and the others are reported.
+proc track_shift {inst sense} {
+    global block
+    set samples [dict create]
+    set counts [dict create]
+    foreach iterm [$inst getITerms] {
+        set mpins [[$iterm getMTerm] getMPins]
+        if {[llength $mpins] == 0} {
+            continue
+        }
+        set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        dict incr counts [$layer getName]
+        if {[dict exists $samples [$layer getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set grid [$block findTrackGrid $layer]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set tracks [$grid getGridY]
+            set twice_center [expr {[$box yMin] + [$box yMax]}]
+        } else {
+            set tracks [$grid getGridX]
+            set twice_center [expr {[$box xMin] + [$box xMax]}]
+        }
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        dict set samples [$layer getName] [list [$layer getDirection] $twice_center [lindex $tracks 0] $pitch]
+    }
+    set shifts {}
+    foreach {direction step} [list VERTICAL 1 HORIZONTAL $sense] {
+        set layers [lsort -command [list by_count $counts] [dict keys [dict filter $samples script {name sample} {
+            expr {[lindex $sample 0] eq $direction}
+        }]]]
+        set found ""
+        while {$found eq "" && [llength $layers]} {
+            for {set shift 0} {abs($shift) < 1000} {incr shift $step} {
+                set aligned 1
+                foreach name $layers {
+                    lassign [dict get $samples $name] sample_direction twice_center origin pitch
+                    if {($twice_center + 2 * $shift - 2 * $origin) % (2 * $pitch) != 0} {
+                        set aligned 0
+                    }
+                }
+                if {$aligned} {
+                    set found $shift
+                    break
+                }
+            }
+            if {$found eq ""} {
+                puts "floorplan: [$inst getName] [lindex $layers end] pins stay off the top's tracks"
+                set layers [lrange $layers 0 end-1]
+            }
+        }
+        lappend shifts [expr {$found eq "" ? 0 : $found}]
+    }
+    return $shifts
+}
+proc by_count {counts first second} {
+    return [expr {[dict get $counts $second] - [dict get $counts $first]}]
+}
+
 # Place the lanes: row 0 north in R0, row 1 south in MX, column 0 next to the hub
 set lane_boxes {}
 dict for {index inst} $lanes {
@@ -69,10 +134,18 @@ dict for {index inst} $lanes {
     set y [expr {$row == 0 ? $die_margin + $lane_height + $channel_width : $die_margin}]
     set orientation [expr {$row == 0 ? "R0" : "MX"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    lassign [track_shift $inst [expr {$row == 0 ? -1 : 1}]] shift_x shift_y
+    lassign [$inst getLocation] location_x location_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$location_x + $shift_x}] [expr {$location_y + $shift_y}]
     $inst setPlacementStatus FIRM
-    lappend lane_boxes [list $x $y [expr {$x + $lane_width}] [expr {$y + $lane_height}]]
-    puts [format "floorplan: lane %d at (%.3f, %.3f) %s" $index $x $y $orientation]
+    set box [$inst getBBox]
+    lappend lane_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    puts [format "floorplan: lane %d at (%.3f, %.3f) %s" $index [microns [$box xMin]] [microns [$box yMin]] $orientation]
 }
+
+# Cut the rows under the lanes, so that no row lies there without taps
+cut_rows -halo_width_x 0 -halo_width_y 0
 
 # Fence the hub cells into the west column
 # The region is inclusive, so that repair and clock buffers may join the hub cells there.

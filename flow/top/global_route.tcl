@@ -10,6 +10,15 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -allow_congestion -verbose
 
+# Repair on the routed estimate, legalize and route again
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -allow_congestion -congestion_iterations 100 -verbose
+
 # Time on the routed estimate
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $build_dir/reports/5_1_worst_slack.rpt

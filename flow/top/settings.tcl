@@ -29,7 +29,7 @@ set site_name asap7sc7p5t
 set die_margin 1.08
 set channel_width 10.8
 set east_strip 10.8
-set hub_utilization 0.45
+set hub_utilization 0.20
 set pin_layers {M4 M6}
 set south_pin_layer M5
 set clock_pin_layer M7
@@ -63,11 +63,24 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_inverter INVx2_ASAP7_75t_R
 
 # Clock tree
-set clock_trunk_cell BUFx12f_ASAP7_75t_L
-set clock_tap_cell BUFx16f_ASAP7_75t_L
-set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The trunk is priced and routed on M6 along the channel and M7 down the east strip.
+set clock_trunk_cell BUFx24_ASAP7_75t_L
+set clock_trunk_spacing 200.0
+set clock_trunk_layer M6
+set clock_trunk_layers M6-M7
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_tree_layer M5
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_guess 20.0
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set repair_hold_margin 5
 
 # Placement
 set place_density 0.55
 set repair_setup_margin 10
+
+# Routing and fill
+set route_time_limit 1800
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
