@@ -20,3 +20,6 @@ layout_step = $(PNR) -exit $(1)
 
 # $(call sim_run,FILE_LIST,TOP,SEED): four-state simulation of a file list
 sim_run = $(SIM) sim --threads 2 --build-threads 2 -f $(1) --top $(2) --seed $(3)
+
+# Equivalence checks, lane and top
+include tools/equiv.mk
