@@ -41,7 +41,7 @@ ci-checks: check-slvt check-transport check-reset-x
 
 CI_STEPS := model-check unit ci-function-top ci-function-lane \
 	lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
-	top-place top-check top-early ci-checks
+	top-place top-check top-early ci-checks lane-equiv top-equiv
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
