@@ -11,6 +11,7 @@ module bfu_const_mul #(
 
   localparam int WIDTH = 108;
   localparam int LEVELS = 10;
+  localparam int LOW = 50;
   localparam logic [52:0] CONSTANT_SIGNIFICAND = {1'b1, CONSTANT[51:0]};
   localparam int ROWS = $countones(CONSTANT_SIGNIFICAND);
   localparam logic [12:0] CONSTANT_EXPONENT = {2'b00, CONSTANT[62:52]} - 13'd1023;
@@ -20,7 +21,7 @@ module bfu_const_mul #(
   function automatic int rows_after(input int levels);
     int count = ROWS;
     for (int level = 0; level < levels; level++) begin
-      if (count > 2) begin
+      if (count > 3) begin
         count = count / 3 * 2 + count % 3;
       end
     end
@@ -30,14 +31,26 @@ module bfu_const_mul #(
   logic [52:0]       significand;
   logic [WIDTH-1:0]  partial [0:ROWS-1];
   logic              top_next;
+  logic [12:0]       biased_next;
 
-  logic [WIDTH-1:0]  sum_q;
-  logic [WIDTH-1:0]  carry_q;
+  logic [WIDTH-1:0]  row_q [0:2];
   logic              top_q;
   logic              sign_q;
-  logic [10:0]       exponent_q;
+  logic              zero_q;
+  logic [12:0]       biased_q;
 
+  logic [WIDTH-1:0]  rounding;
+  logic [WIDTH-1:0]  sum;
+  logic [WIDTH-1:0]  carry_row;
   logic [WIDTH-1:0]  rounded;
+
+  logic [WIDTH-1:LOW] upper_q;
+  logic              low_zero_q;
+  logic              top_2q;
+  logic              sign_2q;
+  logic              zero_2q;
+  logic [12:0]       biased_2q;
+
   logic              carry;
   logic              tie;
   logic [51:0]       fraction;
@@ -58,10 +71,10 @@ module bfu_const_mul #(
     end
   end
 
-  // Reduce the rows to a sum and a carry with 3:2 counters
+  // Reduce the rows to three with 3:2 counters
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int INPUTS = rows_after(level);
-    localparam int GROUPS = INPUTS > 2 ? INPUTS / 3 : 0;
+    localparam int GROUPS = INPUTS > 3 ? INPUTS / 3 : 0;
     localparam int OUTPUTS = rows_after(level + 1);
 
     logic [WIDTH-1:0] rows [0:INPUTS-1];
@@ -90,29 +103,47 @@ module bfu_const_mul #(
   // Predict whether the product reaches 2^105
   assign top_next = {53'd0, significand} >= TOP_THRESHOLD;
 
-  // Register the product in carry-save form
+  // Form the exponent before the carry out of the rounding is known
+  assign biased_next = {2'b00, operand[62:52]} + CONSTANT_EXPONENT + {12'd0, top_next};
+
+  // Register the product as three rows
   always_ff @(posedge clk) begin
-    sum_q <= g_level[LEVELS - 1].reduced[0];
-    carry_q <= g_level[LEVELS - 1].reduced[1];
+    for (int row = 0; row < 3; row++) begin
+      row_q[row] <= (row < rows_after(LEVELS)) ? g_level[LEVELS - 1].reduced[row] : '0;
+    end
     top_q <= top_next;
     sign_q <= operand[63];
-    exponent_q <= operand[62:52];
+    zero_q <= operand[62:52] == 11'd0;
+    biased_q <= biased_next;
   end
 
-  // Add sum and carry with half an ulp at the rounding position
-  assign rounded = sum_q + carry_q + (top_q ? WIDTH'(1) << 52 : WIDTH'(1) << 51);
+  // Add the rows with half an ulp at the rounding position
+  assign rounding = top_q ? WIDTH'(1) << 52 : WIDTH'(1) << 51;
+  assign sum = row_q[0] ^ row_q[1] ^ row_q[2];
+  assign carry_row = ((row_q[0] & row_q[1]) | (row_q[0] & row_q[2]) | (row_q[1] & row_q[2])) << 1;
+  assign rounded = sum + carry_row + rounding;
+
+  // Keep the bits above the rounding position and whether those below are zero
+  always_ff @(posedge clk) begin
+    upper_q <= rounded[WIDTH-1:LOW];
+    low_zero_q <= rounded[LOW-1:0] == '0;
+    top_2q <= top_q;
+    sign_2q <= sign_q;
+    zero_2q <= zero_q;
+    biased_2q <= biased_q;
+  end
 
   // Round to nearest even, which clears the last bit of a tie
-  assign carry = top_q ? rounded[106] : rounded[105];
-  assign tie = top_q ? rounded[52:0] == '0 : rounded[51:0] == '0;
-  assign fraction = top_q ? {rounded[104:54], rounded[53] & ~tie} : {rounded[103:53], rounded[52] & ~tie};
+  assign carry = top_2q ? upper_q[106] : upper_q[105];
+  assign tie = low_zero_q & (top_2q ? upper_q[52:LOW] == '0 : upper_q[51:LOW] == '0);
+  assign fraction = top_2q ? {upper_q[104:54], upper_q[53] & ~tie} : {upper_q[103:53], upper_q[52] & ~tie};
 
   // Flush results below the normal range to +0
-  assign biased = {2'b00, exponent_q} + CONSTANT_EXPONENT + {12'd0, top_q} + {12'd0, carry};
-  assign flush = (exponent_q == 11'd0) | biased[12] | (biased == 13'd0);
+  assign biased = biased_2q + {12'd0, carry};
+  assign flush = zero_2q | biased[12] | (biased == 13'd0);
   assign flush_half = flush | (biased == 13'd1);
 
-  assign product = flush ? 64'd0 : {sign_q, biased[10:0], fraction};
-  assign half = flush_half ? 64'd0 : {sign_q, biased[10:0] - 11'd1, fraction};
+  assign product = flush ? 64'd0 : {sign_2q, biased[10:0], fraction};
+  assign half = flush_half ? 64'd0 : {sign_2q, biased[10:0] - 11'd1, fraction};
 
 endmodule

@@ -159,16 +159,34 @@ module bfu_fma (
   end
 
   // Count leading zeros
+  // The count is a binary tree over the field padded to 256 bits. Each node reports whether
+  // its half holds a one and how many zeros lead it, so the depth grows with log2 of the width.
+  localparam int PADDED = 256;
+
+  logic [PADDED-1:0]  padded;
   logic [7:0]         leading_zeros;
 
-  always_comb begin
-    leading_zeros = 8'(FIELD);
-    for (int i = 0; i < FIELD; i++) begin
-      if (s3_magnitude[i]) begin
-        leading_zeros = 8'(FIELD - 1 - i);
+  assign padded = {s3_magnitude, (PADDED - FIELD)'(0)};
+
+  for (genvar level = 0; level <= 8; level++) begin : g_count
+    localparam int NODES = PADDED >> level;
+
+    logic [NODES-1:0] found;
+    logic [7:0]       zeros [0:NODES-1];
+
+    for (genvar node = 0; node < NODES; node++) begin : g_node
+      if (level == 0) begin : g_leaf
+        assign found[node] = padded[node];
+        assign zeros[node] = 8'd0;
+      end else begin : g_pair
+        assign found[node] = g_count[level - 1].found[2 * node + 1] | g_count[level - 1].found[2 * node];
+        assign zeros[node] = g_count[level - 1].found[2 * node + 1] ? g_count[level - 1].zeros[2 * node + 1]
+                           : g_count[level - 1].zeros[2 * node] | 8'(1 << (level - 1));
       end
     end
   end
+
+  assign leading_zeros = g_count[8].found[0] ? g_count[8].zeros[0] : 8'(FIELD);
 
   // Stage 4 registers
   logic [FIELD-2:0]   s4_magnitude;

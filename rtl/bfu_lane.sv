@@ -26,7 +26,7 @@ module bfu_lane (
 );
 
   localparam int CONTEXTS = 6;
-  localparam int SELECT_LATENCY = 4;
+  localparam int SELECT_LATENCY = 5;
 
   // Input stage
   logic        reset;

@@ -3,15 +3,20 @@
 module bfu_lane_operand #(
   parameter int CONTEXTS = 5
 ) (
+  input  logic                    stage_clk,
   input  logic [CONTEXTS-1:0]     context_select,
-  input  logic [1:0]              source,
+  input  logic                    window_read,
   input  logic [3:0]              entry,
   input  logic [2:0]              slot,
+  input  logic                    forward_result,
+  input  logic                    forward_exp,
+  input  logic [640*CONTEXTS-1:0] context_entries,
+  input  logic [511:0]            window,
+  input  logic [63:0]             exp_value,
+  input  logic [1:0]              source,
   input  logic [63:0]             constant_word,
   input  logic [2:0]              scale,
   input  logic                    negate,
-  input  logic [640*CONTEXTS-1:0] context_entries,
-  input  logic [511:0]            window,
   input  logic [63:0]             bypass,
   output logic [63:0]             operand
 );
@@ -19,11 +24,13 @@ module bfu_lane_operand #(
   localparam int ENTRIES = 10;
 
   logic [63:0] entry_value;
+  logic [63:0] staged_next;
+  logic [63:0] staged;
   logic [63:0] base;
   logic [63:0] scaled;
   logic [10:0] exponent;
 
-  // Read one entry of the issuing context
+  // Read one entry of the planned context
   always_comb begin
     entry_value = 64'd0;
     for (int n = 0; n < CONTEXTS; n++) begin
@@ -35,11 +42,29 @@ module bfu_lane_operand #(
     end
   end
 
+  // Stage the entry or window word one cycle ahead of the issue
+  // An entry that is written at the end of this cycle is taken from its write data,
+  // because the register still holds the old word.
+  always_comb begin
+    if (forward_result) begin
+      staged_next = bypass;
+    end else if (forward_exp) begin
+      staged_next = exp_value;
+    end else if (window_read) begin
+      staged_next = window[64*slot +: 64];
+    end else begin
+      staged_next = entry_value;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    staged <= staged_next;
+  end
+
   // Choose the source
   always_comb begin
     case (source)
-      2'd0: base = entry_value;
-      2'd1: base = window[64*slot +: 64];
+      2'd0, 2'd1: base = staged;
       2'd2: base = bypass;
       default: base = constant_word;
     endcase

@@ -93,24 +93,34 @@ module bfu_lane_scheduler #(
   logic       plan_write;
   logic [3:0] plan_write_entry;
 
+  // Staging of context entries
+  logic [CONTEXTS-1:0] result_write;
+  logic [CONTEXTS-1:0] exp_write;
+  logic [CONTEXTS-1:0] save_write;
+  logic [CONTEXTS-1:0] capture;
+  logic                plan_result_write;
+  logic                plan_exp_write;
+  logic                plan_save_write;
+  logic                plan_capture;
+  logic                a_forward_result;
+  logic                a_forward_exp;
+  logic                b_forward_result;
+  logic                b_forward_exp;
+  logic                c_forward_result;
+  logic                c_forward_exp;
+
   // Issue stage
   logic                issue_valid;
   logic [CONTEXTS-1:0] issue_context;
   logic [1:0]          issue_a_source;
-  logic [3:0]          issue_a_entry;
-  logic [2:0]          issue_a_slot;
   logic [4:0]          issue_a_constant;
   logic [2:0]          issue_a_scale;
   logic                issue_a_negate;
   logic [1:0]          issue_b_source;
-  logic [3:0]          issue_b_entry;
-  logic [2:0]          issue_b_slot;
   logic [4:0]          issue_b_constant;
   logic [2:0]          issue_b_scale;
   logic                issue_b_negate;
   logic [1:0]          issue_c_source;
-  logic [3:0]          issue_c_entry;
-  logic [2:0]          issue_c_slot;
   logic [4:0]          issue_c_constant;
   logic [2:0]          issue_c_scale;
   logic                issue_c_negate;
@@ -255,9 +265,10 @@ module bfu_lane_scheduler #(
 
   // Place the contexts
   for (genvar n = 0; n < CONTEXTS; n++) begin : g_context
-    logic result_write;
-
-    assign result_write = writeback_valid[FMA_LATENCY-1] & (writeback_context[FMA_LATENCY-1] == 3'(n));
+    assign result_write[n] = writeback_valid[FMA_LATENCY-1] & (writeback_context[FMA_LATENCY-1] == 3'(n));
+    assign exp_write[n] = stage_valid[EXP_STAGE] & (newest == 3'(n));
+    assign save_write[n] = exp_write[n] & newest_taylor;
+    assign capture[n] = stage_valid[SELECT_LATENCY] & (newest == 3'(n));
     assign retire[n] = context_active[n] & (context_frame[n] == 3'(RETIRE_AGE / FRAME)) & (phase == 5'(RETIRE_AGE % FRAME));
 
     bfu_lane_context u_context (
@@ -269,7 +280,7 @@ module bfu_lane_scheduler #(
       .tag_in(tag),
       .frame_step(phase == 5'd31),
       .retire(retire[n]),
-      .capture(stage_valid[SELECT_LATENCY] & (newest == 3'(n))),
+      .capture(capture[n]),
       .invalid_in(invalid),
       .is_inf_in(is_inf),
       .asymptotic_in(asymptotic),
@@ -280,12 +291,12 @@ module bfu_lane_scheduler #(
       .y5(y5),
       .y7(y7),
       .seed(seed),
-      .exp_write(stage_valid[EXP_STAGE] & (newest == 3'(n))),
+      .exp_write(exp_write[n]),
       .exp_value(exp_value),
-      .save_write(stage_valid[EXP_STAGE] & (newest == 3'(n)) & newest_taylor),
+      .save_write(save_write[n]),
       .save_entry(spare_entry(newest_order)),
       .save_value(save_value),
-      .result_write(result_write),
+      .result_write(result_write[n]),
       .result_entry(writeback_entry[FMA_LATENCY-1]),
       .result(result),
       .active(context_active[n]),
@@ -564,20 +575,14 @@ module bfu_lane_scheduler #(
   always_ff @(posedge plan_clk) begin
     issue_context <= plan_match;
     issue_a_source <= plan_a_source;
-    issue_a_entry <= plan_a_entry;
-    issue_a_slot <= plan_a_slot;
     issue_a_constant <= plan_a_constant;
     issue_a_scale <= plan_a_scale;
     issue_a_negate <= plan_a_negate;
     issue_b_source <= plan_b_source;
-    issue_b_entry <= plan_b_entry;
-    issue_b_slot <= plan_b_slot;
     issue_b_constant <= plan_b_constant;
     issue_b_scale <= plan_b_scale;
     issue_b_negate <= plan_b_negate;
     issue_c_source <= plan_c_source;
-    issue_c_entry <= plan_c_entry;
-    issue_c_slot <= plan_c_slot;
     issue_c_constant <= plan_c_constant;
     issue_c_scale <= plan_c_scale;
     issue_c_negate <= plan_c_negate;
@@ -585,45 +590,92 @@ module bfu_lane_scheduler #(
     issue_write_entry <= plan_write_entry;
   end
 
-  // Select the operands in the issue cycle
+  // Find the entry writes that land at the end of the plan cycle
+  assign plan_result_write = |(plan_match & result_write);
+  assign plan_exp_write = |(plan_match & exp_write);
+  assign plan_save_write = |(plan_match & save_write);
+  assign plan_capture = |(plan_match & capture);
+
+  assign a_forward_result = plan_result_write & (plan_a_source == SOURCE_ENTRY)
+                          & (plan_a_entry == writeback_entry[FMA_LATENCY-1]);
+  assign b_forward_result = plan_result_write & (plan_b_source == SOURCE_ENTRY)
+                          & (plan_b_entry == writeback_entry[FMA_LATENCY-1]);
+  assign c_forward_result = plan_result_write & (plan_c_source == SOURCE_ENTRY)
+                          & (plan_c_entry == writeback_entry[FMA_LATENCY-1]);
+  // Only an entry source names entry 9, so the exponential forward needs no source test
+  assign a_forward_exp = plan_exp_write & (plan_a_entry == 4'd9);
+  assign b_forward_exp = plan_exp_write & (plan_b_entry == 4'd9);
+  assign c_forward_exp = plan_exp_write & (plan_c_entry == 4'd9);
+
+  // Check that no other write meets an entry in the cycle it is staged
+  // The range select capture and the window save have no forward path, which is safe only
+  // while every op of a context plans later than both.
+  always_ff @(posedge clk) begin
+    if (!reset && !hold_l && plan_valid) begin
+      assert (!plan_capture)
+        else $error("op %0d plans in the capture cycle of its context", slot_op);
+      assert (!(plan_save_write
+                && ((plan_a_source == SOURCE_ENTRY && plan_a_entry == spare_entry(newest_order))
+                 || (plan_b_source == SOURCE_ENTRY && plan_b_entry == spare_entry(newest_order))
+                 || (plan_c_source == SOURCE_ENTRY && plan_c_entry == spare_entry(newest_order)))))
+        else $error("op %0d stages the spare entry in the cycle of the window save", slot_op);
+    end
+  end
+
+  // Stage the operands in the plan cycle and select them in the issue cycle
   bfu_lane_operand #(.CONTEXTS(CONTEXTS)) u_operand_a (
-    .context_select(issue_context),
+    .stage_clk(plan_clk),
+    .context_select(plan_match),
+    .window_read(plan_a_source == SOURCE_WINDOW),
+    .entry(plan_a_entry),
+    .slot(plan_a_slot),
+    .forward_result(a_forward_result),
+    .forward_exp(a_forward_exp),
+    .context_entries(context_entries),
+    .window(window),
+    .exp_value(exp_value),
     .source(issue_a_source),
-    .entry(issue_a_entry),
-    .slot(issue_a_slot),
     .constant_word(constant_word(issue_a_constant)),
     .scale(issue_a_scale),
     .negate(issue_a_negate),
-    .context_entries(context_entries),
-    .window(window),
     .bypass(result),
     .operand(operand_a)
   );
 
   bfu_lane_operand #(.CONTEXTS(CONTEXTS)) u_operand_b (
-    .context_select(issue_context),
+    .stage_clk(plan_clk),
+    .context_select(plan_match),
+    .window_read(plan_b_source == SOURCE_WINDOW),
+    .entry(plan_b_entry),
+    .slot(plan_b_slot),
+    .forward_result(b_forward_result),
+    .forward_exp(b_forward_exp),
+    .context_entries(context_entries),
+    .window(window),
+    .exp_value(exp_value),
     .source(issue_b_source),
-    .entry(issue_b_entry),
-    .slot(issue_b_slot),
     .constant_word(constant_word(issue_b_constant)),
     .scale(issue_b_scale),
     .negate(issue_b_negate),
-    .context_entries(context_entries),
-    .window(window),
     .bypass(result),
     .operand(operand_b)
   );
 
   bfu_lane_operand #(.CONTEXTS(CONTEXTS)) u_operand_c (
-    .context_select(issue_context),
+    .stage_clk(plan_clk),
+    .context_select(plan_match),
+    .window_read(plan_c_source == SOURCE_WINDOW),
+    .entry(plan_c_entry),
+    .slot(plan_c_slot),
+    .forward_result(c_forward_result),
+    .forward_exp(c_forward_exp),
+    .context_entries(context_entries),
+    .window(window),
+    .exp_value(exp_value),
     .source(issue_c_source),
-    .entry(issue_c_entry),
-    .slot(issue_c_slot),
     .constant_word(constant_word(issue_c_constant)),
     .scale(issue_c_scale),
     .negate(issue_c_negate),
-    .context_entries(context_entries),
-    .window(window),
     .bypass(result),
     .operand(operand_c)
   );

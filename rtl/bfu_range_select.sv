@@ -81,6 +81,17 @@ module bfu_range_select (
   logic [3:0]  exp_sram_3;
   logic [7:0]  exp_word_3;
 
+  logic        invalid_4;
+  logic        is_inf_4;
+  logic        asymptotic_4;
+  logic [3:0]  order_4;
+  logic [63:0] t_4;
+  logic [63:0] step_4;
+  logic [7:0]  window_word_4;
+  logic        exp_valid_4;
+  logic [3:0]  exp_sram_4;
+  logic [7:0]  exp_word_4;
+
   logic [63:0] third_next;
   logic [63:0] fifth_next;
   logic [63:0] seventh_next;
@@ -178,7 +189,20 @@ module bfu_range_select (
     exp_word_3 <= exp_word_2;
   end
 
-  // Multiply y by the odd reciprocals over the last two stages
+  always_ff @(posedge clk) begin
+    invalid_4 <= invalid_3;
+    is_inf_4 <= is_inf_3;
+    asymptotic_4 <= asymptotic_3;
+    order_4 <= order_3;
+    t_4 <= t_3;
+    step_4 <= step_3;
+    window_word_4 <= window_word_3;
+    exp_valid_4 <= exp_valid_3;
+    exp_sram_4 <= exp_sram_3;
+    exp_word_4 <= exp_word_3;
+  end
+
+  // Multiply y by the odd reciprocals over the last three stages
   bfu_const_mul #(.CONSTANT(C3)) u_third (
     .clk(clk),
     .operand(step_third_q),
@@ -201,27 +225,27 @@ module bfu_range_select (
   );
 
   bfu_rsqrt_seed u_seed (
-    .exponent(t_3[62:52]),
-    .fraction_top(t_3[51:46]),
+    .exponent(t_4[62:52]),
+    .fraction_top(t_4[51:46]),
     .seed(seed_next)
   );
 
   // Register the outputs
   always_ff @(posedge clk) begin
-    invalid <= invalid_3;
-    is_inf <= is_inf_3;
-    asymptotic <= asymptotic_3;
-    order_out <= order_3;
-    t <= t_3;
-    y1 <= step_3;
+    invalid <= invalid_4;
+    is_inf <= is_inf_4;
+    asymptotic <= asymptotic_4;
+    order_out <= order_4;
+    t <= t_4;
+    y1 <= step_4;
     y3 <= third_next;
     y5 <= fifth_next;
     y7 <= seventh_next;
     seed <= seed_next;
-    window_word <= window_word_3;
-    exp_valid <= exp_valid_3;
-    exp_sram <= exp_sram_3;
-    exp_word <= exp_word_3;
+    window_word <= window_word_4;
+    exp_valid <= exp_valid_4;
+    exp_sram <= exp_sram_4;
+    exp_word <= exp_word_4;
   end
 
 endmodule

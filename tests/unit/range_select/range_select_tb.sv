@@ -2,7 +2,7 @@
 
 module range_select_tb;
 
-  parameter int LATENCY = 4;
+  parameter int LATENCY = 5;
   localparam int LINE_BITS = 880;
   localparam int MAX_VECTORS = 65536;
   localparam int MAX_REPORTS = 10;
