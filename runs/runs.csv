@@ -1,5 +1,5 @@
 run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 1,bfu_lane,05d4121,detail_place,-149.1,-283.6,-5.7,n/a,n/a,18705,48532,lane_first_placement.rst
 2,bfu_lane,7828144,route_repair,-105.3,-158.9,19.5,261,0,20526,57580,lane_first_route.rst
-3,bfu,8338f85,global_route,-266.2,-33.0,-16.6,0,n/a,282636,33719,top_clock_trunk.rst
+3,bfu,bbfacfe,global_route,-266.2,-33.0,-16.6,0,n/a,282636,33719,top_clock_trunk.rst
 4,bfu_lane,7828144,signoff,-105.3,-158.9,5.0,n/a,1,34644,57580,lane_signoff_1.rst
