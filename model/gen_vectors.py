@@ -1,6 +1,7 @@
 """Test vector generator"""
 
 import argparse
+import importlib.util
 import math
 import os
 import random
@@ -22,6 +23,13 @@ TABLE2_POWER = -1
 TARGET = 1e-14
 MIDPOINT_RUNS = 288
 CANCEL_ORDER = 8
+ROUNDING_ORDERS = (0, 2, 4, 6, 8)
+ROUNDING_WORD = fp.ONE
+ROUNDING_GRID_WORDS = (1, 7, 100, 191, 192)
+ROUNDING_GRID_CASES = 2
+ROUNDING_DISTANCES = range(0, 50, 2)
+RANGE_SELECT_GENERATOR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "unit",
+                                      "range_select", "gen_vectors.py")
 
 
 def bits(x):
@@ -119,6 +127,116 @@ def cancellation_cases():
     return placed
 
 
+def range_select_generator():
+    """The range select unit bench's generator, for its tie steps."""
+    spec = importlib.util.spec_from_file_location("range_select_vectors", RANGE_SELECT_GENERATOR)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def constructed_significands(constant):
+    """Significands whose product with the constant has a chosen pattern below the rounding point.
+
+    The pattern is a tie, or a tie moved up or down by 2^k, with either value of the last
+    kept bit. Moving by 1 leaves long runs of ones or zeros below the rounding point.
+    """
+    significand = (1 << 52) | fp.fields(constant)[2]
+    shift = (significand & -significand).bit_length() - 1
+    odd = significand >> shift
+    found = []
+    for top in (0, 1):
+        guard = 51 + top
+        for last in (0, 1):
+            for distance in [0] + [sign << k for k in ROUNDING_DISTANCES for sign in (1, -1)]:
+                pattern = (last << (guard + 1)) + (1 << guard) + distance
+                if pattern % (1 << shift):
+                    continue
+
+                # Solve for the step's significand modulo the pattern's width
+                width = guard + 2 - shift
+                low = ((pattern >> shift) * pow(odd, -1, 1 << width)) % (1 << width)
+                for candidate in range(low, 1 << 53, 1 << width):
+                    if candidate >> 52 and (candidate * significand) >> 105 == top:
+                        found.append(candidate)
+    return found
+
+
+def other_rounding(step, constant):
+    """The product's other neighbour, or None when the product is exact."""
+    exact = Fraction(fp.from_bits(step)) * Fraction(fp.from_bits(constant))
+    product = fp.from_bits(fp.mul(step, constant))
+    if Fraction(product) == exact:
+        return None
+    return bits(math.nextafter(product, math.inf if Fraction(product) < exact else -math.inf))
+
+
+def rounding_window(table, word, order):
+    """Zero the window at one word but its top order, so that F_M is the product of the steps."""
+    writes = [(sram, word, 0) for sram in range(order, order + 7)]
+    writes.append((order + 7, word, ROUNDING_WORD))
+    changed = [row[:] for row in table]
+    for sram, address, value in writes:
+        changed[sram][address] = value
+    return writes, changed
+
+
+def shows_rounding(value, order, table, multiplier, constant):
+    """Whether F_M changes when the step product is rounded the other way."""
+    trace = lane.range_select(value, order, unit.SWITCHOVER_RESET)
+    other = other_rounding(trace.y, constant)
+    if other is None:
+        return False
+    sram, address = tables.exp_location(trace.j)
+    trace.e_word = table[sram][address]
+    expected = lane.taylor(trace, table)[order]
+    trace.ops = []
+    trace.steps[multiplier] = other
+    if multiplier == 3:
+        trace.steps[6] = fp.scale2(other, -1)
+    return lane.taylor(trace, table)[order] != expected
+
+
+def rounding_cases(table):
+    """Arguments whose step products y/3, y/5 and y/7 land on or beside a rounding tie.
+
+    Each case is (word, order, value). Below 1/16 the step is -T, so every significand
+    is available there; the grid words take the unit bench's short odd steps, which
+    give exact ties. A case is kept only if the model's F_M shows the product's rounding.
+    """
+    constants = {3: lane.C3, 5: lane.C5, 7: lane.C7}
+    generator = range_select_generator()
+    candidates = []
+    for multiplier, constant in constants.items():
+        for significand in constructed_significands(constant):
+            candidates.append((multiplier, ((fp.BIAS - 6) << 52) | (significand & ((1 << 52) - 1))))
+        taken = {word: 0 for word in ROUNDING_GRID_WORDS}
+        for value in generator.directed_values():
+            if not 0 < value < unit.SWITCHOVER_RESET or fp.is_zero_or_subnormal(value):
+                continue
+            j, step = lane.grid_index(value)
+            if taken.get(j, ROUNDING_GRID_CASES) < ROUNDING_GRID_CASES and generator.is_tie(step, constant):
+                taken[j] += 1
+                candidates.append((multiplier, value))
+
+    # Try the orders in turn and keep the first that shows the rounding
+    cases = []
+    ties = 0
+    for index, (multiplier, value) in enumerate(candidates):
+        j, step = lane.grid_index(value)
+        assert value < unit.SWITCHOVER_RESET and j == int(8 * Fraction(fp.from_bits(value)) + Fraction(1, 2))
+        for shift in range(len(ROUNDING_ORDERS)):
+            order = ROUNDING_ORDERS[(index + shift) % len(ROUNDING_ORDERS)]
+            _, changed = rounding_window(table, j, order)
+            if shows_rounding(value, order, changed, multiplier, constants[multiplier]):
+                cases.append((j, order, value))
+                ties += generator.is_tie(step, constants[multiplier])
+                break
+    print(f"gen_vectors: {len(cases)} of {len(candidates)} rounding cases show the product's rounding, "
+          f"{ties} of them on a tie")
+    return sorted(cases)
+
+
 def table_write(sram, word, value):
     return unit.pack_argument(unit.TABLE_WRITE, word, sram, value)
 
@@ -207,6 +325,22 @@ def directed(rng):
     for word, value, upper, addend in cases:
         for sram in range(CANCEL_ORDER, tables.SRAMS):
             stream.add(table_write(sram, word, image[sram][word]))
+
+    # Round the step products on and beside ties on every lane, carried to F_M by
+    # made-up windows, then restore the words
+    written = set()
+    window = None
+    for word, order, value in rounding_cases(image):
+        if window != (word, order):
+            window = (word, order)
+            writes, _ = rounding_window(image, word, order)
+            for sram, address, data in writes:
+                stream.add(table_write(sram, address, data))
+                written.add((sram, address))
+        for _ in range(8):
+            stream.evaluate(value, order, series=True)
+    for sram, address in sorted(written):
+        stream.add(table_write(sram, address, image[sram][address]))
     return stream
 
 
