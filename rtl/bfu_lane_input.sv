@@ -38,16 +38,18 @@ module bfu_lane_input (
   assign reset = ~rst_l;
 
   // Register the argument link
+  // The link registers load in every cycle without hold, because arg_valid reaches a column-3
+  // lane too late to enable a clock gate; the hub's station changes its data only with a packet.
   bfu_clock_gate u_valid_gate (
     .clk(clk),
-    .enable((arg_valid | in_valid | reset) & ~hold_l),
+    .enable(~hold_l),
     .scan_en(scan_en),
     .gated_clk(valid_clk)
   );
 
   bfu_clock_gate u_data_gate (
     .clk(clk),
-    .enable((arg_valid | reset) & ~hold_l),
+    .enable(~hold_l),
     .scan_en(scan_en),
     .gated_clk(data_clk)
   );
