@@ -5,11 +5,13 @@ Boys function unit design review
 The plan was reviewed against the requirements before design work, and again
 after a later change. Each row gives a case that fails under the plan as it
 was, its severity, the fix now in the design or the reason for none, and the
-test or run that covers it. No target was eased. Rows 1 to 12 come from the
-first review and rows A and B from the later one. Rows C and D were found
-afterwards, row D by the first placement of the lane. Rows E to M were found
-by the review of the revised lane schedule (a 5-stage FMA, op k at
-S + OFFSET(k)). Row F lies outside that change.
+test or run that covers it. No target was eased, and row N records one that
+is missed. Rows 1 to 12 come from the first review and rows A and B from the
+later one. Rows C and D were found afterwards, row D by the lane's placement
+and routing. Rows E to M were found by the review of the revised lane
+schedule (a 5-stage FMA, op k at S + OFFSET(k)). Row F lies outside that
+change. Row N was found by the lane's first route, row O by the top's
+detailed route and row P by the lane's clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +102,7 @@ S + OFFSET(k)). Row F lies outside that change.
        assumed. One term of the exponential correction misses the target at
        T = 24.
      - Minor
-     - ceil(L/32) contexts, 6 at L = 190. F_0 keeps two correction terms.
+     - ceil(L/32) contexts, 6 at L = 191. F_0 keeps two correction terms.
      - Model error sweep over T from 20 to the largest double at every
        order (one term gives 1.55e-14 over T from 24 to 30). ``directed``
        run at T = 24 and just below.
@@ -126,7 +128,8 @@ S + OFFSET(k)). Row F lies outside that change.
        its own run's power by default, which includes its SRAMs (2 mW each
        by the lane's limits) and its logic at the workload. The top's run
        must show each lane's power.
-     - The top's IR-drop run (|TBD-ir-top|).
+     - The top's IR-drop run, not yet run. The lane's own run gives
+       54.85 mW and 0.76% IR drop (run 4, runs/lane_signoff_1.rst).
    * - B
      - The port delays (315 ps and 405 ps) are given against ``core_clk`` at
        the corner port and ignore the neighbours' insertion delay. With
@@ -152,12 +155,16 @@ S + OFFSET(k)). Row F lies outside that change.
    * - D
      - The plan gives 70 ps for each feedthrough crossing. One ``BUFx12f``
        across the 184 um lane of the first placement gave about 105 ps on
-       M6 and 180 ps with average wires. The longest link takes three
-       crossings.
-     - Minor
-     - A budget of 110 ps for each crossing. The longest link then keeps
-       about 288 ps for skew and OCV, and 112 ps after them.
-     - Flat timing of every link.
+       M6 (run 1), and the routed lane 174 ps: 34 ps in the buffer and
+       134 ps in a 229 um wire with the band jog (run 2). The longest link
+       takes three crossings.
+     - Serious
+     - The budget went from 70 to 110 ps after placement and to 180 ps
+       after routing. The lane's SDC gives each arc 220 ps, because an arc
+       timed at lane level pays about 40 ps of clock pessimism. The longest
+       link keeps 90 + 100 + 3 x 180 + 40 + 25 + 27 = 822 ps, so 78 ps
+       remain for skew and OCV, against 61 ps of measured skew (run 3).
+     - Flat timing of every link, not yet run.
    * - E
      - The 110 ps crossing budget holds only on M6. In the first lane
        outline (159 um high) the 84 um of SRAM rows give 1,312 M6 tracks and
@@ -166,30 +173,29 @@ S + OFFSET(k)). Row F lies outside that change.
        took about 180 ps. A column-3 argument link with two M4 crossings
        needs 935 ps against 900 ps.
      - Serious
-     - The lane is made taller. The current floorplan is 184.356 x
-       187.920 um with a band of about 100 um, planned to give about 1,560
-       M6 tracks over the band and 1,312 over the SRAM rows. Feedthrough pins
-       are placed on M6 first. The track counts are planned figures until
-       the next lane run.
+     - The lane is made taller, 184.356 x 187.920 um at 55% (row N).
+       Feedthrough pins are placed on M6 first. The routed crossing is
+       174 ps (row D).
      - Flat timing of the column-3 links at SS with extracted parasitics.
        Floorplan check of pin layers.
    * - F
      - The outline of about 2.2:1 cannot be met with the first lane. At
        184 x 159 um the top comes to about 2.47:1.
      - Serious
-     - The taller lane (184.356 x 187.920 um) gives about 2.1 to 2.2:1 with
-       a hub column of 25 to 40 um, four 10.8 um channels and a 10.8 um
-       east strip. The exact outline is |TBD-outline|.
+     - The taller lane (184.356 x 187.920 um), a hub column of 49.734 um at
+       20% fence utilization, four 10.8 um channels and a 10.8 um east strip
+       give 843.318 x 388.800 um, 2.17:1 (run 3,
+       runs/top_clock_trunk.rst).
      - The top's floorplan check.
    * - G
      - The window register's timing was given two ways, with the address in
        cycle 1 and with a reload in cycle 37, which do not agree on when the
        window register loads.
      - Minor
-     - One statement that follows the RTL. The SRAMs are read at the end of
-       cycle 4 and the window register loads at the end of cycle 5, so it
-       holds the evaluation's words from cycle 6 to cycle 37. Op 6's word is
-       copied in cycle 6.
+     - One statement that follows the RTL. With range select at 5 stages
+       the SRAMs are read at the end of cycle 5 and the window register
+       loads at the end of cycle 6, so it holds the evaluation's words from
+       cycle 7 to cycle 38. Op 6's word is copied in cycle 7.
      - ``workload`` and ``random_gaps`` runs (back-to-back Taylor
        evaluations in one lane).
    * - H
@@ -217,7 +223,7 @@ S + OFFSET(k)). Row F lies outside that change.
      - ``directed`` run at T = 39.9375, 39.95, 39.999 and 40 against 1e-14.
    * - K
      - The FIFO depth given for the rejected credit scheme (about 30
-       entries) was stale. The round trip is 3 + 190 + 2 = 195 cycles, so
+       entries) was stale. The round trip is 3 + 191 + 2 = 196 cycles, so
        about 49 entries at one result every 4 cycles, with 48 evaluations in
        flight in eight lanes of six contexts.
      - Minor
@@ -230,7 +236,7 @@ S + OFFSET(k)). Row F lies outside that change.
        dispatcher takes in cycle r - 1 or earlier is written, and one taken
        in cycle r or later is lost, because the lanes are in reset from
        cycle r + 2. A write accepted earlier but still waiting behind an
-       evaluation under the drain rule (up to about 195 cycles, longer under
+       evaluation under the drain rule (up to about 196 cycles, longer under
        hold) is lost too.
      - Minor
      - The interface gives these cases, says that the outcome of a table
@@ -244,3 +250,34 @@ S + OFFSET(k)). Row F lies outside that change.
      - The sign-off figure is ``bench_cycles_per_result``, which the
        testbench prints as ``FIGURE cycles_per_result``.
      - ``workload`` run.
+   * - N
+     - At the required 62% starting utilization the lane (184.356 x
+       159.030 um) overflowed global routing on 21,302 edges, with the
+       feedthrough wires taking 74% of M6 (run 2,
+       runs/lane_first_route.rst).
+     - Serious
+     - None that meets the requirement. The M6 tracks for 2,010
+       feedthrough wires in four bands set the lane's height, so the lane
+       starts at 55% in 184.356 x 187.920 um. The specification states the
+       miss.
+     - The floorplan check and the lane's routing (261 edges over after
+       global route, no marker after detailed route, run 2).
+   * - O
+     - The top's detailed route stopped with DRT-0073 on 3,122 pins of the
+       four south-row lanes. Mirrored in MX, a lane's M6 pins cannot lie on
+       the kit's M6 tracks while its M4 pins lie on M4's (run 3).
+     - Serious
+     - The M6 tracks of the lane and the top are at a 20 nm offset instead
+       of the kit's 16 nm. North-row lane origins are multiples of 192 nm,
+       and a south-row lane's origin plus the lane height is 168 mod
+       192 nm.
+     - The top's detailed route, not yet run with the new tracks.
+   * - P
+     - With 180 ps crossings, ``arg_valid`` reaches a column-3 lane 730 ps
+       after the clock, too late to enable the input register's clock gate.
+       The lane after its clock tree missed by 124 ps on that path.
+     - Serious
+     - The link registers (valid and data) load in every cycle without
+       ``hold`` and are gated by ``hold`` alone. The hub's station changes
+       its data only with a packet, so the registers hold the same values.
+     - The lane unit bench and all eight testbench runs.

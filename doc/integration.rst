@@ -38,7 +38,7 @@ Transport, port to lane      3 cycles, 4 through the input stage's
                              spare entry (limit 4)
 Transport, lane to port      2 cycles, 3 when the FIFO holds results
                              (limit 4)
-Latency, no wait             195 cycles from acceptance to ``res_data``
+Latency, no wait             196 cycles from acceptance to ``res_data``
 ===========================  ===============================================
 
 The delays are referenced to the clock at the port registers, after the
@@ -50,8 +50,12 @@ Clock and reset
 ===============
 
 ``clk`` enters at the northeast corner. The insertion delay from that pin to
-any flop or SRAM clock pin is at most 650 ps, and the skew across both levels
-at most 120 ps. The unit has no other clock and no asynchronous input.
+any flop or SRAM clock pin must be at most 650 ps, and the skew across both
+levels at most 120 ps. On the top's placement-level wire estimates the
+insertion delay is 881 ps, which misses the limit, and the skew 61 ps
+(run 3, runs/top_clock_trunk.rst). Until it is met, the unit's port registers
+see the clock about 230 ps later than a neighbour's registers at 650 ps. The
+unit has no other clock and no asynchronous input.
 
 ``rst_n`` is synchronous and active low. You must hold it low for at least
 4 clock cycles while ``clk`` runs. ``arg_ready`` and ``res_valid`` fall in the
@@ -74,8 +78,9 @@ Chains              Scan flops of
 8 + 4k + c          Chain c (0 to 3) of lane k
 ==================  ========================================
 
-Scan shift runs at 200 MHz with ``scan_en`` high. The longest chain has
-|TBD-chain-length| flops. ``scan_en`` is also the test enable of all clock
+Scan shift runs at 200 MHz with ``scan_en`` high. Each lane chain has about
+2,120 flops (run 4, runs/lane_signoff_1.rst) and each hub chain 1,290
+(run 3), so one load takes about 10.6 us. ``scan_en`` is also the test enable of all clock
 gates. The SRAM wrappers block their chip and write enables while ``scan_en``
 is high, so shift keeps the tables, but a capture cycle can write them.
 Reload the tables after a scan test.
@@ -87,14 +92,17 @@ The supply nets are ``VDD`` and ``VSS``. The top's grid is on M7 to M9 and
 is fed from bumps taken as one for each rail every 50 um on the M9 straps.
 The unit's static IR drop is at most 3% for each rail, 1% in the lanes and 2%
 in the top. The SRAMs are taken as 2 mW each at full rate, an estimate,
-256 mW for the unit. The unit's total power at the sustained workload is
-|TBD-power-total|.
+256 mW for the unit. A lane draws 54.85 mW at the sustained workload, of
+which its SRAMs draw 35.5 mW (run 4), so the eight lanes draw about 439 mW.
+The hub's power and the unit's total are not yet measured, and the top's
+IR-drop run has not yet been run.
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views (|TBD-views-target|) from a clean
-checkout. Figures that rest on the SRAM's typical-only Liberty model are
+The Makefile's ``views`` target is meant to build the hand-off views from a
+clean checkout. It has no steps yet, so the top's views are not yet built.
+The lane's views come from ``make lane-views``. Figures that rest on the SRAM's typical-only Liberty model are
 estimates.
 
 =======================  ====================================================
@@ -122,9 +130,12 @@ Lane abstract
 ``bfu_lane`` is one hardened master placed eight times, R0 in the north row
 and MX in the south row. The instances are ``u_lane_0`` to ``u_lane_4`` and
 ``g_lane_5.u_lane_5`` to ``g_lane_7.u_lane_7``, because lanes 5 to 7 sit in
-generate blocks for ``LANES`` below 8. The current floorplan gives a die of
-184.356 x 187.920 um (core 182.196 x 185.760 um). It is taller than the first
-outline (159.030 um) so that the feedthrough pins find M6 tracks. Its LEF
+generate blocks for ``LANES`` below 8. The die is 184.356 x 187.920 um
+(core 182.196 x 185.760 um) at 55% starting utilization. It is taller than
+the 159.030 um of 62% utilization because the feedthrough wires need the M6
+tracks. The lane's M6 tracks are at a 20 nm offset in their 64 nm pitch, as
+are the top's, so that the south-row lanes, mirrored in MX, have both their
+M4 and M6 pins on the top's tracks. Its LEF
 blocks M1 to M6, so the top routes only on M7 over a lane, and only in the
 vertical direction. Its supply pins are on M6.
 
@@ -142,5 +153,6 @@ The east-edge pins of slot s line up with the west-edge pins of the next
 lane's slot s - 1, so neighbouring lanes connect across a channel with straight
 wires. The lane's Liberty model gives each port's budget, and a feedthrough
 arc from each ``ftw_`` input to its ``fte_`` output, or back for the result
-direction, budgeted at 110 ps at SS. The budget assumes the feedthrough on
-M6, so feedthrough pins take M6 before M4.
+direction, budgeted at 220 ps at SS. That is the top's 180 ps for a
+crossing plus about 40 ps of clock pessimism that an arc timed at lane level
+pays. Feedthrough pins take M6 before M4.

@@ -210,7 +210,7 @@ Requests that meet
        written. One taken in cycle r or later is lost, because the lanes are
        in reset from cycle r + 2. A write that was accepted earlier but
        still waits behind an evaluation under the drain rule (up to about
-       195 cycles, longer under hold) is lost as well. The outcome of a
+       196 cycles, longer under hold) is lost as well. The outcome of a
        table write accepted less than its drain time before cycle r is
        therefore not defined, and you must not reset the unit during a table
        load.
@@ -301,6 +301,6 @@ every cycle that follows one with ``hold`` and ``rst_n`` both high at its
 pins, and all its registers keep their state, ``res_valid`` and ``res_data``
 included. The driver must freeze its stations in the same cycles, so a packet
 or a result counts once. With that, ``res_valid`` is high for one lane cycle,
-L = 190 lane cycles after the evaluation was in the lane's input register. A
+L = 191 lane cycles after the evaluation was in the lane's input register. A
 reset of at least 2 cycles at the lane's pin clears all evaluations in flight
 and sets the lane's ``SWITCHOVER`` to 24.0. The tables keep their contents.

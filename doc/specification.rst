@@ -67,13 +67,13 @@ Path                                           Cycles
 Argument port to the lane input register       3, or 4 when the argument
                                                waited in the input stage's
                                                spare entry
-Lane input register to lane output register    L = 190
+Lane input register to lane output register    L = 191
 Lane output register to ``res_data``           2, or 3 when the FIFO holds
                                                earlier results
 =============================================  ==============================
 
 An argument that finds its lane's slot and an empty FIFO is therefore on
-``res_data`` 195 cycles after it is accepted. With every lane enabled, an
+``res_data`` 196 cycles after it is accepted. With every lane enabled, an
 argument waits at most ceil(32/``LANES``) cycles for the next slot. Below
 eight lanes the slots are not evenly spaced. With ``LANES`` = 5 they are frame
 cycles 0, 6, 12, 19 and 25, so the wait can be 7 cycles.
@@ -123,7 +123,7 @@ Input stage            Lane input register, decode of evaluations, table
                        ``rst_n`` registers
 Range select           Special values, branch, grid index, step, step
                        multipliers and the reciprocal square root seed,
-                       4 register stages
+                       5 register stages
 Table                  16 SRAMs, read as an eight-order window and one
                        exponential word
 FMA                    One FP64 FMA with 5 register stages, one operation
@@ -148,7 +148,7 @@ Range select
 ------------
 
 For a finite T that is +0 or a positive normal number, range select computes
-the following. Its outputs, the SRAM addresses included, are valid 4 cycles
+the following. Its outputs, the SRAM addresses included, are valid 5 cycles
 after the lane input register holds the evaluation.
 
 * Branch. The asymptotic branch is taken if T >= ``SWITCHOVER`` (FP64
@@ -220,7 +220,7 @@ Operation list and modulo schedule
 
 Both branches have 30 operations, op 0 to op 29. Op k of an evaluation issues
 in lane cycle S + OFFSET(k), counted from the cycle in which the evaluation is
-in the lane input register, with S = 7 and
+in the lane input register, with S = 8 and
 
 * OFFSET(k) = 6k for k = 0 to 15,
 * OFFSET(k) = 6k + 1 for k = 16 to 29.
@@ -232,42 +232,48 @@ the same slot, and the 30 slots are distinct. Slots 21 and 27 stay idle.
 Evaluations therefore never meet on the FMA. The schedule is the same at every
 order M from 0 to 8 and in both branches. Only the data differ.
 
-Op 0 issues in cycle 7 because the asymptotic op 0 reads the exponential word
-E, which reaches its context entry in cycle 7.
+Each operand reads its context entry, or the window, into a staging register
+in the cycle before issue. Op 0 issues in cycle 8 because the asymptotic op 0
+reads the exponential word E, which is written into its context entry at the
+end of cycle 7. Two reads fall in the cycle of their write: op 0's read of E
+in the asymptotic branch and op 16's read of the spare entry in the Taylor
+branch. Both take the value being written. RTL assertions guard both, and
+check that no other write (the capture of range select's outputs, the window
+save) meets an entry in the cycle in which it is staged.
 
 ====  ======  =====  ====  ==================================  ===============================
 Op k  Offset  Cycle  Slot  Taylor branch                       Asymptotic branch
 ====  ======  =====  ====  ==================================  ===============================
-0     0       7      0     a = fma(W[M+7], y7, W[M+6])         e = fma(E, y, E)
-1     6       13     6     a = fma(a, y6, W[M+5])              t = mul(T, s0)
-2     12      19     12    a = fma(a, y5, W[M+4])              r = fma(-t, s0, 1)
-3     18      25     18    a = fma(a, y4, W[M+3])              s = fma(s0/2, r, s0)
-4     24      31     24    a = fma(a, y3, W[M+2])              t = mul(T, s)
-5     30      37     30    a = fma(a, y2, W[M+1])              r = fma(-t, s, 1)
-6     36      43     4     F_M = fma(a, y1, W[M])              s = fma(s/2, r, s)
-7     42      49     10    g = fma(E, y8, E)                   t = mul(T, s)
-8     48      55     16    g = fma(g, y7, E)                   r = fma(-t, s, 1)
-9     54      61     22    g = fma(g, y6, E)                   s = fma(s/2, r, s)
-10    60      67     28    g = fma(g, y5, E)                   p = mul(s, s), h = p/2
-11    66      73     2     g = fma(g, y4, E)                   u = fma(-h, h, h)
-12    72      79     8     g = fma(g, y3, E)                   v = mul(e, u)
-13    78      85     14    g = fma(g, y2, E)                   F_0 = fma(C, s, -v)
-14    84      91     20    e = fma(g, y1, E)                   w = fma(1, F_0, -e)
-15    90      97     26    w = fma(2T, F_M, e), m = 8          F_1 = mul(w, h)
-16    97      104    1     x = mul(w, r_8)                     w = fma(3, F_1, -e)
-17    103     110    7     w = fma(2T, x, e), m = 7            F_2 = mul(w, h)
-18    109     116    13    x = mul(w, r_7)                     w = fma(5, F_2, -e)
-19    115     122    19    w = fma(2T, x, e), m = 6            F_3 = mul(w, h)
-20    121     128    25    x = mul(w, r_6)                     w = fma(7, F_3, -e)
-21    127     134    31    w = fma(2T, x, e), m = 5            F_4 = mul(w, h)
-22    133     140    5     x = mul(w, r_5)                     w = fma(9, F_4, -e)
-23    139     146    11    w = fma(2T, x, e), m = 4            F_5 = mul(w, h)
-24    145     152    17    x = mul(w, r_4)                     w = fma(11, F_5, -e)
-25    151     158    23    w = fma(2T, x, e), m = 3            F_6 = mul(w, h)
-26    157     164    29    x = mul(w, r_3)                     w = fma(13, F_6, -e)
-27    163     170    3     w = fma(2T, x, e), m = 2            F_7 = mul(w, h)
-28    169     176    9     x = mul(w, r_2)                     w = fma(15, F_7, -e)
-29    175     182    15    F_0 = fma(2T, x, e), m = 1          F_8 = mul(w, h)
+0     0       8      0     a = fma(W[M+7], y7, W[M+6])         e = fma(E, y, E)
+1     6       14     6     a = fma(a, y6, W[M+5])              t = mul(T, s0)
+2     12      20     12    a = fma(a, y5, W[M+4])              r = fma(-t, s0, 1)
+3     18      26     18    a = fma(a, y4, W[M+3])              s = fma(s0/2, r, s0)
+4     24      32     24    a = fma(a, y3, W[M+2])              t = mul(T, s)
+5     30      38     30    a = fma(a, y2, W[M+1])              r = fma(-t, s, 1)
+6     36      44     4     F_M = fma(a, y1, W[M])              s = fma(s/2, r, s)
+7     42      50     10    g = fma(E, y8, E)                   t = mul(T, s)
+8     48      56     16    g = fma(g, y7, E)                   r = fma(-t, s, 1)
+9     54      62     22    g = fma(g, y6, E)                   s = fma(s/2, r, s)
+10    60      68     28    g = fma(g, y5, E)                   p = mul(s, s), h = p/2
+11    66      74     2     g = fma(g, y4, E)                   u = fma(-h, h, h)
+12    72      80     8     g = fma(g, y3, E)                   v = mul(e, u)
+13    78      86     14    g = fma(g, y2, E)                   F_0 = fma(C, s, -v)
+14    84      92     20    e = fma(g, y1, E)                   w = fma(1, F_0, -e)
+15    90      98     26    w = fma(2T, F_M, e), m = 8          F_1 = mul(w, h)
+16    97      105    1     x = mul(w, r_8)                     w = fma(3, F_1, -e)
+17    103     111    7     w = fma(2T, x, e), m = 7            F_2 = mul(w, h)
+18    109     117    13    x = mul(w, r_7)                     w = fma(5, F_2, -e)
+19    115     123    19    w = fma(2T, x, e), m = 6            F_3 = mul(w, h)
+20    121     129    25    x = mul(w, r_6)                     w = fma(7, F_3, -e)
+21    127     135    31    w = fma(2T, x, e), m = 5            F_4 = mul(w, h)
+22    133     141    5     x = mul(w, r_5)                     w = fma(9, F_4, -e)
+23    139     147    11    w = fma(2T, x, e), m = 4            F_5 = mul(w, h)
+24    145     153    17    x = mul(w, r_4)                     w = fma(11, F_5, -e)
+25    151     159    23    w = fma(2T, x, e), m = 3            F_6 = mul(w, h)
+26    157     165    29    x = mul(w, r_3)                     w = fma(13, F_6, -e)
+27    163     171    3     w = fma(2T, x, e), m = 2            F_7 = mul(w, h)
+28    169     177    9     x = mul(w, r_2)                     w = fma(15, F_7, -e)
+29    175     183    15    F_0 = fma(2T, x, e), m = 1          F_8 = mul(w, h)
 ====  ======  =====  ====  ==================================  ===============================
 
 In the Taylor branch x is the running order. The multiply of step m gives
@@ -281,9 +287,17 @@ FMA depth and spacing
 the issue cycle t, and ``result`` holds the answer during cycle t + 6, where a
 dependent op issued in that cycle reads it directly. Dependent ops are
 therefore at least 6 cycles apart, and every op of the schedule depends only
-on earlier ops. The FMA has 5 stages and range select 4 because the lane's
-first placement missed 900 ps by about 150 ps in the FMA's first stage and in
-the range select's constant multipliers.
+on earlier ops.
+
+The FMA and range select have 5 stages each. The lane's first placement
+missed 900 ps by about 150 ps in the FMA's first stage and in range select's
+constant multipliers (run 1, runs/lane_first_placement.rst). The first routed
+lane missed by 98 ps in the multipliers' add and round, by 85 ps in the
+operand selection and by 77 ps in the FMA's leading-zero count (run 2,
+runs/lane_first_route.rst). Each constant multiplier now reduces its partial
+products to three rows in one stage, adds them in the next and rounds in the
+third. The staging register takes the entry selection out of the issue cycle,
+and the leading-zero count is a tree.
 
 A spacing of 6 alone would repeat the slots after 16 ops, because 6 and 32
 share a factor (16 x 6 = 3 x 32). Ops 16 to 29 therefore issue one cycle later,
@@ -296,10 +310,11 @@ schedule thus needs no idle slot to keep a result.
 Latency and contexts
 --------------------
 
-The last op issues in cycle 182 and its result is ready in cycle 188. The
-result register holds the assembled result in cycle 190, so the lane latency
-is L = 190 lane cycles from the input register to the output register. The
-lane keeps ceil(190/32) = 6 contexts.
+The last op issues in cycle 183 and its result is ready in cycle 189. The
+result register holds the assembled result in cycle 191, so the lane latency
+is L = 191 lane cycles from the input register to the output register. The
+lane keeps ceil(191/32) = 6 contexts. A context retires at cycle 190 and is
+allocated again at cycle 192, when the evaluation six frames later starts.
 
 Each context holds ten 64-bit entries, and most of them are reused as the
 evaluation goes on. T is later replaced by F_0, the steps (y1, y3, y5, y7)
@@ -307,11 +322,12 @@ and the seed by the outputs, and E by e. The asymptotic branch keeps p in the
 entry of F_8 until op 29 writes F_8.
 
 The 512-bit window register is shared by all contexts. The SRAMs are read
-at the end of cycle 4 and the window register loads at the end of cycle 5, so
-it holds an evaluation's words from cycle 6 to cycle 37. The next evaluation
-loads its own words at the end of cycle 37. Ops 0 to 5 (cycles 7 to 37) read
-the window directly. Op 6 issues in cycle 43, so the word of order M, which
-only op 6 reads, is copied into a free entry of the context in cycle 6.
+at the end of cycle 5 and the window register loads at the end of cycle 6, so
+it holds an evaluation's words from cycle 7 to cycle 38. The next evaluation
+loads its own words at the end of cycle 38. Ops 0 to 5 (cycles 8 to 38) stage
+their words from the window directly. Op 6 issues in cycle 44, so the word of
+order M, which only op 6 reads, is copied into the context's spare entry in
+cycle 7.
 
 Each lane asserts that two evaluation starts are a multiple of 32 lane cycles
 apart.
@@ -426,7 +442,7 @@ The FIFO has 8 entries. The hub raises ``hold`` when the FIFO holds 5 or more
 entries, with 3 free. At most two results can arrive after that level is
 reached, one while ``hold_q`` loads and one while ``hold_d`` follows, so one
 entry is spare. A credit scheme was not used because its FIFO would have
-to cover the round trip of 3 + 190 + 2 = 195 cycles, about 49 entries of 588
+to cover the round trip of 3 + 191 + 2 = 196 cycles, about 49 entries of 588
 bits at one result every 4 cycles (eight lanes of six contexts keep 48
 evaluations in flight). The hub asserts that the FIFO never overflows and
 that at most one capture station is valid in any cycle.
@@ -435,21 +451,36 @@ Clocking
 ========
 
 ``clk`` enters the top at the northeast corner, where the cluster's clock
-spine ends. The top's trunk runs south to the channel between the lane rows
-and then west along it. It taps each lane's clock pin, which faces that
-channel in both rows, and ends at the hub. The clock therefore arrives last at
-the hub and the I/O registers.
+spine ends. The top's trunk runs down the east strip and west along the
+middle channel on six BUFx24 stages, one at each lane column, and ends at the
+hub's root (a BUFx16f) on the east edge of the hub column. Each column taps
+the clock pins of its two lanes, which face the channel in both rows, through
+a BUFx12f behind a chain of BUFx4 cells that makes the lanes as late as the
+hub's deeper tree. Each gated branch of the hub's tree gets a delay chain up
+to the latest branch, because the tree builder leaves gated branches
+unbalanced.
 
-=================================================  ============
-Quantity                                           Value
-=================================================  ============
-Insertion delay, corner port to flop or SRAM pin   650 ps at most
-Skew across both levels                            120 ps at most
-Lane tree, lane clock pin to flop or SRAM pin      about 250 ps
-Top tree, corner port to lane clock pin            about 400 ps
-=================================================  ============
+The top's figures below are measured on placement-level wire estimates
+(run 3, runs/top_clock_trunk.rst), and the lane's on the routed lane
+(run 4, runs/lane_signoff_1.rst), both at SS.
 
-The insertion delay matches the neighbours' clock. Each SRAM's clock pin hangs
+=================================================  ============  ===============
+Quantity                                           Limit         Measured
+=================================================  ============  ===============
+Insertion delay, corner port to flop or SRAM pin   650 ps        881 ps, missed
+Skew across both levels                            120 ps        61 ps
+Lane tree, lane clock pin to flop or SRAM pin      about 250 ps  259 ps
+Skew inside the lane                                             37 ps
+Trunk, corner port to lane clock pin                             600 to 611 ps
+Trunk, corner port to hub root                                   503 ps
+=================================================  ============  ===============
+
+The insertion delay misses its limit by 231 ps. The trunk takes about 80 ps
+for each 195 um stage and the hub's tree 349 ps below its root. Even with
+ideal repeaters on M6 the hub's registers would arrive near 660 ps, so the
+limit needs wider trunk wires or a second clock entry.
+
+The insertion limit matches the neighbours' clock. Each SRAM's clock pin hangs
 on the register tree behind its clock gate, with no separate macro tree.
 Clock gates are ``bfu_clock_gate`` around the kit's ICG cell, with its test
 enable on ``scan_en``. Each register group of a lane is gated by its own
@@ -464,8 +495,9 @@ Scan
 Every flop is a scan flop. The hub has eight chains and each lane four, each
 on a separate pair of top ports, ``4*LANES + 8`` = 40 chains in all. Chains 0 to
 7 are the hub's, and chain 8 + 4k + c is chain c of lane k. Scan shifts at
-200 MHz in mode ``shift``. The longest chain has |TBD-chain-length| flops,
-so one load takes |TBD-chain-length| x 5 ns.
+200 MHz in mode ``shift``. The lane's chains are the longest, about 2,120
+flops each (8,479 registers over 4 chains in run 4), and the hub's chains
+have 1,290 flops each (run 3). One load therefore takes about 10.6 us.
 
 The chains are stitched by the flow. In the RTL the hub's ``scan_out[7:0]``
 and the lanes' ``scan_out`` are tied to 0.
@@ -480,12 +512,12 @@ cycles you must reset the unit and load the tables again.
 Floorplan
 =========
 
-The outline is a rectangle of about 2.2:1, wide east-west. The hub column is
-on the west. The lanes stand in two rows of four. The north row is placed R0
-and the south row MX, so that each lane's south edge faces the middle
-channel. Plain channels between lanes, and between the hub and the first
-column, are at most 12 um wide. An east strip of at most 12 um holds the tie
-cells of the column-3 lanes' unused east-edge inputs.
+The outline is 843.318 x 388.800 um, 2.17:1, wide east-west (run 3). The
+hub column is on the west. The lanes stand in two rows of four. The north row
+is placed R0 and the south row MX, so that each lane's south edge faces the
+middle channel. Plain channels between lanes, and between the hub and the
+first column, are 10.8 um wide. An east strip of 10.8 um holds the tie cells
+of the column-3 lanes' unused east-edge inputs.
 
 Lane k is in row k div 4 (row 0 north) and column k mod 4 (column 0 next to
 the hub).
@@ -510,6 +542,12 @@ south edges. Each row is four pairs placed MY then R0, so that the pin edges
 of each pair face a shared vertical channel that opens onto the central logic
 band. The FMA and the contexts are placed in the band.
 
+The M6 tracks of the lane and of the top are at a 20 nm offset in their
+64 nm pitch, not at the kit's 16 nm, with M4 at 12 nm in 48 nm. Only then can
+the mirrored south-row lanes' M4 and M6 pins both fall on the top's tracks.
+The north-row lane origins are multiples of 192 nm, and a south-row lane's
+origin plus the lane height is 168 nm past a multiple of 192 nm.
+
 Bus plan
 --------
 
@@ -521,10 +559,10 @@ enters on the west edge one band above where it leaves on the east edge, so
 the east-edge pins of slot s line up with the west-edge pins of the next
 lane's slot s - 1 (slot -1 is the own link). A feedthrough is a buffered wire
 with no register, one ``BUFx12f`` for each wire and lane. One crossing is
-budgeted at 110 ps. A ``BUFx12f`` across the 184 um lane of the first
-placement gave about 105 ps on M6 and about 180 ps on M4, so the budget holds
-only while the feedthroughs run on M6. Feedthrough pins are therefore given
-M6 tracks first, over the SRAM rows and over the band. Half of the 24 slots
+budgeted at 180 ps at the top. After routing it measured 174 ps, of which
+34 ps is in the ``BUFx12f`` and 134 ps in a 229 um wire that also jogs by one
+band (run 2). Feedthrough pins are given M6 tracks first, over the SRAM rows
+and over the band. Half of the 24 slots
 are unused in this array, and their inputs are tied to 0 at the top.
 
 ==============================================  =============================
@@ -544,68 +582,65 @@ Sizes
 
 The lane's core width is set by a row of eight SRAMs, four 8 um pair
 channels and 8 um at each side. The 16 SRAMs take 16 x 16.72 um x 42.00 um =
-11,236 um^2, and the two SRAM rows take 84 um of the core height. The first
-synthesis of the lane gave 44,244 cells in 6,279 um^2, the 2,010 feedthrough
-buffers included, and at 62% utilization its outline was 159.030 um high.
+11,236 um^2, and the two SRAM rows take 84 um of the core height.
 
-That outline is too short for the edge pins. A lane's west edge takes 2,680
-pins and its east edge 2,010, and the feedthrough pins need M6 (64 nm pitch),
-because a crossing on M4 misses its budget. The SRAM rows give 1,312 M6
-tracks and the 73 um band of the first outline 1,140, 2,452 in all, so at
-least 214 feedthrough wires of slots 0 and 1 would have run on M4. The lane is
-therefore made taller than its utilization alone would require. The current
-floorplan leaves a band of about 100 um, which is planned to give about 1,560
-M6 tracks, 2,872 with those over the SRAM rows.
+The lane starts at 55% utilization, which misses the required 62%. At 62% the outline was 184.356 x 159.030 um, and
+global routing overflowed on 21,302 edges, with the feedthrough wires taking
+74% of M6 and 69% of M4 through the band (run 2, runs/lane_first_route.rst).
+The lane's height is set by the M6 tracks that its 2,010 feedthrough wires
+need in four bands, not by its cells. At 55% the global route leaves 261
+edges over, and detailed routing ends with no marker.
 
 ==================  ======================  ======================
 Lane outline        Core                    Die
 ==================  ======================  ======================
-First synthesis     182.196 x 156.870 um    184.356 x 159.030 um
-Current floorplan   182.196 x 185.760 um    184.356 x 187.920 um
+62%, run 2          182.196 x 156.870 um    184.356 x 159.030 um
+55%, current        182.196 x 185.760 um    184.356 x 187.920 um
 ==================  ======================  ======================
 
-The top's first synthesis gave 18,213 cells of its own (lanes excluded),
-against the 30,000 of the plan. At the lane's average of about 0.14 um^2 per
-cell they take about 2,600 um^2. With the current lane the top's core is
-2 x 187.920 + 10.8 = 386.6 um high. Four lanes, four 10.8 um channels and a
-10.8 um east strip take 4 x (184.356 + 10.8) + 10.8 = 791.4 um of the width,
-and the hub column 25 to 40 um more. The outline is thus about 819 to 834 um
-by 389 um, 2.1 to 2.15:1. The lane of the first synthesis gave about 2.47:1,
-because the SRAM rows make a short lane much wider than it is high. The final
-outline is |TBD-outline|.
+The top's height is 2 x 187.920 + 10.8 + 2 x 1.08 = 388.800 um and its width
+49.734 + 4 x (10.8 + 184.356) + 10.8 + 2 x 1.08 = 843.318 um, with 1.08 um
+die margins (run 3, runs/top_clock_trunk.rst). The hub column is 49.734 um
+wide at 20% fence utilization. At 45% it was narrower, and the top's global
+route overflowed. At 20% the global route has no overflow.
 
 Timing budget
 =============
 
 The longest link runs from a dispatch station to a column-3 lane's input
 register, about 600 um through three lanes (10.8 + 3 x 184.4 + 3 x 10.8 um).
-The hub launches late and the column-3 lane captures early, so this path also
-takes the adverse skew. At SS the budget is as follows:
+When the hub launches late and the column-3 lane captures early, this path
+also takes the adverse skew. At SS the budget is as follows:
 
-==========================================  =======
-Item                                        ps
-==========================================  =======
-Period                                      900
-Clock to output of the station flop         90
-Three feedthrough crossings of 110 ps       330
-Hub and channel wire                        100
-Into the lane, to its input register        40
-Setup of the scan flop, about               25
-Setup uncertainty                           27
-Left for skew and OCV                       288
-Skew, at most                               120
-5% OCV on the data path (560 ps)            28
-5% OCV on the unshared clock path (550 ps)  28
-Margin                                      112
-==========================================  =======
+======================================  =======
+Item                                    ps
+======================================  =======
+Period                                  900
+Clock to output of the station flop     90
+Hub and channel wire                    100
+Three feedthrough crossings of 180 ps   540
+Into the lane, to its input register    40
+Setup of the scan flop, about           25
+Setup uncertainty                       27
+Left for skew and OCV                   78
+======================================  =======
 
-The table assumes every crossing on M6. With two of the three crossings on M4
-at about 180 ps, the path needs about 935 ps against the 900 ps period.
+The lane's SDC gives each feedthrough arc 220 ps, because an arc timed at
+lane level pays about 40 ps of clock pessimism that the flat link does not.
+The measured skew across both levels is 61 ps (run 3), and 5% OCV on the
+770 ps data path is about 38 ps, so the worst pairing of the two would exceed
+the 78 ps. Flat timing with extracted parasitics decides these links, and it
+has not yet been run. At the top's global route they are among the worst
+paths (run 3).
 
 Each link signal, ``hold`` included, ends in a register beside the lane's
-west edge.
+west edge. The link registers (valid and data) load in every cycle without
+``hold`` and are gated by ``hold`` alone, because ``arg_valid`` reaches a
+column-3 lane 730 ps after the clock, too late to enable a clock gate. The
+hub's station changes its data only with a packet, so the registers hold the
+same values as with an enable.
 
-The near lanes are the hold risk, because the hub's clock arrives last. A
+The near lanes are the hold risk when the hub's clock arrives after theirs. A
 column-0 lane's output register launches early and the hub's capture station
 captures late. At FF the scan flop's clock to output is about 35 ps and its
 hold about 10 ps. With 8 ps of hold uncertainty, up to 120 ps of skew and 5%
@@ -634,9 +669,10 @@ The static IR-drop limit of 3% for each rail is shared out as 1% in the lane
 and 2% in the top, since the drops add. At the typical 0.7 V these are 7 mV and
 14 mV. Each SRAM is taken as 2 mW at full rate, an estimate. A lane's SRAMs
 then draw 32 mW, and the eight lanes' SRAMs 256 mW, about 366 mA at 0.7 V.
-The lane's sign-off run gives its total power, |TBD-lane-power| with logic, and
-the top's IR-drop run counts that power at each lane's supply pins
-(|TBD-ir-top|).
+The lane's sign-off run gives 54.85 mW at the workload, of which the SRAMs
+draw 35.5 mW, and a lane IR drop of 0.76% against its 1% share (run 4,
+runs/lane_signoff_1.rst). The top's IR-drop run counts that power at each
+lane's supply pins. It has not yet been run.
 
 Verification plan
 =================
@@ -674,8 +710,9 @@ reset against.
 The model's error sweep checks the accuracy of both branches at all orders
 against the exact function, and fixes SWITCH_MIN. Unit benches in
 ``tests/unit/`` test ``bfu_fma`` and range select against the model's FP64
-arithmetic. The RTL assertions are the lane's start spacing, the FIFO's
-overflow and the single valid capture station.
+arithmetic. The RTL assertions are the lane's start spacing, the two checks
+on staged context entries, the FIFO's overflow and the single valid capture
+station.
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, timing in both modes at the
