@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
+SIGNOFF ?= signoff
 
 include tools/tools.mk
 -include mk/*.mk
@@ -10,6 +11,15 @@ include tools/tools.mk
 .PHONY: all vectors model-check unit bench-lock ci signoff views clean
 
 all: views
+
+# Hand-off views: the lane's GDS, LEF, Liberty and netlist, and the top's GDS with all lanes placed
+views: lane-gds lane-views top-final
+
+# Whole sign-off of both levels, lane first, then the project's own checks
+signoff:
+	$(SIGNOFF) run signoff/bfu_lane.toml --out $(BUILD)/signoff/bfu_lane
+	$(SIGNOFF) run signoff/bfu.toml --out $(BUILD)/signoff/bfu
+	$(MAKE) checks
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --out tests/cases
@@ -21,7 +31,6 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Sign-off groups that CI runs on every landing
-SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci-function-top ci-function-lane ci-checks lane-gate
