@@ -16,7 +16,7 @@ all: views
 views: lane-gds lane-views top-final
 
 # Whole sign-off of both levels, lane first, then the project's own checks
-signoff:
+signoff: views
 	$(SIGNOFF) run signoff/bfu_lane.toml --out $(BUILD)/signoff/bfu_lane
 	$(SIGNOFF) run signoff/bfu.toml --out $(BUILD)/signoff/bfu
 	$(MAKE) checks
