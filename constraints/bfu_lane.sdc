@@ -48,15 +48,18 @@ set_load 6 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The earliest link input is a station's clock-to-output at FF (about 30) and its wire (30), so the
+# minimum input delay is 60; at 0 the hold repair padded every link input and took setup slack.
+
 # Budget the argument link: hub station 90, hub and channel wire 100, 180 per lane crossed
 # Own inputs come through three lanes at worst, feedthrough inputs through two.
 # A feedthrough arc gets 220 here for 180 at the top, because its ends count from one register's
 # clock arrival, late at the input and early at the output, which costs about 40 that the flat
 # link does not see.
 set_input_delay {*}$outside -max 730 $own_inputs
-set_input_delay {*}$outside -min 0 $own_inputs
+set_input_delay {*}$outside -min 60 $own_inputs
 set_input_delay {*}$outside -max 550 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min 60 $west_inputs
 set_output_delay {*}$outside -max 103 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
@@ -65,7 +68,7 @@ set_output_delay {*}$outside -min 0 $east_outputs
 set_output_delay {*}$outside -max 670 $own_outputs
 set_output_delay {*}$outside -min 0 $own_outputs
 set_input_delay {*}$outside -max 490 $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
+set_input_delay {*}$outside -min 60 $east_inputs
 set_output_delay {*}$outside -max 163 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 

@@ -32,15 +32,15 @@ reason = "scan flops and chains are added by the layout flow"
 # Argument link: hub station 90, hub and channel wire 100, 180 per lane crossed
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.73]
+input_ns = [0.06, 0.73]
 
 [[timing.port]]
 name = "hold"
-input_ns = [0.0, 0.73]
+input_ns = [0.06, 0.73]
 
 [[timing.port]]
 name = "arg_*"
-input_ns = [0.0, 0.73]
+input_ns = [0.06, 0.73]
 
 # Result link: 180 per lane crossed, channel and hub wire 100, capture setup 30
 [[timing.port]]
@@ -50,12 +50,12 @@ output_ns = [0.0, 0.67]
 # Feedthrough slots: 220 from each edge's arrival to the other (180 at the top and the clock pessimism of a lane-level arc)
 [[timing.port]]
 name = "ftw_*"
-input_ns = [0.0, 0.55]
+input_ns = [0.06, 0.55]
 output_ns = [0.0, 0.163]
 
 [[timing.port]]
 name = "fte_*"
-input_ns = [0.0, 0.49]
+input_ns = [0.06, 0.49]
 output_ns = [0.0, 0.103]
 
 # Scan: the top's port delay and 150 of channel wire
