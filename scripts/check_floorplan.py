@@ -163,7 +163,9 @@ def main():
 
     # SRAM rows, orientation and keep-outs
     check.expect(len(macros) == 16, f"{len(macros)} SRAMs, expected 16")
-    south = sorted((place[0], name, place) for name, place, width, height in macros if place and place[1] == core[1])
+    # A row edge may sit up to one micron inside the core, where the placer snaps the pins to their tracks
+    south = sorted((place[0], name, place) for name, place, width, height in macros
+                   if place and core[1] <= place[1] < core[1] + dbu)
     north = sorted((place[0], name, place) for name, place, width, height in macros
                    if place and core[3] - dbu < place[1] + round(height * dbu) <= core[3])
     check.expect(len(south) == 8 and len(north) == 8, f"SRAM rows hold {len(south)} south and {len(north)} north, expected 8 and 8")
