@@ -51,6 +51,12 @@ initialize_floorplan -site $site_name \
     -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $kit/openRoad/make_tracks.tcl
 
+# Move the M6 tracks to 20 nm in every 64 nm, the M4 tracks staying at 12 in 48
+# The stock M6 offset leaves no mirrored lane origin at which both its M4 and M6 edge pins meet the top's tracks.
+set m6 [$tech findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.020 -y_pitch 0.064
+
 # Place the SRAM rows: order m runs west to east, 0 to 7 south and 8 to 15 north
 # Each pair is MY then R0, so the two pin edges face the pair's channel.
 # The placer moves each macro by a little, so that its pins lie on their tracks.

@@ -47,7 +47,17 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_height [expr {2 * $lane_height + $channel_width}]
+
+# Set the lane rows so that every lane's M4 and M6 edge pins land on the top's tracks
+# With M4 tracks at 12 nm in 48 and M6 at 20 in 64, an R0 origin must be a multiple of 192 nm, and an MX origin
+# plus the lane height must lie 168 nm past one, because mirroring turns a pin at y into one at origin + height - y.
+set lane_height_dbu [$lane getHeight]
+set south_y [expr {round($die_margin * $dbu)}]
+set south_y [expr {$south_y + (168 - $south_y - $lane_height_dbu) % 192}]
+set north_y [expr {$south_y + $lane_height_dbu + round($channel_width * $dbu)}]
+set north_y [expr {$north_y + (-$north_y) % 192}]
+set core_height [microns [expr {$north_y + $lane_height_dbu - round($die_margin * $dbu)}]]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set hub_width [expr {ceil($hub_area / $hub_utilization / $core_height / $site_width) * $site_width}]
 set core_width [expr {$hub_width + 4 * ($channel_width + $lane_width) + $east_strip}]
 set die_width [expr {$core_width + 2 * $die_margin}]
@@ -60,89 +70,62 @@ initialize_floorplan -site $site_name \
     -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $kit/openRoad/make_tracks.tcl
 
-# Find the shift that puts a lane's pins on the top's tracks, searching east and, by sense, north or south
-# The lane's pins lie on its own tracks, which meet the top's only at some origins. Mirrored, the stock M4 and M6
-# tracks can't both meet the lane's pins, so then the layer with the most pins is aligned and the others are reported.
-proc track_shift {inst sense} {
-    global block
-    set samples [dict create]
-    set counts [dict create]
+# Move the M6 tracks to 20 nm in every 64 nm, as in the lane
+# The stock M6 offset leaves no mirrored lane origin at which both its M4 and M6 edge pins meet the top's tracks.
+set m6 [$tech findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.020 -y_pitch 0.064
+
+# Count the lane pins of one layer that miss the top's tracks
+proc pins_off_track {inst layer_name} {
+    global block tech
+    set layer [$tech findLayer $layer_name]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set missed 0
     foreach iterm [$inst getITerms] {
         set mpins [[$iterm getMTerm] getMPins]
-        if {[llength $mpins] == 0} {
+        if {[$iterm getSigType] in {POWER GROUND} || [llength $mpins] == 0} {
             continue
         }
-        set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
-        if {[$layer getType] ne "ROUTING"} {
-            continue
-        }
-        dict incr counts [$layer getName]
-        if {[dict exists $samples [$layer getName]]} {
+        set geometry [lindex [[lindex $mpins 0] getGeometry] 0]
+        if {[[$geometry getTechLayer] getName] ne $layer_name} {
             continue
         }
         set box [$iterm getBBox]
-        set grid [$block findTrackGrid $layer]
-        if {[$layer getDirection] eq "HORIZONTAL"} {
-            set tracks [$grid getGridY]
-            set twice_center [expr {[$box yMin] + [$box yMax]}]
-        } else {
-            set tracks [$grid getGridX]
-            set twice_center [expr {[$box xMin] + [$box xMax]}]
+        if {([$box yMin] + [$box yMax] - 2 * $origin) % (2 * $pitch) != 0} {
+            incr missed
         }
-        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-        dict set samples [$layer getName] [list [$layer getDirection] $twice_center [lindex $tracks 0] $pitch]
     }
-    set shifts {}
-    foreach {direction step} [list VERTICAL 1 HORIZONTAL $sense] {
-        set layers [lsort -command [list by_count $counts] [dict keys [dict filter $samples script {name sample} {
-            expr {[lindex $sample 0] eq $direction}
-        }]]]
-        set found ""
-        while {$found eq "" && [llength $layers]} {
-            for {set shift 0} {abs($shift) < 1000} {incr shift $step} {
-                set aligned 1
-                foreach name $layers {
-                    lassign [dict get $samples $name] sample_direction twice_center origin pitch
-                    if {($twice_center + 2 * $shift - 2 * $origin) % (2 * $pitch) != 0} {
-                        set aligned 0
-                    }
-                }
-                if {$aligned} {
-                    set found $shift
-                    break
-                }
-            }
-            if {$found eq ""} {
-                puts "floorplan: [$inst getName] [lindex $layers end] pins stay off the top's tracks"
-                set layers [lrange $layers 0 end-1]
-            }
-        }
-        lappend shifts [expr {$found eq "" ? 0 : $found}]
-    }
-    return $shifts
-}
-proc by_count {counts first second} {
-    return [expr {[dict get $counts $second] - [dict get $counts $first]}]
+    return $missed
 }
 
 # Place the lanes: row 0 north in R0, row 1 south in MX, column 0 next to the hub
+# Columns step to the 48 nm pitch of M5, which carries the lane's south-edge pins.
 set lane_boxes {}
 dict for {index inst} $lanes {
     set row [expr {$index / 4}]
     set column [expr {$index % 4}]
-    set x [expr {$die_margin + $hub_width + $channel_width + $column * ($lane_width + $channel_width)}]
-    set y [expr {$row == 0 ? $die_margin + $lane_height + $channel_width : $die_margin}]
+    set x [expr {round(($die_margin + $hub_width + $channel_width + $column * ($lane_width + $channel_width)) * $dbu)}]
+    set x [expr {$x + (-$x) % 48}]
+    set y [expr {$row == 0 ? $north_y : $south_y}]
     set orientation [expr {$row == 0 ? "R0" : "MX"}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    lassign [track_shift $inst [expr {$row == 0 ? -1 : 1}]] shift_x shift_y
-    lassign [$inst getLocation] location_x location_y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$location_x + $shift_x}] [expr {$location_y + $shift_y}]
-    $inst setPlacementStatus FIRM
+    place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orientation -exact
     set box [$inst getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+        error "floorplan: [$inst getName] landed at ([$box xMin], [$box yMin]), not ($x, $y)"
+    }
+    foreach layer_name {M4 M6} {
+        if {[set missed [pins_off_track $inst $layer_name]]} {
+            error "floorplan: [$inst getName] has $missed $layer_name pins off the top's tracks"
+        }
+    }
+    $inst setPlacementStatus FIRM
     lappend lane_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
     puts [format "floorplan: lane %d at (%.3f, %.3f) %s" $index [microns [$box xMin]] [microns [$box yMin]] $orientation]
 }
+puts [format "floorplan: middle channel %.3f um" [microns [expr {$north_y - $south_y - $lane_height_dbu}]]]
 
 # Cut the rows under the lanes, so that no row lies there without taps
 cut_rows -halo_width_x 0 -halo_width_y 0
