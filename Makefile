@@ -46,7 +46,11 @@ ci-function-top:
 ci-function-lane:
 	$(SIGNOFF) run signoff/bfu_lane.toml --only lock,design,bench --out $(CI_DIR)/signoff-bfu_lane
 
-ci-checks: check-slvt check-transport check-reset-x
+# The top is not routed yet, so CI holds its placed cells to the SLVT share
+ci-checks:
+	$(MAKE) check-slvt CHECK_TOP_DEF=$(BUILD)/bfu/3_3_detail_place.def
+	$(MAKE) check-transport
+	$(MAKE) check-reset-x
 
 CI_STEPS := model-check unit ci-function-top ci-function-lane \
 	lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
