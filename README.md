@@ -2,59 +2,77 @@
 
 The Boys function unit evaluates F_m(T) for every order m from 0 to a requested
 highest order of at most 8, and returns all orders in one 588-bit result. A hub
-in a west column takes arguments and configuration, dispatches evaluations
-round-robin by time slot, and collects results in order. Eight identical lane
-partitions, in a 4x2 array, each evaluate one argument every 32 cycles on one
-FP64 FMA from tables in 16 SRAMs, by an 8-term Taylor expansion below the
-switchover point and by the asymptotic form above it. The design targets the
-ASAP7 PDK at 1.11 GHz (900 ps) at the SS corner.
+in a west column takes arguments and configuration, dispatches evaluations by
+time slot, and collects results in order. Eight identical lane partitions, in a
+4x2 array with the south row mirrored, each evaluate one argument every 32
+cycles on one five-stage FP64 FMA from tables in 16 SRAMs, by an 8-term Taylor
+expansion below the switchover point and by the asymptotic form above it. The
+target is the ASAP7 PDK at 1.11 GHz (900 ps) at the SS corner.
 
-![Top level after placement, lanes as blocks](doc/images/bfu_placed.png)
+![Top level after placement: hub column on the west, eight lanes as blocks](doc/images/bfu_placed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size; neither has passed a whole `signoff` run. The figures below come from
-the commits and runs named in `runs/runs.csv`.
+**Status: not signed off.** The lane is routed to GDS with its views and has
+had a whole `signoff` run (22 checks pass, 6 open). The top is placed and
+globally routed, but its detailed route ends with router markers. RTL freeze
+is not declared. Figures name the run in `runs/runs.csv` that gave them; this
+README describes commit `b3d6815` and later.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS (0.63 V, 100 C) | 900 ps | lane placed WNS see runs table; top placed WNS -203 ps | runs 1 to 3 |
+| Setup at SS, lane | 0 ps | -133 ps after routing, from `arg_valid` into the input clock gate (changed since in 1fb126f, not yet rerouted) | 5 |
+| Hold at SS / FF, lane | 0 ps | +18.7 / +1.3 ps after routing | 5 |
+| Setup at SS, top | 0 ps | -120 ps placed, -310 ps at global route | 6 |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC of both levels and modes | |
-| Argument input delay / result output delay | 315 / 405 ps | in the top SDC from the mean clock arrival | |
-| Argument transport | at most 4 cycles | 3, or 4 through the input stage's spare entry | check-transport on the synthesized netlists |
-| Result transport | at most 4 cycles | 2, or 3 through a FIFO entry | check-transport |
-| Clock insertion delay | at most 650 ps | open: no clock tree at both levels yet | |
-| Skew across both levels | at most 120 ps | open | |
-| SLVT share | at most 35% | lane 10.8%, unit 10.4% (placed) | check-slvt |
-| Static IR drop per rail | 3% (1% lane, 2% top) | open | |
-| Accuracy | 1e-14 absolute | 3.75e-16 Taylor, 6.84e-15 asymptotic from T = 23 | model/error_sweep.py |
-| Throughput | at most 4.0 cycles per result | 4.000 | signoff bench, workload run |
+| Argument input / result output delay | 315 / 405 ps | in the top SDC from the mean clock arrival; early sign-off passes | CI |
+| Argument transport | at most 4 cycles | 4 (3 without a wait in the input stage) | check-transport |
+| Result transport | at most 4 cycles | 3 (2 with an empty FIFO) | check-transport |
+| Clock insertion, corner port to any flop or SRAM | at most 650 ps | 881 ps (missed); 765 ps with a clock change not yet in the flow | 3, 7 |
+| Skew across both levels | at most 120 ps | 61 ps at placement | 3 |
+| SLVT share | at most 35% | lane 19.2%, unit 18.5% | check-slvt on the routed lane and the placed top |
+| Static IR drop per rail | 1% lane, 2% top | lane 0.76%; top not yet run | 4 |
+| Accuracy against the exact function | 1e-14 | 3.75e-16 Taylor, 6.84e-15 asymptotic from T = 23 | model/error_sweep.py |
+| Throughput | at most 4.0 cycles per result | 4.000 | sign-off bench, workload run |
+| Lane utilization at start | 62% | 55%; at 62% global routing overflowed on 21,302 edges | 2 |
+| Outline | about 2.2:1 | 843.156 x 390.420 um, 2.16:1 | 6 |
+| Cells | about 334,000 | 463,749 placed (lane 55,174, hub 22,357); the lane's range select and FMA exceed its 38,000 estimate | check-slvt |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration notes; the reference
-model and its error sweep; the RTL of both levels and its testbench, which
-passes all eight runs under the sign-off command (31 s); the lane and top
-floorplans through placement.
+Closed: the specification, interface, integration notes and review table; the
+reference model (error sweep within 1e-14 at every order); the RTL of both
+levels; the testbench, whose eight runs pass under the sign-off command with a
+throughput of 4.000 cycles per result; coverage of 100% of lines and branches
+at the lane; equivalence of both levels' last netlists; the lane's routing
+without router markers, its LVS, gate-level simulation, power (54.85 mW) and IR
+drop; the mirrored lanes' pin tracks at the top.
 
-Open: timing closure at both levels, clock trees, routing, GDS, the hand-off
-views, the sign-off runs, flat timing, IR drop, and each row of
-`signoff/pending`.
+Open, each with its figure in `signoff/pending`: setup slack at both levels;
+the top's detailed route; clock insertion delay; the lane's slew on its
+scan-enable pins, one DRC marker and one port buffer; the mutant bar at both
+levels, missed by one mutant that changes no output; the top's whole sign-off
+run, flat timing, the top's IR drop, the hand-off views of the top, and the
+record of sign-off figures.
 
 ## Building and testing
 
 The test command is `make ci`: the model's error check, the unit benches, the
 sign-off command's lock, design, bench and mutant groups at both levels, the
-flow of both levels as far as it goes, the early sign-off checks and the
-floorplan checks. `make signoff` runs the full sign-off. Build output goes to
-`build/`.
+lane's flow through routing and GDS with its gate on slack and router markers,
+the top's flow through placement, the early sign-off checks and floorplan
+checks of both levels, the SLVT, transport and reset checks, and the
+equivalence of both levels. `make views` builds the hand-off views and
+`make signoff` runs the whole sign-off of both levels and the project's own
+checks (`make checks`). Build output goes to `build/`.
 
-The project needs the `signoff` command (the sign-off), Verilator, OpenROAD,
-Python 3.11 with mpmath and numpy, and the synthesis, layout, simulation and
-equivalence tools listed with their versions and steps in `tools/README.rst`.
+The project needs the `signoff` command (the sign-off), Verilator, OpenROAD
+and KLayout, Python 3.11 with mpmath and numpy, and the synthesis, layout,
+simulation and equivalence tools listed with their versions and steps in
+`tools/README.rst`.
 
 ## Documents
 
 The specification, interface, integration notes and design review are in
-`doc/`. The run table and the record of each deciding run are in `runs/`.
+`doc/`. The run table and the record of each deciding run are in `runs/`. The
+routed lane is pictured in `doc/images/bfu_lane_routed.png`.
