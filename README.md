@@ -15,14 +15,14 @@ target is the ASAP7 PDK at 1.11 GHz (900 ps) at the SS corner.
 had a whole `signoff` run (22 checks pass, 6 open). The top is placed and
 globally routed, but its detailed route ends with router markers. RTL freeze
 is not declared. Figures name the run in `runs/runs.csv` that gave them; this
-README describes commit `b3d6815` and later.
+README describes the runs up to run 8.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, lane | 0 ps | -133 ps after routing, from `arg_valid` into the input clock gate (changed since in 1fb126f, not yet rerouted) | 5 |
-| Hold at SS / FF, lane | 0 ps | +18.7 / +1.3 ps after routing | 5 |
+| Setup at SS, lane | 0 ps | +27 ps placed, +0.4 ps after the clock tree, -24 ps routed on 20 link inputs (TNS -0.67 ns) | 8 |
+| Hold at SS / FF, lane | 0 ps | +21.0 / +7.3 ps after routing | 8 |
 | Setup at SS, top | 0 ps | -120 ps placed, -310 ps at global route | 6 |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC of both levels and modes | |
 | Argument input / result output delay | 315 / 405 ps | in the top SDC from the mean clock arrival; early sign-off passes | CI |
