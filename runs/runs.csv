@@ -7,3 +7,4 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 6,bfu,545066b,detail_route,-309.6,-11.9,-4.2,34,12175,283204,n/a,top_mirrored_tracks.rst
 7,bfu,545066b,detail_route,-154.5,-11.2,4.7,39,11506,n/a,n/a,top_clock_regions.rst
 8,bfu_lane,0c8940d,route_repair,-24.1,-0.67,21.0,n/a,0,20414,n/a,lane_link_inputs.rst
+9,bfu_lane,a64327a,signoff,-14.3,-0.06,met,n/a,0,n/a,n/a,lane_signoff_2.rst
