@@ -12,17 +12,18 @@ target is the ASAP7 PDK at 1.11 GHz (900 ps) at the SS corner.
 ![Top level after placement: hub column on the west, eight lanes as blocks](doc/images/bfu_placed.png)
 
 **Status: not signed off.** The lane is routed to GDS with its views and has
-had a whole `signoff` run (22 checks pass, 6 open). The top is placed and
+had two whole `signoff` runs; in the second, every check but slack (-14.3 ps),
+electrical and mutants passes or is still running. The top is placed and
 globally routed, but its detailed route ends with router markers. RTL freeze
 is not declared. Figures name the run in `runs/runs.csv` that gave them; this
-README describes the runs up to run 8.
+README describes the runs up to run 9.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, lane | 0 ps | +27 ps placed, +0.4 ps after the clock tree, -24 ps routed on 20 link inputs (TNS -0.67 ns) | 8 |
-| Hold at SS / FF, lane | 0 ps | +21.0 / +7.3 ps after routing | 8 |
+| Setup at SS, lane | 0 ps | +27 ps placed, +0.4 ps after the clock tree, -14.3 ps at sign-off on 20 link inputs | 8, 9 |
+| Hold, lane | 0 ps | met in every mode and corner at sign-off | 9 |
 | Setup at SS, top | 0 ps | -120 ps placed, -310 ps at global route | 6 |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC of both levels and modes | |
 | Argument input / result output delay | 315 / 405 ps | in the top SDC from the mean clock arrival; early sign-off passes | CI |
@@ -31,7 +32,7 @@ README describes the runs up to run 8.
 | Clock insertion, corner port to any flop or SRAM | at most 650 ps | 881 ps (missed); 765 ps with a clock change not yet in the flow | 3, 7 |
 | Skew across both levels | at most 120 ps | 61 ps at placement | 3 |
 | SLVT share | at most 35% | lane 19.2%, unit 18.5% | check-slvt on the routed lane and the placed top |
-| Static IR drop per rail | 1% lane, 2% top | lane 0.76%; top not yet run | 4 |
+| Static IR drop per rail | 1% lane, 2% top | lane 0.68%; top not yet run | 9 |
 | Accuracy against the exact function | 1e-14 | 3.75e-16 Taylor, 6.84e-15 asymptotic from T = 23 | model/error_sweep.py |
 | Throughput | at most 4.0 cycles per result | 4.000 | sign-off bench, workload run |
 | Lane utilization at start | 62% | 55%; at 62% global routing overflowed on 21,302 edges | 2 |
@@ -49,8 +50,8 @@ without router markers, its LVS, gate-level simulation, power (54.85 mW) and IR
 drop; the mirrored lanes' pin tracks at the top.
 
 Open, each with its figure in `signoff/pending`: setup slack at both levels;
-the top's detailed route; clock insertion delay; the lane's slew on its
-scan-enable pins, one DRC marker and one port buffer; the mutant bar at both
+the top's detailed route; clock insertion delay; the lane's slew on 32
+repair-buffer pins and four ports without a buffer; the mutant bar at both
 levels, missed by one mutant that changes no output; the top's whole sign-off
 run, flat timing, the top's IR drop, the hand-off views of the top, and the
 record of sign-off figures.
