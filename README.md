@@ -12,8 +12,8 @@ target is the ASAP7 PDK at 1.11 GHz (900 ps) at the SS corner.
 ![Top level after placement: hub column on the west, eight lanes as blocks](doc/images/bfu_placed.png)
 
 **Status: not signed off.** The lane is routed to GDS with its views and has
-had two whole `signoff` runs; in the second, every check but slack (-14.3 ps),
-electrical and mutants passes or is still running. The top is placed and
+had two whole `signoff` runs; in the second, 24 checks pass and slack
+(-14.3 ps), electrical, mutants and record stay open. The top is placed and
 globally routed, but its detailed route ends with router markers. RTL freeze
 is not declared. Figures name the run in `runs/runs.csv` that gave them; this
 README describes the runs up to run 9.
