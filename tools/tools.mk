@@ -16,7 +16,7 @@ EQUIV := eqcheck
 synth_lane = $(SYNTH) $(SYNTH_LANE_SCRIPT) $(1) $(2) $(3)
 
 # $(call layout_step,SCRIPT): run one layout step in a fresh session and leave
-layout_step = $(PNR) -exit $(1)
+layout_step = FLOW_HOOKS=$(abspath tools/hooks) $(PNR) -exit $(1)
 
 # $(call sim_run,FILE_LIST,TOP,SEED): four-state simulation of a file list
 sim_run = $(SIM) sim --threads 2 --build-threads 2 -f $(1) --top $(2) --seed $(3)

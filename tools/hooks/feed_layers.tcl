@@ -1,0 +1,3 @@
+# Feedthrough wire layers
+
+set_net_routing -layers $feed_layers [get_nets $feed_nets]
