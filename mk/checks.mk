@@ -27,7 +27,7 @@ endef
 
 .PHONY: checks checks-bad check-slvt check-transport check-latency check-flat-timing check-ir-share \
 	check-reset-x check-scan-shift check-slvt-bad check-transport-bad check-latency-bad \
-	check-flat-timing-bad check-ir-share-bad check-reset-x-bad check-scan-shift-bad
+	check-flat-timing-bad check-ir-share-bad check-reset-x-bad check-scan-shift-bad check-capture-hold-bad
 
 checks: check-slvt check-transport check-latency check-flat-timing check-ir-share check-reset-x check-scan-shift
 
@@ -63,7 +63,14 @@ check-scan-shift:
 
 # Show that each check fails on a bad input, with exit status 1 (a miss) rather than 2 (cannot run)
 checks-bad: check-slvt-bad check-transport-bad check-latency-bad check-flat-timing-bad check-ir-share-bad \
-	check-reset-x-bad check-scan-shift-bad
+	check-reset-x-bad check-scan-shift-bad check-capture-hold-bad
+
+# The capture station's assertion on a result word that changes after its valid
+check-capture-hold-bad:
+	@mkdir -p $(CHECKS_DIR)/capture
+	$(call check_sim,tb/capture_hold.f,capture_hold_tb) > $(CHECKS_DIR)/capture/sim.log 2>&1; \
+		status=$$?; grep "capture" $(CHECKS_DIR)/capture/sim.log; \
+		test $$status -eq 1 && grep -q "changed before its capture station loaded it" $(CHECKS_DIR)/capture/sim.log
 
 check-slvt-bad:
 	$(PYTHON) scripts/check_slvt.py --bad-case; test $$? -eq 1

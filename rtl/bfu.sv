@@ -42,7 +42,7 @@ module bfu #(
   logic [3*LANES-1:0]    west_hold;
   logic [3*LANES-1:0]    west_arg_valid;
   logic [234*LANES-1:0]  west_arg_data;
-  // Outputs of unused slots stay open, because their inputs are tied
+  // Outputs at the ends of each row stay open
   // verilator lint_off UNUSEDSIGNAL
   logic [3*LANES-1:0]    west_res_valid;
   logic [1764*LANES-1:0] west_res_data;
@@ -98,32 +98,33 @@ module bfu #(
     end
 
     // Slot s carries the link of lane k+1+s in the same row
+    // A slot with no link is still joined to its neighbours, so that only the row's ends need ties.
     for (genvar s = 0; s < 3; s++) begin : g_slot
       localparam int CARRIED = k + 1 + s;
       localparam bit LIVE = (COLUMN + 1 + s <= 3) && (CARRIED < LANES);
 
-      if (!LIVE) begin : g_tie
+      // West inputs from the hub in column 0, else from the next slot of the west neighbour
+      if (COLUMN == 0 && LIVE) begin : g_from_hub
+        assign west_rst_n[3*k+s] = link_rst_n[CARRIED];
+        assign west_hold[3*k+s] = link_hold[CARRIED];
+        assign west_arg_valid[3*k+s] = link_arg_valid[CARRIED];
+        assign west_arg_data[234*k+78*s +: 78] = link_arg_data[78*CARRIED +: 78];
+        assign link_res_valid[CARRIED] = west_res_valid[3*k+s];
+        assign link_res_data[588*CARRIED +: 588] = west_res_data[1764*k+588*s +: 588];
+      end else if (COLUMN != 0 && s < 2) begin : g_from_lane
+        assign west_rst_n[3*k+s] = east_rst_n[3*(k-1)+s+1];
+        assign west_hold[3*k+s] = east_hold[3*(k-1)+s+1];
+        assign west_arg_valid[3*k+s] = east_arg_valid[3*(k-1)+s+1];
+        assign west_arg_data[234*k+78*s +: 78] = east_arg_data[234*(k-1)+78*(s+1) +: 78];
+      end else begin : g_west_tie
         assign west_rst_n[3*k+s] = 1'b0;
         assign west_hold[3*k+s] = 1'b0;
         assign west_arg_valid[3*k+s] = 1'b0;
         assign west_arg_data[234*k+78*s +: 78] = 78'd0;
-        assign east_res_valid[3*k+s] = 1'b0;
-        assign east_res_data[1764*k+588*s +: 588] = 588'd0;
-      end else begin : g_carry
-        if (COLUMN == 0) begin : g_from_hub
-          assign west_rst_n[3*k+s] = link_rst_n[CARRIED];
-          assign west_hold[3*k+s] = link_hold[CARRIED];
-          assign west_arg_valid[3*k+s] = link_arg_valid[CARRIED];
-          assign west_arg_data[234*k+78*s +: 78] = link_arg_data[78*CARRIED +: 78];
-          assign link_res_valid[CARRIED] = west_res_valid[3*k+s];
-          assign link_res_data[588*CARRIED +: 588] = west_res_data[1764*k+588*s +: 588];
-        end else begin : g_from_lane
-          assign west_rst_n[3*k+s] = east_rst_n[3*(k-1)+s+1];
-          assign west_hold[3*k+s] = east_hold[3*(k-1)+s+1];
-          assign west_arg_valid[3*k+s] = east_arg_valid[3*(k-1)+s+1];
-          assign west_arg_data[234*k+78*s +: 78] = east_arg_data[234*(k-1)+78*(s+1) +: 78];
-        end
+      end
 
+      // East result inputs from the east neighbour, tied at the row's east end
+      if (COLUMN < 3 && k + 1 < LANES) begin : g_east_lane
         if (s == 0) begin : g_east_own
           assign east_res_valid[3*k] = lane_res_valid[k+1];
           assign east_res_data[1764*k +: 588] = lane_res_data[588*(k+1) +: 588];
@@ -131,6 +132,9 @@ module bfu #(
           assign east_res_valid[3*k+s] = west_res_valid[3*(k+1)+s-1];
           assign east_res_data[1764*k+588*s +: 588] = west_res_data[1764*(k+1)+588*(s-1) +: 588];
         end
+      end else begin : g_east_tie
+        assign east_res_valid[3*k+s] = 1'b0;
+        assign east_res_data[1764*k+588*s +: 588] = 588'd0;
       end
     end
   end

@@ -5,8 +5,17 @@ module bfu_feed_buffer (
   output logic y
 );
 
+  logic middle;
+
+  // Drive the wire from the input edge
   BUFx12f_ASAP7_75t_R u_cell (
     .A(a),
+    .Y(middle)
+  );
+
+  // Repeat it halfway across the lane
+  BUFx12f_ASAP7_75t_R u_repeat (
+    .A(middle),
     .Y(y)
   );
 

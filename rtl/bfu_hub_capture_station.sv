@@ -11,13 +11,23 @@ module bfu_hub_capture_station (
   output logic [587:0] data
 );
 
+  logic seen;
   logic valid_enable;
   logic data_enable;
   logic valid_clock;
   logic data_clock;
 
-  // Freeze with the lanes, so that a held lane result is captured once
-  assign valid_enable = (link_res_valid | valid | reset) & ~hold;
+  // Note the link's valid, freezing with the lanes so that a held lane result is seen once
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      seen <= link_res_valid & ~reset;
+    end
+  end
+
+  // Load the result one cycle after its valid
+  // The valid arrives at the end of the longest link, too late for a clock gate's enable, but a lane holds its
+  // result word until its next result, at least 32 cycles later, so the word is loaded from the next cycle's link.
+  assign valid_enable = (seen | valid | reset) & ~hold;
 
   bfu_clock_gate u_valid_gate (
     .clk       (clk),
@@ -27,11 +37,10 @@ module bfu_hub_capture_station (
   );
 
   always_ff @(posedge valid_clock) begin
-    valid <= link_res_valid & ~reset;
+    valid <= seen & ~reset;
   end
 
-  // Load the result
-  assign data_enable = link_res_valid & ~hold;
+  assign data_enable = seen & ~hold;
 
   bfu_clock_gate u_data_gate (
     .clk       (clk),
@@ -43,5 +52,30 @@ module bfu_hub_capture_station (
   always_ff @(posedge data_clock) begin
     data <= link_res_data;
   end
+
+`ifndef SYNTHESIS
+  // Check that the link still carries the word of the valid when it is loaded, from the first reset on
+  bit checking = 1'b0;
+  logic [587:0] offered;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_res_valid && !hold) begin
+      offered <= link_res_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && seen && !hold && !reset) begin
+      assert (link_res_data == offered)
+        else $error("a lane result changed before its capture station loaded it");
+    end
+  end
+`endif
 
 endmodule
