@@ -7,7 +7,8 @@ LANE_FLOW := flow/lane
 LANE_RTL := $(sort $(wildcard rtl/bfu_lane*.sv)) \
 	$(addprefix rtl/,bfu_fma.sv bfu_range_select.sv bfu_rsqrt_seed.sv bfu_const_mul.sv \
 	bfu_clock_gate.sv bfu_feed_buffer.sv bfu_sram.sv)
-LANE_FLOW_COMMON := $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/open.tcl $(LANE_FLOW)/report.tcl $(LANE_SDC)
+LANE_FLOW_COMMON := $(LANE_FLOW)/settings.tcl $(LANE_FLOW)/open.tcl $(LANE_FLOW)/report.tcl $(LANE_SDC) \
+	tools/hooks/feed_layers.tcl
 LANE_ENV := LANE_BUILD=$(abspath $(LANE_DIR)) LANE_SDC=$(abspath $(LANE_SDC)) LANE_THREADS=$(LANE_THREADS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-route lane-route-repair lane-final lane-gds \
@@ -48,10 +49,10 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.inputs
 	@grep -m1 "cells$$" $(LANE_DIR)/synth_cells.txt
 
 # Layout steps, each from the one before
-# $(call lane_step,STAGE,SCRIPT,INPUT)
+# $(call lane_step,STAGE,SCRIPT,INPUT,HOOKS)
 define lane_step
 $(LANE_DIR)/$(1).inputs: $(3) lane-force
-	$$(call lane_hash,$(1),$(3) $(LANE_FLOW)/$(2).tcl $(LANE_FLOW_COMMON))
+	$$(call lane_hash,$(1),$(3) $(LANE_FLOW)/$(2).tcl $(LANE_FLOW_COMMON) $(4))
 
 $(LANE_DIR)/$(1).odb: $(LANE_DIR)/$(1).inputs
 	@echo "lane: $(1)"
@@ -65,9 +66,9 @@ $(eval $(call lane_step,3_1_global_place,global_place,$(LANE_DIR)/2_3_scan_swap.
 $(eval $(call lane_step,3_2_scan_stitch,scan_stitch,$(LANE_DIR)/3_1_global_place.odb))
 $(eval $(call lane_step,3_3_detail_place,detail_place,$(LANE_DIR)/3_2_scan_stitch.odb))
 $(eval $(call lane_step,4_1_cts,cts,$(LANE_DIR)/3_3_detail_place.odb))
-$(eval $(call lane_step,5_1_global_route,global_route,$(LANE_DIR)/4_1_cts.odb))
+$(eval $(call lane_step,5_1_global_route,global_route,$(LANE_DIR)/4_1_cts.odb,tools/hooks/feed_length.tcl))
 $(eval $(call lane_step,5_2_detail_route,detail_route,$(LANE_DIR)/5_1_global_route.odb))
-$(eval $(call lane_step,5_3_route_repair,route_repair,$(LANE_DIR)/5_2_detail_route.odb))
+$(eval $(call lane_step,5_3_route_repair,route_repair,$(LANE_DIR)/5_2_detail_route.odb,tools/hooks/route_repair.tcl))
 $(eval $(call lane_step,6_1_fill,fill,$(LANE_DIR)/5_3_route_repair.odb))
 
 # Stream the final layout with the kit's cell layouts as instances

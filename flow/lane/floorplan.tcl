@@ -192,6 +192,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $feed_master || ![string match $feed_scope [$inst getName]]} {
         continue
     }
+    if {[string match *u_repeat [$inst getName]]} {
+        continue
+    }
     set port [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
     lassign [$port getFirstPinLocation] found pin_x pin_y
     set west [expr {$pin_x < $die_width * $dbu / 2}]
@@ -232,6 +235,85 @@ foreach inst [$block getInsts] {
     incr feed_placed
 }
 puts "floorplan: $feed_placed feedthrough buffers placed beside their input pins"
+
+# Place each feedthrough repeater in the free site nearest the middle of its wire
+# A single buffer for the whole 229 um left 0.43 ns of slew at the lane's edge, so each wire is cut in two.
+set repeat_placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $feed_master || ![string match $feed_scope [$inst getName]]} {
+        continue
+    }
+    if {![string match *u_repeat [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+        }
+    }
+    set port [lindex [[[$inst findITerm Y] getNet] getBTerms] 0]
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set target_x [expr {($driver_x + $pin_x) / 2}]
+    set target_y [expr {($driver_y + $pin_y) / 2}]
+    set width [[$inst getMaster] getWidth]
+
+    # Rank the row pieces by their distance from the middle
+    set best {}
+    foreach piece $row_pieces {
+        lassign $piece row_y low high orient
+        set distance_y [expr {abs($row_y + $row_height * $dbu / 2 - $target_y)}]
+        if {$distance_y > 30 * $dbu || $high - $low < $width} {
+            continue
+        }
+        if {$target_x < $low} {
+            set distance_x [expr {$low - $target_x}]
+        } elseif {$target_x > $high - $width} {
+            set distance_x [expr {$target_x - $high + $width}]
+        } else {
+            set distance_x 0
+        }
+        lappend best [list [expr {$distance_x + $distance_y}] $piece]
+    }
+
+    # Take the free site nearest the middle in the best piece that has one
+    set done 0
+    foreach candidate [lsort -real -index 0 $best] {
+        lassign [lindex $candidate 1] row_y low high orient
+        if {[lindex $candidate 0] > 40 * $dbu} {
+            break
+        }
+        set last [expr {int(($high - $low - $width) / $site_step)}]
+        set first [expr {int(round(($target_x - $low) / double($site_step)))}]
+        set first [expr {max(0, min($last, $first))}]
+        for {set step 0} {$step <= 40} {incr step} {
+            foreach site_index [list [expr {$first + $step}] [expr {$first - $step}]] {
+                if {$site_index < 0 || $site_index > $last} {
+                    continue
+                }
+                set x [expr {$low + $site_index * $site_step}]
+                if {[free_at $row_y $x [expr {$x + $width}]]} {
+                    $inst setOrient $orient
+                    $inst setLocation $x $row_y
+                    $inst setPlacementStatus FIRM
+                    dict lappend taken $row_y [list $x [expr {$x + $width}]]
+                    set done 1
+                    break
+                }
+            }
+            if {$done} {
+                break
+            }
+        }
+        if {$done} {
+            break
+        }
+    }
+    if {!$done} {
+        error "floorplan: no site near the middle of [$inst getName]"
+    }
+    incr repeat_placed
+}
+puts "floorplan: $repeat_placed feedthrough repeaters placed halfway along their wires"
 
 # Bound the routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

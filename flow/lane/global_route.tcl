@@ -17,7 +17,7 @@ foreach {layer adjustment} $route_adjustments {
 # Route the feedthrough wires first and keep them short, so that a crossing stays within its budget
 # The longest wire of a crossing runs the lane's width and one band down or up, about 230 um.
 set feed_max_length 250
-set_net_routing -layers $feed_layers -max_length $feed_max_length [get_nets $feed_nets]
+source [file join $hook_dir feed_length.tcl]
 
 file mkdir $build_dir/reports
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
@@ -25,9 +25,10 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verb
 # Repair on routed wire values, legalize and route the changes
 estimate_parasitics -global_routing
 report_stage 5_1_before_repair
-repair_design -case_ports
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose

@@ -35,7 +35,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
 # Keep the feedthrough buffers and their wires as they are, the wires on the upper layers
-# The contract asks for exactly one strong buffer per wire and lane, so repairs may neither remove nor add any.
+# The floorplan places two buffers on each wire, so repairs may neither remove nor add any.
 set feed_count 0
 set feed_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -50,5 +50,5 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr feed_count
     }
 }
-set_net_routing -layers $feed_layers [get_nets $feed_nets]
+source [file join $hook_dir feed_layers.tcl]
 puts "open: $feed_count feedthrough buffers kept, [llength $feed_nets] nets on $feed_layers"

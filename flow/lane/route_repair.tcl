@@ -9,13 +9,22 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair setup and hold on extracted wires, routing each round again
-# A round that loses is taken back, so the database never ends worse than the route.
+# Repair setup, hold and limits on extracted wires, routing each round again
 file mkdir $build_dir/reports
 set drc_report $build_dir/reports/5_3_route_drc.rpt
 set extract_args [list -ext_model_file $kit/rcx_patterns.rules]
 set route_args [list -droute_time_limit $route_time_limit -output_drc $drc_report]
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 -extract_args $extract_args -route_args $route_args
+set repair_hold_margin 5
+source [file join $hook_dir route_repair.tcl]
+
+# Repair slew on the scan enable's tree, which timing repair leaves alone under case analysis
+# Sign-off read 0.37 ns on the clock gates' SE pins in run 10, against 0.32.
+extract_parasitics {*}$extract_args
+global_route -start_incremental
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args
 
 # Count the markers and antennas left, and report timing on extracted wires
 set markers 0

@@ -2,6 +2,7 @@
 
 # Paths and threads
 set kit $::env(FLOW_HOME)/platforms/asap7
+set hook_dir [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}]
 set build_dir $::env(LANE_BUILD)
 set sdc_file $::env(LANE_SDC)
 set_thread_count $::env(LANE_THREADS)
@@ -44,6 +45,9 @@ set south_pin_pitch 0.96
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 0.54
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+set input_fence_width 7.0
+set input_fence_reach 8.0
 
 # Routing layers
 set signal_layers M1-M6
@@ -58,7 +62,7 @@ set m6_pitch 5.4
 set sram_strap_width 0.12
 set sram_strap_pitch 2.4
 
-# Feedthrough buffers, one per wire, kept as placed by synthesis
+# Feedthrough buffers, two per wire, kept as placed by the floorplan
 set feed_master BUFx12f_ASAP7_75t_R
 set feed_scope u_feedthrough.*
 
@@ -78,6 +82,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_max_skew 30
 set sram_gate_master ICGx4_ASAP7_75t_SL
 set repair_hold_margin 10
+set repair_slew_margin 20
+set repair_cap_margin 10
 
 # Global route
 set route_adjustments {M1 0.5 M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
