@@ -50,3 +50,9 @@ set_output_delay {*}$outside -min 0 $outputs
 if {$sdc_mode eq "func"} {
     set_false_path -to [get_ports scan_out*]
 }
+
+# In func mode scan_en holds every scan flop on its functional input, so scan_in reaches no register. The equivalence
+# check proves this at both levels, since it holds scan_en at 0 against RTL in which scan_in drives nothing.
+if {$sdc_mode eq "func"} {
+    set_false_path -from [get_ports scan_in*]
+}

@@ -20,7 +20,7 @@ TOP_LANE_VIEW_FILES := $(TOP_LANE_VIEW_DIR)/bfu_lane.lef $(TOP_LANE_VIEW_DIR)/bf
 TOP_ENV := TOP_BUILD=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
 	LANE_VIEWS=$(abspath $(TOP_LANE_VIEW_DIR)) TOP_THREADS=$(TOP_THREADS)
 
-.PHONY: lane-views-placed top-synth top-floorplan top-place top-cts top-global-route top-route top-final \
+.PHONY: lane-views-placed top-synth top-floorplan top-place top-cts top-global-route top-route top-route-repair top-final \
 	top-picture top-check top-early top-force
 
 lane-views-placed: $(LANE_PLACED_VIEWS)
@@ -30,6 +30,7 @@ top-place: $(TOP_DIR)/3_3_detail_place.odb
 top-cts: $(TOP_DIR)/4_1_clock_tree.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_2_detail_route.odb
+top-route-repair: $(TOP_DIR)/5_3_route_repair.odb
 top-final: $(TOP_DIR)/final/bfu.gds
 top-picture: $(TOP_DIR)/final/bfu.png
 
@@ -72,10 +73,10 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 	@grep -m1 "cells$$" $(TOP_DIR)/synth_cells.txt
 
 # Layout steps, each from the one before
-# $(call top_step,STAGE,SCRIPT,INPUT)
+# $(call top_step,STAGE,SCRIPT,INPUT,HOOKS)
 define top_step
 $(TOP_DIR)/$(1).inputs: $(3) $(TOP_LANE_VIEW_FILES) top-force
-	$$(call top_hash,$(TOP_DIR),$(1),$(3) $(TOP_LANE_VIEW_FILES) $(TOP_FLOW)/$(2).tcl $(TOP_FLOW_COMMON))
+	$$(call top_hash,$(TOP_DIR),$(1),$(3) $(TOP_LANE_VIEW_FILES) $(TOP_FLOW)/$(2).tcl $(TOP_FLOW_COMMON) $(4))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).inputs
 	@echo "top: $(1)"
@@ -88,10 +89,11 @@ $(eval $(call top_step,2_3_scan_swap,scan_swap,$(TOP_DIR)/2_2_power_grid.odb))
 $(eval $(call top_step,3_1_global_place,global_place,$(TOP_DIR)/2_3_scan_swap.odb))
 $(eval $(call top_step,3_2_scan_stitch,scan_stitch,$(TOP_DIR)/3_1_global_place.odb))
 $(eval $(call top_step,3_3_detail_place,detail_place,$(TOP_DIR)/3_2_scan_stitch.odb))
-$(eval $(call top_step,4_1_clock_tree,clock_tree,$(TOP_DIR)/3_3_detail_place.odb))
+$(eval $(call top_step,4_1_clock_tree,clock_tree,$(TOP_DIR)/3_3_detail_place.odb,tools/hooks/trunk_layers.tcl))
 $(eval $(call top_step,5_1_global_route,global_route,$(TOP_DIR)/4_1_clock_tree.odb))
 $(eval $(call top_step,5_2_detail_route,detail_route,$(TOP_DIR)/5_1_global_route.odb))
-$(eval $(call top_step,6_1_final,final,$(TOP_DIR)/5_2_detail_route.odb))
+$(eval $(call top_step,5_3_route_repair,route_repair,$(TOP_DIR)/5_2_detail_route.odb))
+$(eval $(call top_step,6_1_final,final,$(TOP_DIR)/5_3_route_repair.odb))
 
 # Stream the final layout with the kit's cells and the lane's own stream
 KLAYOUT ?= klayout

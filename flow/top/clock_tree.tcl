@@ -159,13 +159,82 @@ lappend trunk_cells $root
 lappend trunk_nets $trunk_end
 puts "clock tree: trunk of [llength $stops] buffers, [dict size $taps] lane taps, [llength $hub_pins] hub sinks"
 
-# Pull the hub's clock gates toward the root, halfway across and three quarters of the way up or down
-# A gate's branch is balanced against the latest one anyway, so the gate's own wire from the root is what counts.
+# Split each large gated tree into regional subtrees, with a copy of the gate for each region
+# A gate that drives hundreds of registers over the hub column gets a deep tree, so each copy takes a block of them.
+set gate_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set parts [expr {int(ceil(double([llength $sinks]) / $clock_gate_sinks))}]
+    if {$parts < 2} {
+        continue
+    }
+
+    # Cut the registers into bands by height, then each band by x
+    set columns [expr {int(ceil(sqrt($parts)))}]
+    set bands [expr {int(ceil(double($parts) / $columns))}]
+    set sinks [lsort -integer -index 1 $sinks]
+    set per_band [expr {int(ceil(double([llength $sinks]) / $bands))}]
+    set regions {}
+    for {set band 0} {$band < $bands} {incr band} {
+        set members [lsort -integer -index 0 [lrange $sinks [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
+        set per_region [expr {int(ceil(double([llength $members]) / $columns))}]
+        for {set column 0} {$column < $columns} {incr column} {
+            set region [lrange $members [expr {$column * $per_region}] [expr {($column + 1) * $per_region - 1}]]
+            if {[llength $region]} {
+                lappend regions $region
+            }
+        }
+    }
+
+    # Keep the first region on the gate and give each other region a copy, each at its registers' centre
+    set index 0
+    foreach region $regions {
+        set center_x [expr {round([tcl::mathop::+ {*}[lmap sink $region { lindex $sink 0 }]] / double([llength $region]))}]
+        set center_y [expr {round([tcl::mathop::+ {*}[lmap sink $region { lindex $sink 1 }]] / double([llength $region]))}]
+        if {$index == 0} {
+            $inst setLocation $center_x $center_y
+        } else {
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_region_$index"]
+            [$inst getGroup] addInst $copy
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [clock_net "[$gated getName]_region_$index"]
+            [$copy findITerm GCLK] connect $net
+            foreach sink $region {
+                [lindex $sink 2] disconnect
+                [lindex $sink 2] connect $net
+            }
+            $copy setLocation $center_x $center_y
+            $copy setPlacementStatus PLACED
+            incr gate_copies
+        }
+        incr index
+    }
+}
+puts "clock tree: $gate_copies gate copies, at most $clock_gate_sinks registers behind each gate"
+
+# Pull the hub's clock gates a quarter of the way toward the root
+# The root's own tree then stays short, and each gate stays near its registers.
 set root_box [$root getBBox]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] gate_x gate_y
-        $inst setLocation [expr {round(($gate_x + [$root_box xMin]) / 2.0)}] [expr {round(($gate_y + 3 * [$root_box yMin]) / 4.0)}]
+        $inst setLocation [expr {round($gate_x + $clock_gate_pull * ([$root_box xMin] - $gate_x))}] \
+            [expr {round($gate_y + $clock_gate_pull * ([$root_box yMin] - $gate_y))}]
     }
 }
 detailed_placement
@@ -186,9 +255,13 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -root_buf 
     -sink_clustering_size 30 -sink_clustering_max_diameter 50 -max_skew 20 -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Price the trunk on its own upper layers
-set_wire_rc -clock -layer $clock_trunk_layer
-set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets { $net getName }]]
+# Route the trunk wide on its own upper layers, and price it so
+create_ndr -name clock_trunk -width [list M6:M7 $clock_trunk_width] -spacing [list M6:M7 $clock_trunk_wire_spacing]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_wire_rc -clock -resistance $clock_trunk_resistance -capacitance $clock_trunk_capacitance
+source [file join $hook_dir trunk_layers.tcl]
 estimate_parasitics -placement
 
 # Measure the arrivals at the lane pins, the hub's root and the hub's registers

@@ -20,6 +20,9 @@ puts "detail route: $markers markers"
 set antennas [check_antennas -report_file $build_dir/reports/5_2_antenna.rpt]
 puts "detail route: $antennas antenna violations"
 
+# Save the routed database before extraction, which refuses a layout with shorts
+write_db $build_dir/5_2_detail_route.odb
+
 # Report timing on extracted wires
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 report_worst_slack -max -digits 1 > $build_dir/reports/5_2_worst_slack.rpt

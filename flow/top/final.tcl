@@ -1,6 +1,6 @@
 # Top fill and final database
 
-set design_input $::env(TOP_BUILD)/5_2_detail_route.odb
+set design_input $::env(TOP_INPUT)
 source [file join [file dirname [info script]] open.tcl]
 
 # Fill the gaps in the rows and join their supplies

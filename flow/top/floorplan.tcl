@@ -128,7 +128,9 @@ dict for {index inst} $lanes {
 puts [format "floorplan: middle channel %.3f um" [microns [expr {$north_y - $south_y - $lane_height_dbu}]]]
 
 # Cut the rows under the lanes, so that no row lies there without taps
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows that ended exactly on a lane's edge laid their M1 and M2 rails against its obstructions, 8,376 shorts in run 6.
+# Rails just beyond a lane's south edge took their grid vias onto its clock and scan pins' M5 access in run 13.
+cut_rows -halo_width_x $lane_row_halo -halo_width_y $lane_row_halo_y
 
 # Fence the hub cells into the west column
 # The region is inclusive, so that repair and clock buffers may join the hub cells there.

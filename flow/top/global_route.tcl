@@ -6,8 +6,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Route on M2 to M7 and report what overflows
+# Route on M2 to M7 with room kept on each layer, and report what overflows
+# The hub's dense middle routed clean globally but left thousands of markers in detail, so the global router sees less.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -allow_congestion -verbose
 
 # Repair on the routed estimate, legalize and route again

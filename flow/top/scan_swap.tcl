@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] open.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set hub_group [$block findGroup hub]
 
 # Swap each hub flop for its scan twin, keeping name, group and nets
 # D, CLK and QN match between the two, and SI is joined by the stitch.
@@ -25,6 +24,7 @@ foreach inst [lrange [$block getInsts] 0 end] {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $twin $inst_name]
     dict for {pin net} $nets {
@@ -33,7 +33,7 @@ foreach inst [lrange [$block getInsts] 0 end] {
         }
     }
     [$flop findITerm SE] connect $scan_enable
-    $hub_group addInst $flop
+    $group addInst $flop
     incr swapped
 }
 puts "scan swap: $swapped hub flops"

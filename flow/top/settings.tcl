@@ -2,6 +2,7 @@
 
 # Paths and threads
 set kit $::env(FLOW_HOME)/platforms/asap7
+set hook_dir [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}]
 set build_dir $::env(TOP_BUILD)
 set sdc_file $::env(TOP_SDC)
 set view_dir $::env(LANE_VIEWS)
@@ -29,6 +30,8 @@ set site_name asap7sc7p5t
 set die_margin 1.08
 set channel_width 10.8
 set east_strip 10.8
+set lane_row_halo 0.216
+set lane_row_halo_y 0.6
 set hub_utilization 0.20
 set pin_layers {M4 M6}
 set south_pin_layer M5
@@ -41,6 +44,7 @@ set tie_fanout 16
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
 
 # Power grid
 set rail_width 0.018
@@ -63,11 +67,16 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_inverter INVx2_ASAP7_75t_R
 
 # Clock tree
-# The trunk is priced and routed on M6 along the channel and M7 down the east strip.
+# The trunk is routed three tracks wide on M6 along the channel and M7 down the east strip, and priced so.
 set clock_trunk_cell BUFx24_ASAP7_75t_L
 set clock_trunk_spacing 200.0
-set clock_trunk_layer M6
 set clock_trunk_layers M6-M7
+set clock_trunk_width 0.096
+set clock_trunk_wire_spacing 0.064
+set clock_trunk_resistance [expr {1.18619E-02 / 3}]
+set clock_trunk_capacitance [expr {1.76146E-01 * 1.6}]
+set clock_gate_sinks 150
+set clock_gate_pull 0.25
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_tree_layer M5
@@ -78,9 +87,10 @@ set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
 set repair_hold_margin 5
 
 # Placement
-set place_density 0.55
+set place_density 0.30
 set repair_setup_margin 10
 
 # Routing and fill
 set route_time_limit 1800
+set route_repair_hold_margin 5
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
