@@ -55,8 +55,8 @@ global_placement -timing_driven -virtual_cts -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Buffer each input port that meets logic other than a register or buffer, beside its pin
-# The input register's mux and the hold and reset gates would otherwise hang on the port.
+# Buffer each input port that meets anything but a buffer, beside its pin
+# Sign-off asks for a buffer at every port that switches, registers included.
 set die_margin_dbu [expr {round(($die_margin + 1.0) * $dbu)}]
 set port_buffers 0
 foreach port [$block getBTerms] {
@@ -67,7 +67,7 @@ foreach port [$block getBTerms] {
     set bare 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {![regexp {^S?DF} [$master getName]] && ![string match BUF* [$master getName]]} {
+        if {![string match BUF* [$master getName]]} {
             set bare 1
         }
     }
@@ -79,6 +79,13 @@ foreach port [$block getBTerms] {
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name port_buffer]
         incr port_buffers
+    }
+}
+
+# Keep the port buffers through timing repair, which took out those of arg_valid, hold and rst_n in run 19
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
     }
 }
 puts "global place: $port_buffers input ports buffered"

@@ -17,14 +17,16 @@ set route_args [list -droute_time_limit $route_time_limit -output_drc $drc_repor
 set repair_hold_margin 5
 source [file join $hook_dir route_repair.tcl]
 
-# Repair slew on the scan enable's tree, which timing repair leaves alone under case analysis
+# Repair slew on the scan enable's tree, which the timer does not propagate while the mode holds it constant
 # Sign-off read 0.37 ns on the clock gates' SE pins in run 10, against 0.32.
-extract_parasitics {*}$extract_args
+extract_parasitics -for_timing {*}$extract_args
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args
+read_sdc $sdc_file
 
 # Count the markers and antennas left, and report timing on extracted wires
 set markers 0
