@@ -20,7 +20,7 @@ TOP_LANE_VIEW_FILES := $(TOP_LANE_VIEW_DIR)/bfu_lane.lef $(TOP_LANE_VIEW_DIR)/bf
 TOP_ENV := TOP_BUILD=$(abspath $(TOP_DIR)) TOP_SDC=$(abspath $(TOP_SDC)) \
 	LANE_VIEWS=$(abspath $(TOP_LANE_VIEW_DIR)) TOP_THREADS=$(TOP_THREADS)
 
-.PHONY: lane-views-placed top-synth top-floorplan top-place top-cts top-global-route top-route top-route-repair top-final \
+.PHONY: lane-views-placed top-synth top-floorplan top-place top-cts top-global-route top-route top-route-repair top-hold-repair top-final \
 	top-picture top-check top-early top-force
 
 lane-views-placed: $(LANE_PLACED_VIEWS)
@@ -31,6 +31,7 @@ top-cts: $(TOP_DIR)/4_1_clock_tree.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_2_detail_route.odb
 top-route-repair: $(TOP_DIR)/5_3_route_repair.odb
+top-hold-repair: $(TOP_DIR)/5_5_hold_repair.odb
 top-final: $(TOP_DIR)/final/bfu.gds
 top-picture: $(TOP_DIR)/final/bfu.png
 
@@ -80,7 +81,7 @@ $(TOP_DIR)/$(1).inputs: $(3) $(TOP_LANE_VIEW_FILES) top-force
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).inputs
 	@echo "top: $(1)"
-	$(TOP_ENV) TOP_INPUT=$(abspath $(3)) $$(call layout_step,$(TOP_FLOW)/$(2).tcl) > $(TOP_DIR)/logs/$(1).log 2>&1
+	$(TOP_ENV) TOP_STAGE=$(1) TOP_INPUT=$(abspath $(3)) $$(call layout_step,$(TOP_FLOW)/$(2).tcl) > $(TOP_DIR)/logs/$(1).log 2>&1
 endef
 
 $(eval $(call top_step,2_1_floorplan,floorplan,$(TOP_DIR)/synth.v))
@@ -93,7 +94,9 @@ $(eval $(call top_step,4_1_clock_tree,clock_tree,$(TOP_DIR)/3_3_detail_place.odb
 $(eval $(call top_step,5_1_global_route,global_route,$(TOP_DIR)/4_1_clock_tree.odb))
 $(eval $(call top_step,5_2_detail_route,detail_route,$(TOP_DIR)/5_1_global_route.odb))
 $(eval $(call top_step,5_3_route_repair,route_repair,$(TOP_DIR)/5_2_detail_route.odb))
-$(eval $(call top_step,6_1_final,final,$(TOP_DIR)/5_3_route_repair.odb))
+$(eval $(call top_step,5_4_hold_repair,hold_repair,$(TOP_DIR)/5_3_route_repair.odb))
+$(eval $(call top_step,5_5_hold_repair,hold_repair,$(TOP_DIR)/5_4_hold_repair.odb))
+$(eval $(call top_step,6_1_final,final,$(TOP_DIR)/5_5_hold_repair.odb))
 
 # Stream the final layout with the kit's cells and the lane's own stream
 KLAYOUT ?= klayout

@@ -13,3 +13,18 @@ file mkdir $build_dir/final
 write_db $build_dir/final/bfu.odb
 write_def $build_dir/final/bfu.def
 write_verilog $build_dir/final/bfu.v
+
+# Report timing on extracted wires
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+file mkdir $build_dir/reports
+report_worst_slack -max -digits 1 > $build_dir/reports/6_1_worst_slack.rpt
+report_tns -max -digits 1 > $build_dir/reports/6_1_tns.rpt
+report_worst_slack -min -digits 1 > $build_dir/reports/6_1_worst_hold.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $build_dir/reports/6_1_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/6_1_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1

@@ -37,6 +37,62 @@ puts "global place: $kept nets kept from repair"
 # At a density of 0.55 the hub packed its link stations against the lanes and left the column's north-west empty.
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density
 
+# Move each link register beside the lane pin at its end of the link, on the hub column's east edge
+# Placed by wire length, a far lane's capture registers sat about 230 ps of wire from their pins, and the result
+# link missed by 141 ps (run 18). The legalizer spreads them from four columns.
+set dbu [$block getDbUnitsPerMicron]
+set hub_east [[lindex [[$block findRegion hub] getBoundaries] 0] xMax]
+# Find the lane pin on a net, looking through up to four buffers or inverters, which timing-driven placement adds
+proc lane_pin_y {net {depth 4} {from NULL}} {
+    global lane_master
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
+            set box [$iterm getBBox]
+            return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $from || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set other [$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]]
+        if {[$other getNet] ne "NULL"} {
+            set found [lane_pin_y [$other getNet] [expr {$depth - 1}] $inst]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return {}
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {u_(capture|dispatch)_station\.} [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set pin_y [lane_pin_y $net]
+        if {$pin_y ne ""} {
+            break
+        }
+    }
+    if {$pin_y eq ""} {
+        continue
+    }
+    $inst setLocation [expr {$hub_east - round((1.5 + ($moved % 4) * 1.5) * $dbu)}] $pin_y
+    incr moved
+}
+puts "global place: $moved link registers moved beside their lane pins"
+
 # Buffer long and heavy nets; scan_en is held by case analysis, so it needs -case_ports
 estimate_parasitics -placement
 repair_design -case_ports

@@ -1,17 +1,16 @@
-# Top clock balance and repair on routed wires
+# Top clock balance on routed wires
 
 set design_input $::env(TOP_INPUT)
 source [file join [file dirname [info script]] open.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extract_args [list -ext_model_file $kit/rcx_patterns.rules]
-extract_parasitics {*}$extract_args
+extract_parasitics -for_timing {*}$extract_args
 
 # Read the lane's own tree latency from its timing view
 set view [open $view_dir/bfu_lane_ss.lib]
@@ -64,7 +63,7 @@ proc report_balance {label} {
 report_balance "route repair, routed"
 
 # Set each column's delay chain so that its lanes' registers meet the hub's mean arrival
-# The tree stage sized the chains on placement estimates, which priced the trunk slower than the extracted wires.
+# The tree stage sizes the chains on placement estimates, which put the lanes 150 ps ahead of the hub once extracted (run 18).
 set arrivals [hub_arrivals]
 set hub_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set pin_target [expr {$hub_mean - $lane_middle}]
@@ -80,6 +79,7 @@ proc chain_cells {column} {
 }
 global_route -start_incremental
 set touched {}
+set added {}
 foreach column {0 1 2 3} {
     set cells [chain_cells $column]
     set count [llength $cells]
@@ -95,12 +95,11 @@ foreach column {0 1 2 3} {
     set wanted [expr {max(0, $count + round(($pin_target - $pin) / $stage))}]
     puts [format "route repair: column %d pin %.1f ps, chain of %d at %.1f ps a stage, %d wanted" \
         $column $pin $count $stage $wanted]
-    if {$wanted >= $count} {
+    if {$wanted == $count} {
         continue
     }
 
-    # Cut the chain after its first wanted stages and drive the tap from there
-    # The tree stage kept the chain's cells and nets untouched, so they are freed for the edit and kept again after.
+    # Free the chain and its tap for the edit; the tree stage kept them untouched
     set tap_input [$tap findITerm A]
     foreach inst [concat $cells [list $tap]] {
         $inst setDoNotTouch 0
@@ -110,20 +109,42 @@ foreach column {0 1 2 3} {
             }
         }
     }
+    set end_net [$tap_input getNet]
     $tap_input disconnect
-    foreach inst [lrange $cells $wanted end] {
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [$inst getITerms] {
-            $iterm disconnect
+
+    # Cut the chain after its first wanted stages, or add stages beside the tap
+    if {$wanted < $count} {
+        foreach inst [lrange $cells $wanted end] {
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$inst getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
         }
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
-            odb::dbNet_destroy $output
+        set end_net [expr {$wanted == 0 ? $first_input : [[[lindex $cells [expr {$wanted - 1}]] findITerm Y] getNet]}]
+        set cells [lrange $cells 0 [expr {$wanted - 1}]]
+    } else {
+        lassign [$tap getLocation] tap_x tap_y
+        lappend touched $end_net
+        for {set index $count} {$index < $wanted} {incr index} {
+            set inst [odb::dbInst_create $block [$db findMaster $clock_delay_cell] clock_delay_${column}_$index]
+            $inst setLocation $tap_x $tap_y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $end_net
+            set end_net [odb::dbNet_create $block clock_delay_${column}_$index]
+            $end_net setSigType CLOCK
+            [$inst findITerm Y] connect $end_net
+            lappend cells $inst
+            lappend added $inst
+            lappend touched $end_net
         }
     }
-    set new_net [expr {$wanted == 0 ? $first_input : [[[lindex $cells [expr {$wanted - 1}]] findITerm Y] getNet]}]
-    $tap_input connect $new_net
-    foreach inst [concat [lrange $cells 0 [expr {$wanted - 1}]] [list $tap]] {
+    $tap_input connect $end_net
+    lappend touched $end_net
+    foreach inst [concat $cells [list $tap]] {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -131,33 +152,36 @@ foreach column {0 1 2 3} {
             }
         }
     }
-    lappend touched $new_net
 }
-foreach net $touched {
+
+# Legalize the added stages with every other cell locked
+if {[llength $added]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
-detailed_route -droute_time_limit $route_time_limit
-extract_parasitics {*}$extract_args
-report_balance "route repair, balanced"
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Repair hold and setup on extracted wires, then route the changes
 file mkdir $build_dir/reports
 set drc_report $build_dir/reports/5_3_route_drc.rpt
-global_route -start_incremental
-repair_timing -hold -hold_margin $route_repair_hold_margin
-repair_timing -setup -setup_margin 0
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
 detailed_route -droute_time_limit $route_time_limit -output_drc $drc_report
+extract_parasitics -for_timing {*}$extract_args
+report_balance "route repair, balanced"
 
-# Count the markers and antennas left, and report timing on extracted wires
+
+# Count the markers left, and report timing on extracted wires
 set markers 0
 if {[file exists $drc_report]} {
     set stream [open $drc_report]
@@ -165,18 +189,12 @@ if {[file exists $drc_report]} {
     close $stream
 }
 puts "route repair: $markers markers"
-set antennas [check_antennas -report_file $build_dir/reports/5_3_antenna.rpt]
-puts "route repair: $antennas antenna violations"
-write_db $build_dir/5_3_route_repair.odb
-
-extract_parasitics {*}$extract_args
-report_balance "route repair, repaired"
 report_worst_slack -max -digits 1 > $build_dir/reports/5_3_worst_slack.rpt
 report_tns -max -digits 1 > $build_dir/reports/5_3_tns.rpt
 report_worst_slack -min -digits 1 > $build_dir/reports/5_3_worst_hold.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $build_dir/reports/5_3_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/5_3_hold.rpt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+
+write_db $build_dir/5_3_route_repair.odb
 write_def $build_dir/5_3_route_repair.def

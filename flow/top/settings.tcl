@@ -93,4 +93,10 @@ set repair_setup_margin 10
 # Routing and fill
 set route_time_limit 1800
 set route_repair_hold_margin 5
-set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold has its own implant, so every flavour gets fillers of its own.
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${base}_ASAP7_75t_$vt
+    }
+}

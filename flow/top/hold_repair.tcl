@@ -1,0 +1,51 @@
+# Top hold repair on routed wires
+
+set stage $::env(TOP_STAGE)
+set design_input $::env(TOP_INPUT)
+source [file join [file dirname [info script]] open.tcl]
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set extract_args [list -ext_model_file $kit/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extract_args
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair hold with every placed cell locked, so that only the new buffers move, then route them
+# Each round runs in a session of its own, since a second extraction after an incremental route in one session read
+# the hub's registers 375 ps late (run 18). The first round left 42 ps of its estimate unmet, so a second one follows.
+file mkdir $build_dir/reports
+set drc_report $build_dir/reports/${stage}_route_drc.rpt
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_repair_hold_margin
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+detailed_route -droute_time_limit $route_time_limit -output_drc $drc_report
+
+# Count the markers and antennas left
+set markers 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set markers [llength [regexp -all -inline {violation type} [read $stream]]]
+    close $stream
+}
+puts "hold repair: $markers markers"
+set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
+puts "hold repair: $antennas antenna violations"
+
+write_db $build_dir/$stage.odb
+write_def $build_dir/$stage.def
