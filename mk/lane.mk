@@ -1,7 +1,7 @@
 # Lane build: synthesis, layout, views and picture into build/bfu_lane
 
 LANE_DIR := $(BUILD)/bfu_lane
-LANE_THREADS := 4
+LANE_THREADS := 8
 LANE_SDC := constraints/bfu_lane.sdc
 LANE_FLOW := flow/lane
 LANE_RTL := $(sort $(wildcard rtl/bfu_lane*.sv)) \

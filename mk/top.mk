@@ -1,7 +1,7 @@
 # Top build: lane views, synthesis, layout, stream and picture into build/bfu
 
 TOP_DIR := $(BUILD)/bfu
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_SDC := constraints/bfu.sdc
 TOP_FLOW := flow/top
 TOP_SYNTH_SCRIPT := tools/synth_top.tcl

@@ -67,9 +67,10 @@ proc place_cell {name master_name x y} {
     $inst setPlacementStatus PLACED
     return $inst
 }
+# Name each clock net after its driver with a suffix, since a netlist may not give a net and a cell one name
 proc clock_net {name} {
     global block
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     return $net
 }

@@ -85,6 +85,23 @@ foreach inst [$block getInsts] {
             break
         }
     }
+
+    # Look through the one gate ahead of a register's D pin too, such as the hold mux of a station's valid
+    if {$pin_y eq "" && [set data [$inst findITerm D]] ne "NULL" && [$data getNet] ne "NULL"} {
+        foreach driver [[$data getNet] getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 0} {
+                    set pin_y [lane_pin_y [$input getNet]]
+                    if {$pin_y ne ""} {
+                        break
+                    }
+                }
+            }
+        }
+    }
     if {$pin_y eq ""} {
         continue
     }

@@ -1,6 +1,7 @@
-# Top hold repair on routed wires
+# Top setup and hold repair on routed wires
 
 set stage $::env(TOP_STAGE)
+set top_corners {slow fast}
 set design_input $::env(TOP_INPUT)
 source [file join [file dirname [info script]] open.tcl]
 
@@ -27,7 +28,26 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Repair slew on the scan enable's tree, which the timer does not propagate while the mode holds it constant
+# Sign-off read 2.25 ns on scan enable pins in the hub (run 23).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Repair setup on extracted wires, then hold at both corners in func mode and in shift mode, where the scan
+# chains' hops are timed
+# Sign-off read -91 ps of hold in shift mode on run 23, which the flow had timed in func mode only.
+repair_timing -setup -setup_margin $route_repair_setup_margin
 repair_timing -hold -hold_margin $route_repair_hold_margin
+set sdc_mode shift
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $route_repair_hold_margin
+set sdc_mode func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -2,12 +2,21 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Read the kit and the lane views
+# Read the kit and the lane views, with the fast corner too once a stage sets top_corners
 foreach lef $lef_files {
     read_lef $lef
 }
-foreach lib $liberty_files {
-    read_liberty $lib
+if {[info exists top_corners]} {
+    define_corners {*}$top_corners
+    foreach corner $top_corners {
+        foreach lib [dict get $corner_liberty $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $liberty_files {
+        read_liberty $lib
+    }
 }
 
 # Load the design

@@ -134,7 +134,7 @@ foreach column {0 1 2 3} {
             $inst setLocation $tap_x $tap_y
             $inst setPlacementStatus PLACED
             [$inst findITerm A] connect $end_net
-            set end_net [odb::dbNet_create $block clock_delay_${column}_$index]
+            set end_net [odb::dbNet_create $block clock_delay_${column}_${index}_net]
             $end_net setSigType CLOCK
             [$inst findITerm Y] connect $end_net
             lappend cells $inst

@@ -8,15 +8,21 @@ set sdc_file $::env(TOP_SDC)
 set view_dir $::env(LANE_VIEWS)
 set_thread_count $::env(TOP_THREADS)
 
-# Libraries: SS views of three thresholds, then the lane
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Libraries by corner: three thresholds each, then the lane's view of that corner
+# The fast corner ships two SIMPLE libraries: the older one matches the other corners.
+set corner_liberty {}
+foreach {corner tag view} {slow SS ss fast FF ff} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            lappend files [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+        }
+        lappend files [glob $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
     }
-    lappend liberty_files [glob $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    lappend files $view_dir/bfu_lane_$view.lib
+    dict set corner_liberty $corner $files
 }
-lappend liberty_files $view_dir/bfu_lane_ss.lib
+set liberty_files [dict get $corner_liberty slow]
 set lef_files [list $kit/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
     lappend lef_files $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -92,7 +98,10 @@ set repair_setup_margin 10
 
 # Routing and fill
 set route_time_limit 1800
+set route_repair_setup_margin 20
 set route_repair_hold_margin 5
+set repair_slew_margin 20
+set repair_cap_margin 10
 # Each threshold has its own implant, so every flavour gets fillers of its own.
 set filler_cells {}
 foreach vt {R L SL} {
