@@ -236,17 +236,30 @@ module bfu_lane_scheduler #(
 
   assign lookup = stage_valid[SELECT_LATENCY];
 
+`ifndef SYNTHESIS
+  // Start checking after the first reset, since a random start state breaks every invariant
+  // At the top the reset reaches a lane some cycles after the hub, and a gate-level run from random state
+  // tripped the context check before it.
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check the modulo schedule of the starts
   always_ff @(posedge clk) begin
-    if (!reset && !hold_l && evaluate && started) begin
+    if (checking && !reset && !hold_l && evaluate && started) begin
       assert (phase == 5'd0)
         else $error("evaluation starts %0d lane cycles off the 32-cycle frame", phase);
     end
-    if (!reset && !hold_l && evaluate) begin
+    if (checking && !reset && !hold_l && evaluate) begin
       assert (!context_active[allocate_index])
         else $error("evaluation allocates a busy context");
     end
   end
+`endif
 
   // Save the window word of order M, because op 6 issues after the next evaluation has
   // loaded the shared window
@@ -610,8 +623,9 @@ module bfu_lane_scheduler #(
   // Check that no other write meets an entry in the cycle it is staged
   // The range select capture and the window save have no forward path, which is safe only
   // while every op of a context plans later than both.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!reset && !hold_l && plan_valid) begin
+    if (checking && !reset && !hold_l && plan_valid) begin
       assert (!plan_capture)
         else $error("op %0d plans in the capture cycle of its context", slot_op);
       assert (!(plan_save_write
@@ -621,6 +635,7 @@ module bfu_lane_scheduler #(
         else $error("op %0d stages the spare entry in the cycle of the window save", slot_op);
     end
   end
+`endif
 
   // Stage the operands in the plan cycle and select them in the issue cycle
   bfu_lane_operand #(.CONTEXTS(CONTEXTS)) u_operand_a (

@@ -128,12 +128,22 @@ module bfu_lane_table (
     end
   end
 
-  // Check that the drain rule keeps table writes away from lookups
+`ifndef SYNTHESIS
+  // Check that the drain rule keeps table writes away from lookups, from the first reset on
+  bit checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && !hold_l) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset && !hold_l) begin
       assert ((write_access & (window_access | exp_access)) == 16'd0)
         else $error("table write meets a lookup in the same SRAM");
     end
   end
+`endif
 
 endmodule
