@@ -18,7 +18,7 @@ CHECK_SEED ?= 1
 # Timer sessions run through the layout tool, one script each
 CHECK_FLAT_ARGS = --top-netlist $(CHECK_TOP_FINAL) --lane-netlist $(CHECK_LANE_FINAL) \
 	--top-spef '$(CHECK_TOP_SPEF)' --lane-spef '$(CHECK_LANE_SPEF)' --sdc constraints/bfu.sdc --jobs 2
-CHECK_FLAT_ENV = FLAT_COMMAND='$(call layout_step,)'
+CHECK_FLAT_ENV = FLAT_COMMAND='$(PNR) -exit'
 
 # The simulator runs a file list with a top and a seed, through sim_run of tools/tools.mk
 define check_sim

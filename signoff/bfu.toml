@@ -31,3 +31,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# In func mode scan_en holds every scan flop on its functional input, so scan_in is never captured there.
+# The SDC makes it a false path for that reason, and the equivalence check with scan_en at 0 proves it.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan input, captured only in shift mode; static in func mode"
