@@ -33,12 +33,18 @@ clean:
 # Sign-off groups that CI runs on every landing
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci-function-top ci-function-lane ci-checks lane-gate
+.PHONY: ci-function-top ci-function-lane ci-checks lane-gate top-gate
 
 # Hold the lane's routed slack and router markers to the open items
 lane-gate: lane-final
 	$(PYTHON) scripts/flow_gate.py --level bfu_lane --summary $(BUILD)/bfu_lane/reports/5_3_summary.rpt \
 		--drc $(BUILD)/bfu_lane/reports/5_3_route_drc.rpt
+
+# Hold the top's routed slack and router markers to the open items
+top-gate: top-final
+	$(PYTHON) scripts/flow_gate.py --level bfu --summary $(BUILD)/bfu/reports/6_1_summary.rpt \
+		--drc $(BUILD)/bfu/reports/5_2_route_drc.rpt $(BUILD)/bfu/reports/5_3_route_drc.rpt \
+		$(BUILD)/bfu/reports/5_4_hold_repair_route_drc.rpt $(BUILD)/bfu/reports/5_5_hold_repair_route_drc.rpt
 
 ci-function-top:
 	$(SIGNOFF) run signoff/bfu.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff-bfu
@@ -46,15 +52,15 @@ ci-function-top:
 ci-function-lane:
 	$(SIGNOFF) run signoff/bfu_lane.toml --only lock,design,bench --out $(CI_DIR)/signoff-bfu_lane
 
-# The top is not routed yet, so CI holds its placed cells to the SLVT share
 ci-checks:
-	$(MAKE) check-slvt CHECK_TOP_DEF=$(BUILD)/bfu/3_3_detail_place.def
+	$(MAKE) check-slvt
 	$(MAKE) check-transport
 	$(MAKE) check-reset-x
+	$(MAKE) check-capture-hold-bad
 
 CI_STEPS := model-check unit ci-function-top ci-function-lane \
 	lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
-	top-place top-check top-early ci-checks lane-equiv top-equiv
+	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-equiv
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -1,5 +1,6 @@
 # Top fill and final database
 
+set top_corners {slow fast}
 set design_input $::env(TOP_INPUT)
 source [file join [file dirname [info script]] open.tcl]
 
@@ -20,6 +21,20 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 file mkdir $build_dir/reports
+
+# Write the slack of each corner for the flow gate
+set summary [open $build_dir/reports/6_1_summary.rpt w]
+foreach corner $top_corners {
+    set scene [sta::find_scene $corner]
+    foreach {side check} {max setup min hold} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        set line [format "6_1 %s %s: worst %.1f ps, total %.1f ps" $corner $check $worst $total]
+        puts $line
+        puts $summary $line
+    }
+}
+close $summary
 report_worst_slack -max -digits 1 > $build_dir/reports/6_1_worst_slack.rpt
 report_tns -max -digits 1 > $build_dir/reports/6_1_tns.rpt
 report_worst_slack -min -digits 1 > $build_dir/reports/6_1_worst_hold.rpt
