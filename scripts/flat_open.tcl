@@ -32,7 +32,8 @@ foreach lane $::env(FLAT_LANES) {
     read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
 
-# Constrain the top in the session's mode
+# Constrain the top in the session's mode, with port budgets counted from the built tree
 set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
