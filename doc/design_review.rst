@@ -11,7 +11,10 @@ later one. Rows C and D were found afterwards, row D by the lane's placement
 and routing. Rows E to M were found by the review of the revised lane
 schedule (a 5-stage FMA, op k at S + OFFSET(k)). Row F lies outside that
 change. Row N was found by the lane's first route, row O by the top's
-detailed route and row P by the lane's clock tree.
+detailed route and row P by the lane's clock tree. Rows Q to W were found by
+runs 10 to 18, which took both levels through detailed routing with the
+corrected pin tracks, and rows X to Z by the top's first whole sign-off run
+(run 28).
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +226,7 @@ detailed route and row P by the lane's clock tree.
      - ``directed`` run at T = 39.9375, 39.95, 39.999 and 40 against 1e-14.
    * - K
      - The FIFO depth given for the rejected credit scheme (about 30
-       entries) was stale. The round trip is 3 + 191 + 2 = 196 cycles, so
+       entries) was stale. The round trip is 3 + 191 + 3 = 197 cycles, so
        about 49 entries at one result every 4 cycles, with 48 evaluations in
        flight in eight lanes of six contexts.
      - Minor
@@ -236,7 +239,7 @@ detailed route and row P by the lane's clock tree.
        dispatcher takes in cycle r - 1 or earlier is written, and one taken
        in cycle r or later is lost, because the lanes are in reset from
        cycle r + 2. A write accepted earlier but still waiting behind an
-       evaluation under the drain rule (up to about 196 cycles, longer under
+       evaluation under the drain rule (up to about 197 cycles, longer under
        hold) is lost too.
      - Minor
      - The interface gives these cases, says that the outcome of a table
@@ -281,3 +284,106 @@ detailed route and row P by the lane's clock tree.
        ``hold`` and are gated by ``hold`` alone. The hub's station changes
        its data only with a packet, so the registers hold the same values.
      - The lane unit bench and all eight testbench runs.
+   * - Q
+     - One ``BUFx12f`` for each wire and lane drives about 230 um of wire
+       and leaves 0.43 ns of slew at the lane's edge, against 0.32 ns. At
+       the top the slew grew from crossing to crossing, and a column-3
+       result reached the hub with 0.61 ns (run 11).
+     - Serious
+     - Each feedthrough wire has a second ``BUFx12f`` halfway across the
+       lane, placed by the floorplan in the free site nearest the middle of
+       its wire. A crossing now measures 176 ps with 121 ps of slew at the
+       lane's edge (run 10). This departs from the plan's one buffer for
+       each wire and lane.
+     - The lane's feedthrough report and the sign-off command's electrical
+       check at both levels.
+   * - R
+     - The top's rows ended on the lanes' edges, so their M1 and M2 rails
+       touched the lanes' obstructions (8,376 shorts), and the hub's cells,
+       packed at a density of 0.55, left about 3,800 markers in the middle
+       of the hub column (run 6).
+     - Serious
+     - Rows keep 0.216 um from a lane's east and west edges and 0.6 um
+       from its north and south edges. The hub is placed at a density of
+       0.30 with routability, over the whole column. Run 11 left 771
+       markers.
+     - The top's detailed route.
+   * - S
+     - The top's M7 straps, two to a channel, stood as close as 0.22 um to
+       a lane's edge. Their vias from the rails to M7 lie on the M4 and M6
+       tracks of the lane's pins, and the router left 8,600 markers beside
+       lanes 1 and 3 (run 12).
+     - Serious
+     - The power grid step sets the straps' offset to the value that keeps
+       them farthest from every lane edge (0.92 um from the strap's edge).
+       Run 13 left 6 markers.
+     - The top's detailed route.
+   * - T
+     - Unused slots were tied at the top on both sides of every channel:
+       8,040 lane inputs on 510 tie cells beside the lanes' edges.
+     - Minor
+     - An unused slot is joined to its neighbours like a used one, so that
+       only the row's ends are tied: 4,020 inputs on 258 tie cells. The
+       joined slots carry constants.
+     - The testbench and the top's equivalence check.
+   * - U
+     - The top's tree is balanced on placement estimates. On extracted
+       wires the trunk took 65 to 82 ps a stage, and the lanes' registers
+       came at 715 to 871 ps against 823 to 916 ps for the hub's (run 18),
+       which cost the links from the hub to the far lanes about 150 ps.
+     - Serious
+     - After detailed route, the route repair stage measures the arrivals on
+       extracted wires and lengthens or shortens each column's delay chain
+       until the lanes' registers meet the hub's mean. Run 23 reads 896 to
+       1,009 ps over both levels, a spread of 112 ps. The insertion delay
+       still misses 650 ps (signoff/pending).
+     - The top's route repair stage and the clock latency check on the
+       final netlists.
+   * - V
+     - A capture station's clock gate took the link's valid as its enable.
+       The valid arrives at the end of the longest link, and the gate's
+       clock runs ahead of its registers: the gating check missed by 285 ps
+       (run 13). Without the gate, the valid still fanned out to 588 mux
+       selects through 340 ps of buffers (run 14).
+     - Serious
+     - The station notes the valid in a register and loads the word one
+       cycle later, which is safe because a lane changes its result word
+       only with its next result, at least 32 cycles later. An assertion
+       checks this in every run. The result transport grows from 3 to 4
+       cycles, the limit.
+     - The testbench's eight runs with the assertion, and its failure on a
+       changed word (``make check-capture-hold-bad``).
+   * - W
+     - The lane's link input registers were placed toward their loads, so
+       an input pin such as ``arg_data[53]`` carried 32.6 fF of wire in the
+       lane's timing view, and 20 link inputs missed setup by 14.3 ps at
+       sign-off (run 9). Four input ports fed logic without a buffer.
+     - Serious
+     - The input registers are fenced beside the west-edge pins of the own
+       link, and every input port that meets logic other than a register
+       gets a buffer beside its pin.
+     - The lane's sign-off (run 10).
+   * - X
+     - A clock net and its driving buffer had one name. The netlist then
+       declared both, which stopped the sign-off's gate-level simulation
+       and left the trunk out of its SPEF (run 23).
+     - Serious
+     - Clock nets take a ``_net`` suffix.
+     - The sign-off's gatesim and parasitics checks (run 28 and its rerun).
+   * - Y
+     - The func-mode false path on ``scan_in`` makes it an asynchronous
+       input, and the lanes' assertions fired in gate-level simulation
+       before the reset reached them from the hub (run 28).
+     - Minor
+     - ``scan_in`` is listed as static in func mode with its reason, and
+       the lanes' assertions start after the first reset, as the hub's do.
+     - ``signoff run --only gatesim,crossings`` after run 28: 16 of 16 and 3
+       of 3.
+   * - Z
+     - The top's hold repair left the scan inputs into the hub's chains
+       130 ps short in shift mode, and the grid's M8 and M9 straps, 21.6 um
+       apart, drop 2.10% at the lanes' supply pins (run 28).
+     - Serious
+     - None yet. A delay chain at each hub chain's scan input and M8 and M9
+       straps at half the pitch are the fixes that the next layout needs.
+     - Listed in signoff/pending.

@@ -38,7 +38,7 @@ Transport, port to lane      3 cycles, 4 through the input stage's
                              spare entry (limit 4)
 Transport, lane to port      2 cycles, 3 when the FIFO holds results
                              (limit 4)
-Latency, no wait             196 cycles from acceptance to ``res_data``
+Latency, no wait             197 cycles from acceptance to ``res_data``
 ===========================  ===============================================
 
 The delays are referenced to the clock at the port registers, after the
@@ -130,10 +130,10 @@ Lane abstract
 ``bfu_lane`` is one hardened master placed eight times, R0 in the north row
 and MX in the south row. The instances are ``u_lane_0`` to ``u_lane_4`` and
 ``g_lane_5.u_lane_5`` to ``g_lane_7.u_lane_7``, because lanes 5 to 7 sit in
-generate blocks for ``LANES`` below 8. The die is 184.356 x 187.920 um
-(core 182.196 x 185.760 um) at 55% starting utilization. It is taller than
+generate blocks for ``LANES`` below 8. The die is 184.356 x 193.860 um
+(core 182.196 x 191.700 um) at 55% starting utilization. It is taller than
 the 159.030 um of 62% utilization because the feedthrough wires need the M6
-tracks. The lane's M6 tracks are at a 20 nm offset in their 64 nm pitch, as
+tracks, and each feedthrough wire has two buffers. The lane's M6 tracks are at a 20 nm offset in their 64 nm pitch, as
 are the top's, so that the south-row lanes, mirrored in MX, have both their
 M4 and M6 pins on the top's tracks. Its LEF
 blocks M1 to M6, so the top routes only on M7 over a lane, and only in the

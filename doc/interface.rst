@@ -210,7 +210,7 @@ Requests that meet
        written. One taken in cycle r or later is lost, because the lanes are
        in reset from cycle r + 2. A write that was accepted earlier but
        still waits behind an evaluation under the drain rule (up to about
-       196 cycles, longer under hold) is lost as well. The outcome of a
+       197 cycles, longer under hold) is lost as well. The outcome of a
        table write accepted less than its drain time before cycle r is
        therefore not defined, and you must not reset the unit during a table
        load.

@@ -68,12 +68,12 @@ Argument port to the lane input register       3, or 4 when the argument
                                                waited in the input stage's
                                                spare entry
 Lane input register to lane output register    L = 191
-Lane output register to ``res_data``           2, or 3 when the FIFO holds
+Lane output register to ``res_data``           3, or 4 when the FIFO holds
                                                earlier results
 =============================================  ==============================
 
 An argument that finds its lane's slot and an empty FIFO is therefore on
-``res_data`` 196 cycles after it is accepted. With every lane enabled, an
+``res_data`` 197 cycles after it is accepted. With every lane enabled, an
 argument waits at most ceil(32/``LANES``) cycles for the next slot. Below
 eight lanes the slots are not evenly spaced. With ``LANES`` = 5 they are frame
 cycles 0, 6, 12, 19 and 25, so the wait can be 7 cycles.
@@ -111,6 +111,13 @@ All lanes have the same latency and all links have the same number of
 register stages, so results reach the collector in dispatch order and at most
 one per cycle. The collector takes the one valid capture station without
 arbitration.
+
+A capture station notes the link's ``res_valid`` in a register and loads the
+588-bit word in the next cycle. The valid reaches the hub at the end of the
+longest link, too late to fan out to 588 loads in the same cycle, and a lane
+changes its result word only with its next result, at least 32 cycles later.
+The station asserts that the word is unchanged when it loads it. Both
+registers freeze with ``hold``, as the lanes do.
 
 Lane
 ====
@@ -442,7 +449,7 @@ The FIFO has 8 entries. The hub raises ``hold`` when the FIFO holds 5 or more
 entries, with 3 free. At most two results can arrive after that level is
 reached, one while ``hold_q`` loads and one while ``hold_d`` follows, so one
 entry is spare. A credit scheme was not used because its FIFO would have
-to cover the round trip of 3 + 191 + 2 = 196 cycles, about 49 entries of 588
+to cover the round trip of 3 + 191 + 3 = 197 cycles, about 49 entries of 588
 bits at one result every 4 cycles (eight lanes of six contexts keep 48
 evaluations in flight). The hub asserts that the FIFO never overflows and
 that at most one capture station is valid in any cycle.
@@ -453,32 +460,38 @@ Clocking
 ``clk`` enters the top at the northeast corner, where the cluster's clock
 spine ends. The top's trunk runs down the east strip and west along the
 middle channel on six BUFx24 stages, one at each lane column, and ends at the
-hub's root (a BUFx16f) on the east edge of the hub column. Each column taps
-the clock pins of its two lanes, which face the channel in both rows, through
-a BUFx12f behind a chain of BUFx4 cells that makes the lanes as late as the
-hub's deeper tree. Each gated branch of the hub's tree gets a delay chain up
-to the latest branch, because the tree builder leaves gated branches
-unbalanced.
+hub's root (a BUFx16f) on the east edge of the hub column. The trunk is routed
+three tracks wide on M6 and M7. Each column taps the clock pins of its two
+lanes, which face the channel in both rows, through a BUFx12f behind a chain
+of BUFx4 cells that makes the lanes as late as the hub's deeper tree. A clock
+gate with more than 150 registers is copied, one copy for each block of its
+registers. Each gated branch of the hub's tree gets a delay chain up to the
+latest branch, because the tree builder leaves gated branches unbalanced.
 
-The top's figures below are measured on placement-level wire estimates
-(run 3, runs/top_clock_trunk.rst), and the lane's on the routed lane
-(run 4, runs/lane_signoff_1.rst), both at SS.
+The tree stage sizes the lanes' chains on placement estimates. After detailed
+routing, the route repair stage measures the arrivals on extracted wires and
+lengthens or shortens each column's chain until the lanes' registers meet the
+mean of the hub's registers.
+
+The figures below are at SS on the routed top of run 23 with the lane of
+run 20, from the flow's extracted timing (runs/top_links_and_clock.rst).
 
 =================================================  ============  ===============
 Quantity                                           Limit         Measured
 =================================================  ============  ===============
-Insertion delay, corner port to flop or SRAM pin   650 ps        881 ps, missed
-Skew across both levels                            120 ps        61 ps
-Lane tree, lane clock pin to flop or SRAM pin      about 250 ps  259 ps
-Skew inside the lane                                             37 ps
-Trunk, corner port to lane clock pin                             600 to 611 ps
-Trunk, corner port to hub root                                   503 ps
+Insertion delay, corner port to flop or SRAM pin   650 ps        about 1,009 ps,
+                                                                 missed
+Skew across both levels                            120 ps        112 ps
+Lane tree, lane clock pin to flop or SRAM pin      about 250 ps  227 to 271 ps
+Trunk, corner port to hub root                                   about 440 ps
+Lane clock pins after the trim                                   693 to 712 ps
+Hub registers                                                    896 to 1,009 ps
 =================================================  ============  ===============
 
-The insertion delay misses its limit by 231 ps. The trunk takes about 80 ps
-for each 195 um stage and the hub's tree 349 ps below its root. Even with
-ideal repeaters on M6 the hub's registers would arrive near 660 ps, so the
-limit needs wider trunk wires or a second clock entry.
+The insertion delay misses its limit by about 360 ps. The trunk takes 65 to
+82 ps for each stage of about 195 um, and the hub's tree about 450 ps below
+its root, of which about 130 ps are the delay chains that balance its gated
+branches. The limit needs a shallower hub tree as well as a faster trunk.
 
 The insertion limit matches the neighbours' clock. Each SRAM's clock pin hangs
 on the register tree behind its clock gate, with no separate macro tree.
@@ -512,7 +525,7 @@ cycles you must reset the unit and load the tables again.
 Floorplan
 =========
 
-The outline is 843.318 x 388.800 um, 2.17:1, wide east-west (run 3). The
+The outline is 841.590 x 401.220 um, 2.10:1, wide east-west (run 23). The
 hub column is on the west. The lanes stand in two rows of four. The north row
 is placed R0 and the south row MX, so that each lane's south edge faces the
 middle channel. Plain channels between lanes, and between the hub and the
@@ -548,6 +561,14 @@ the mirrored south-row lanes' M4 and M6 pins both fall on the top's tracks.
 The north-row lane origins are multiples of 192 nm, and a south-row lane's
 origin plus the lane height is 168 nm past a multiple of 192 nm.
 
+The top's rows keep 0.216 um from a lane's east and west edges and 0.6 um
+from its north and south edges, so that no rail or rail via meets a lane's
+obstructions or the access to its pins. The M7 straps of the top's grid take
+the offset that keeps them farthest from every lane edge (0.916 um from a
+strap's edge in run 23). The hub is placed at a density of 0.30 over its
+whole column. After global placement every dispatch and capture register is
+moved beside the lane pin at its end of the link, on the column's east edge.
+
 Bus plan
 --------
 
@@ -558,12 +579,15 @@ carries the link of the lane in column c + 1 + s of the same row. A slot
 enters on the west edge one band above where it leaves on the east edge, so
 the east-edge pins of slot s line up with the west-edge pins of the next
 lane's slot s - 1 (slot -1 is the own link). A feedthrough is a buffered wire
-with no register, one ``BUFx12f`` for each wire and lane. One crossing is
-budgeted at 180 ps at the top. After routing it measured 174 ps, of which
-34 ps is in the ``BUFx12f`` and 134 ps in a 229 um wire that also jogs by one
-band (run 2). Feedthrough pins are given M6 tracks first, over the SRAM rows
-and over the band. Half of the 24 slots
-are unused in this array, and their inputs are tied to 0 at the top.
+with no register and two ``BUFx12f`` cells for each wire and lane, one beside
+the input pin and one halfway along the wire. One crossing is budgeted at
+180 ps at the top. With a single buffer it measured 174 ps after routing, but
+left 0.43 ns of slew at the lane's edge (run 2). With the second buffer it
+measures 176 ps with 121 ps of slew (run 10). Feedthrough pins are given M6
+tracks first, over the SRAM rows and over the band. Half of the 24 slots are
+unused in this array. An unused slot is still joined to its neighbours, and
+only the inputs at the ends of each row are tied to 0 at the top: the west
+edge's last band in columns 1 to 3 and the east edge of column 3.
 
 ==============================================  =============================
 Bus                                             Bits
@@ -595,14 +619,18 @@ edges over, and detailed routing ends with no marker.
 Lane outline        Core                    Die
 ==================  ======================  ======================
 62%, run 2          182.196 x 156.870 um    184.356 x 159.030 um
-55%, current        182.196 x 185.760 um    184.356 x 187.920 um
+55%, run 8          182.196 x 185.760 um    184.356 x 187.920 um
+55%, current        182.196 x 191.700 um    184.356 x 193.860 um
 ==================  ======================  ======================
 
-The top's height is 2 x 187.920 + 10.8 + 2 x 1.08 = 388.800 um and its width
-49.734 + 4 x (10.8 + 184.356) + 10.8 + 2 x 1.08 = 843.318 um, with 1.08 um
-die margins (run 3, runs/top_clock_trunk.rst). The hub column is 49.734 um
-wide at 20% fence utilization. At 45% it was narrower, and the top's global
-route overflowed. At 20% the global route has no overflow.
+The current lane holds the second feedthrough buffer of each wire, 2,010 more
+``BUFx12f`` cells, which made it 5.94 um taller at the same utilization.
+
+The top's width is 1.08 + 48.006 + 4 x (10.8 + 184.356) + 10.8 + 1.08 =
+841.590 um, and its height 2 x 193.860 um of lanes, the 10.968 um middle
+channel, row rounding and 1.08 um die margins, 401.220 um (run 23). The hub
+column is 48.006 um wide at 20% fence utilization. At 45% it was narrower,
+and the top's global route overflowed.
 
 Timing budget
 =============

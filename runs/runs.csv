@@ -8,3 +8,22 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 7,bfu,545066b,detail_route,-154.5,-11.2,4.7,39,11506,n/a,n/a,top_clock_regions.rst
 8,bfu_lane,0c8940d,route_repair,-24.1,-0.67,21.0,n/a,0,20414,n/a,lane_link_inputs.rst
 9,bfu_lane,a64327a,signoff,-14.3,-0.06,met,n/a,0,n/a,n/a,lane_signoff_2.rst
+10,bfu_lane,0f8fc3f,route_repair,-4.4,-0.01,9.3,47,0,n/a,n/a,lane_feedthrough_repeaters.rst
+11,bfu,b918f60,detail_route,n/a,n/a,n/a,23,771,n/a,n/a,top_detailed_route.rst
+12,bfu,b918f60,detail_route,n/a,n/a,n/a,27,12509,n/a,n/a,top_detailed_route.rst
+13,bfu,b918f60,detail_route,n/a,n/a,n/a,36,6,n/a,n/a,top_detailed_route.rst
+14,bfu,a702b95,detail_place,-84.6,n/a,n/a,n/a,n/a,n/a,n/a,top_links_and_clock.rst
+15,bfu,a702b95,global_route,-168.4,-14.4,-187.7,25709,n/a,n/a,n/a,top_links_and_clock.rst
+16,bfu_lane,c5bcded,route_repair,-4.4,-0.01,9.3,n/a,0,n/a,n/a,lane_feedthrough_repeaters.rst
+17,bfu,a702b95,detail_place,-50.6,n/a,n/a,n/a,n/a,n/a,n/a,top_links_and_clock.rst
+18,bfu,24f29c0,final,-141.2,-37.0,6.5,n/a,0,n/a,n/a,top_links_and_clock.rst
+19,bfu_lane,c5bcded,signoff,-0.3,n/a,6.3,n/a,0,n/a,n/a,lane_feedthrough_repeaters.rst
+20,bfu_lane,c5bcded,signoff,7.5,0.0,7.4,n/a,0,20881,58957,lane_signoff_3.rst
+21,bfu,24f29c0,final,-136.8,-27.8,6.2,n/a,0,n/a,n/a,top_links_and_clock.rst
+22,bfu,24f29c0,final,-75.5,-0.95,5.3,n/a,0,n/a,n/a,top_links_and_clock.rst
+23,bfu,24f29c0,final,-75.4,-0.23,8.4,97,0,n/a,35443,top_links_and_clock.rst
+24,bfu,defb22e,final,-75.4,-0.23,8.4,n/a,0,n/a,n/a,top_signoff_1.rst
+25,bfu,defb22e,final,-75.3,-0.22,17.8,n/a,0,n/a,n/a,top_signoff_1.rst
+26,bfu,defb22e,final,-41.1,-0.10,16.8,n/a,0,n/a,n/a,top_signoff_1.rst
+27,bfu,defb22e,final,-11.8,-0.01,16.8,n/a,0,n/a,n/a,top_signoff_1.rst
+28,bfu,defb22e,signoff,-19.0,-0.02,-130.3,540,62614,n/a,35443,top_signoff_1.rst
