@@ -51,8 +51,8 @@ that they name, on the commits in `runs/runs.csv`.
 Closed: the specification, interface, integration notes and review table;
 the reference model; the RTL of both levels; the testbench, whose eight runs
 pass under the sign-off command at 4.000 cycles per result; coverage of 100%
-of lines and branches at the lane and 99.7% of branches at the top;
-equivalence of both levels; the lane's sign-off in every check but mutants
+of lines and branches at the lane and 99.7% of branches at the top; the
+sign-off's equivalence check at both levels; the lane's sign-off in every check but mutants
 and one port buffer; at the top, placement, structure, grid, power (459 mW),
 LVS, corners, parasitics, clocks, sdc, constrained and exceptions; the
 routing of both levels with no router marker; the top's gate-level
@@ -77,6 +77,8 @@ Open, each with its figure in `signoff/pending`:
   analysed in full (`runs/mutants.rst`).
 - Lane: `scan_out[1]` without a port buffer, which also fails the top's
   levels check.
+- The equivalence checker proves the lane's routed netlist and the top's
+  placed one, but ends without an answer on the routed top.
 - Lane utilization at the start: 55% against 62%.
 
 ## RTL freeze
@@ -94,8 +96,8 @@ lane's flow through routing and GDS with its gate on slack and router markers,
 the top's placement, the early sign-off checks and floorplan
 checks of both levels, the top's flow through routing and GDS with its gate
 on slack and router markers, the SLVT, transport and reset checks, the
-capture station's assertion on a bad input, and the equivalence of both
-levels.
+capture station's assertion on a bad input, and the equivalence of the
+lane's routed netlist and the top's placed netlist.
 `make views` builds both levels to GDS with the hand-off views, and
 `make signoff` runs the whole sign-off of both levels and the project's own
 checks (`make checks`). Build output goes to `build/`.
