@@ -53,3 +53,15 @@ placed cells                             n/a         58,957
 
 Of the 56.54 mW, 35.5 mW is the SRAMs' power from their Liberty view, so
 power and IR drop are estimates.
+
+Repeat on the final RTL
+-----------------------
+
+The lane's assertions changed after this run (commit 281427f), which the
+top's ``levels`` check noticed, so the whole run was repeated as run 29 on
+the same layout; the synthesized netlist of the new RTL is byte for byte the
+one of run 20. With the two stale pending rows gone::
+
+    SIGNOFF OPEN bfu_lane (not signed off): 25 passed; open: mutants, electrical
+
+The figures are those of run 20.

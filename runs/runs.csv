@@ -27,3 +27,4 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 26,bfu,defb22e,final,-41.1,-0.10,16.8,n/a,0,n/a,n/a,top_signoff_1.rst
 27,bfu,defb22e,final,-11.8,-0.01,16.8,n/a,0,n/a,n/a,top_signoff_1.rst
 28,bfu,defb22e,signoff,-19.0,-0.02,-130.3,540,62614,n/a,35443,top_signoff_1.rst
+29,bfu_lane,281427f,signoff,7.5,0.0,7.4,n/a,0,20881,58957,lane_signoff_3.rst
