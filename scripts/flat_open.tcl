@@ -32,8 +32,61 @@ foreach lane $::env(FLAT_LANES) {
     read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
 
+# Give the port delays the reference of the top's own sign-off: the register nearest the mean clock arrival over the
+# unit's port registers, which are the top's registers. The lanes' registers stand inside their timing views there,
+# and counting them in the mean moved the reference 58 ps early at FF (run 41 layout), which no port register sees.
+proc flat_port_reference {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set pins {}
+    set middles {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string first / [get_full_name $pin]] != [string last / [get_full_name $pin]]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell is_macro]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            error "flat open: no clock arrival at [get_full_name $pin]"
+        }
+        lappend pins $pin
+        lappend middles [expr {($late + $early) / 2}]
+    }
+    if {![llength $pins]} {
+        error "flat open: the top has no register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    set reference {}
+    foreach pin $pins middle $middles {
+        if {$reference eq "" || abs($middle - $mean) < $best} {
+            set reference $pin
+            set best [expr {abs($middle - $mean)}]
+        }
+    }
+    puts [format "flat open: port reference %s, %.1f ps, mean over %d top registers %.1f ps" [get_full_name $reference] \
+        [expr {$mean + $best}] [llength $pins] $mean]
+    return [list -clock $clock -reference_pin $reference]
+}
+
 # Constrain the top in the session's mode, with port budgets counted from the built tree
+# The session's copy of the SDC takes the port reference above in place of the sign-off helper's, which would count
+# every register of the flat netlist.
+set sdc_text [read [set sdc_in [open $::env(FLAT_SDC)]]]
+close $sdc_in
+set helper_call {[at_mean_arrival core_clk]}
+set at [string first $helper_call $sdc_text]
+if {$at < 0 || [string first $helper_call $sdc_text [expr {$at + 1}]] >= 0} {
+    error "flat open: $::env(FLAT_SDC) does not take its port reference from at_mean_arrival core_clk exactly once"
+}
+set sdc_text [string replace $sdc_text $at [expr {$at + [string length $helper_call] - 1}] {[flat_port_reference core_clk]}]
+set sdc_copy [file join [file dirname $::env(FLAT_OUT)] "flat_$::env(FLAT_MODE)_$::env(FLAT_CORNER).sdc"]
+set sdc_out [open $sdc_copy w]
+puts -nonewline $sdc_out $sdc_text
+close $sdc_out
 set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
