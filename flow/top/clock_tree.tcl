@@ -113,29 +113,37 @@ foreach stop $west_stops {
     set previous_x $x
 }
 
-# Place the trunk buffers and chain them from the port
+# Place the trunk's stages and chain them from the port
+# The stages are inverters: a buffer is two stages in one cell, and the trunk's BUFx24 cells spent about 22 ps of their
+# 37 ps a stage inside the cell at SS (run 41 layout). Each tap and the root then take the polarity of their node.
 set previous $clock_net
 set trunk_cells {}
 set trunk_nets {}
 set column_nets [dict create]
+set column_inverted [dict create]
+set inverted 0
 foreach stop $stops {
     lassign $stop name x y
     set buffer [place_cell clock_trunk_$name $clock_trunk_cell $x $y]
     [$buffer findITerm A] connect $previous
     set previous [clock_net clock_trunk_$name]
     [$buffer findITerm Y] connect $previous
+    set inverted [expr {$inverted ^ $clock_trunk_inverts}]
     lappend trunk_cells $buffer
     lappend trunk_nets $previous
     if {[regexp {^column_([0-9])$} $name -> column]} {
         dict set column_nets $column $previous
+        dict set column_inverted $column $inverted
     }
 }
 set trunk_end $previous
+set trunk_end_inverted $inverted
 
 # Give each column a tap beside its pair of lane pins, on the channel's north half
 set taps [dict create]
 dict for {column trunk_net} $column_nets {
-    set tap [place_cell clock_tap_$column $clock_tap_cell [dict get $column_x $column] [expr {$middle_y + $row_height}]]
+    set tap_master [expr {[dict get $column_inverted $column] ? $clock_tap_inverter : $clock_tap_cell}]
+    set tap [place_cell clock_tap_$column $tap_master [dict get $column_x $column] [expr {$middle_y + $row_height}]]
     [$tap findITerm A] connect $trunk_net
     set tap_net [clock_net clock_tap_$column]
     [$tap findITerm Y] connect $tap_net
@@ -148,7 +156,8 @@ dict for {column trunk_net} $column_nets {
 }
 
 # Put the hub's tree root at the hub's east edge
-set root [place_cell clock_hub_root $clock_root_cell [expr {$hub_east - 3.0}] [expr {$middle_y - $row_height}]]
+set root [place_cell clock_hub_root [expr {$trunk_end_inverted ? $clock_root_inverter : $clock_root_cell}] \
+    [expr {$hub_east - 3.0}] [expr {$middle_y - $row_height}]]
 [$block findGroup hub] addInst $root
 [$root findITerm A] connect $trunk_end
 set root_net [clock_net clock_hub_root]
@@ -158,11 +167,12 @@ foreach iterm $hub_pins {
 }
 lappend trunk_cells $root
 lappend trunk_nets $trunk_end
-puts "clock tree: trunk of [llength $stops] buffers, [dict size $taps] lane taps, [llength $hub_pins] hub sinks"
+puts "clock tree: trunk of [llength $stops] [[$db findMaster $clock_trunk_cell] getName] stages, [dict size $taps] lane taps, [llength $hub_pins] hub sinks, root [[$root getMaster] getName]"
 
 # Split each large gated tree into regional subtrees, with a copy of the gate for each region
 # A gate that drives hundreds of registers over the hub column gets a deep tree, so each copy takes a block of them.
 set gate_copies 0
+set gate_moves 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -178,13 +188,31 @@ foreach inst [$block getInsts] {
             lappend sinks [list $x $y $iterm]
         }
     }
+    # A gate is also copied where its registers stand taller than the span: the result FIFO's entry gates, 147 registers
+    # over up to 206 um of the column, had the latest branches without a delay chain (trial of the inverter trunk).
     set parts [expr {int(ceil(double([llength $sinks]) / $clock_gate_sinks))}]
+    if {[llength $sinks]} {
+        set heights [lmap sink $sinks { lindex $sink 1 }]
+        set span [microns [expr {[tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights]}]]
+        set tall_parts [expr {int(ceil($span / $clock_gate_span))}]
+    } else {
+        set tall_parts 0
+    }
+    set parts [expr {max($parts, $tall_parts)}]
     if {$parts < 2} {
+        # A gate small enough to stay whole moves to its registers' centre too. The placer leaves it beside its enable
+        # logic, and link 7's data gate stood 200 um from its registers, which took two long stages of its tree
+        # (93 ps at SS) and set the unit's latest register (run 41 layout).
+        if {[llength $sinks]} {
+            $inst setLocation [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double([llength $sinks]))}] \
+                [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
+            incr gate_moves
+        }
         continue
     }
 
     # Cut the registers into bands by height, then each band by x
-    set columns [expr {int(ceil(sqrt($parts)))}]
+    set columns [expr {$tall_parts >= $parts ? 1 : int(ceil(sqrt($parts)))}]
     set bands [expr {int(ceil(double($parts) / $columns))}]
     set sinks [lsort -integer -index 1 $sinks]
     set per_band [expr {int(ceil(double([llength $sinks]) / $bands))}]
@@ -226,19 +254,19 @@ foreach inst [$block getInsts] {
         incr index
     }
 }
-puts "clock tree: $gate_copies gate copies, at most $clock_gate_sinks registers behind each gate"
+puts "clock tree: $gate_copies gate copies, $gate_moves whole gates moved to their registers, at most $clock_gate_sinks registers behind each gate"
 
-# Give every clock gate the SLVT flavour of its size, as the trunk and the tree buffers have
+# Make every clock gate the strong SLVT gate of the settings, as the trunk and the tree buffers are SLVT
 # The gates add a stage to every gated branch, and the hub's tree sets the unit's insertion delay.
 set gate_swaps 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match ICG* $master_name] && ![string match *_SL $master_name]} {
-        $inst swapMaster [$db findMaster [regsub {_75t_[RL]$} $master_name _75t_SL]]
+        $inst swapMaster [$db findMaster $clock_gate_cell]
         incr gate_swaps
     }
 }
-puts "clock tree: $gate_swaps clock gates moved to SLVT"
+puts "clock tree: $gate_swaps clock gates made $clock_gate_cell"
 
 # Pull the hub's clock gates a quarter of the way toward the root
 # The root's own tree then stays short, and each gate stays near its registers.

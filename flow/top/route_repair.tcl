@@ -24,6 +24,27 @@ foreach kind {min max} {
 }
 set lane_middle [expr {($lane_latency(min) + $lane_latency(max)) / 2}]
 
+# The latest lane register below a lane's clock pin, from the view's late table at the pin's slew
+# The view's min and max are the early earliest and the late latest register, so its middle is no late mean, and the
+# late latest moves with the slew that the tap gives the pin (50 ps at SS, about 3 ps later than the sharp edge).
+set template [string range $view_text [string first {lu_table_template(template_3)} $view_text] end]
+if {![regexp {variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)} $template -> slew_index] ||
+    ![regexp {timing_type : max_clock_tree_path;[^\}]*cell_rise\(template_3\) \{\s*values\("([^"]+)"\)} $clock_section -> latest_values]} {
+    error "route repair: the lane view has no late clock tree table by input slew"
+}
+set slew_index [split $slew_index ,]
+set latest_values [split $latest_values ,]
+proc lane_latest {pin} {
+    global slew_index latest_values
+    set slew [get_property $pin slew_max_rise]
+    for {set at 1} {$at < [llength $slew_index] - 1 && $slew > [lindex $slew_index $at]} {incr at} {}
+    set x0 [lindex $slew_index [expr {$at - 1}]]
+    set x1 [lindex $slew_index $at]
+    set y0 [lindex $latest_values [expr {$at - 1}]]
+    set y1 [lindex $latest_values $at]
+    return [expr {[get_property $pin arrival_max_rise] + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
 # Measure the hub's registers and each column's lane pin on extracted wires
 proc arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -54,19 +75,140 @@ proc report_balance {label} {
         set pin [arrival [column_pin $column]]
         append lines [format ", column %d pin %.1f" $column $pin]
         set first [expr {min($first, $pin + $lane_latency(min))}]
-        set last [expr {max($last, $pin + $lane_latency(max))}]
+        set last [expr {max($last, [lane_latest [column_pin $column]])}]
     }
     puts $lines
     puts [format "%s: registers %.1f to %.1f ps, spread %.1f ps" $label $first $last [expr {$last - $first}]]
 }
 report_balance "route repair, routed"
 
-# Set each column's delay chain so that its lanes' registers meet the hub's mean arrival
+# Shorten the hub's branch chains that routing made later than the latest branch without one
+# The tree stage pads each early branch up to the latest one on placement estimates. Routed, the chains came out slower
+# than estimated, and chained branches held the hub's latest registers, 44 ps after the latest branch without a chain
+# (trial of the inverter trunk). Each such chain loses the stages that its latest register is late by.
+proc tree_loads {net} {
+    set loads {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {([string match BUF* $master] || [string match INV* $master]) && ![string match clock_delay_branch_* [$inst getName]]} {
+                    set output [$inst findITerm Y]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                } else {
+                    lappend loads $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    return $loads
+}
+proc iterm_arrival {iterm} {
+    return [arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+set branch_rows {}
+foreach iterm [tree_loads [$block findNet clock_hub_root_net]] {
+    set cells {}
+    while {[string match clock_delay_branch_* [[$iterm getInst] getName]]} {
+        lappend cells [$iterm getInst]
+        set next {}
+        foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set next $load
+            }
+        }
+        set iterm $next
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set sinks [tree_loads [[$inst findITerm GCLK] getNet]]
+    } else {
+        set sinks [list $iterm]
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap sink $sinks { iterm_arrival $sink }]]
+    lappend branch_rows [list $latest $cells $iterm]
+}
+set unchained {}
+foreach row $branch_rows {
+    if {[llength [lindex $row 1]] == 0} {
+        lappend unchained [lindex $row 0]
+    }
+}
+if {[llength $unchained] == 0} {
+    error "route repair: every hub branch has a delay chain"
+}
+set branch_target [tcl::mathfunc::max {*}$unchained]
+set touched {}
+set trimmed 0
+set cut_stages 0
+global_route -start_incremental
+foreach row $branch_rows {
+    lassign $row latest cells load
+    set count [llength $cells]
+    if {$count == 0 || $latest <= $branch_target} {
+        continue
+    }
+    set stage [expr {([arrival [get_pins [[lindex $cells end] getName]/Y]] - [arrival [get_pins [[lindex $cells 0] getName]/A]]) / $count}]
+    set wanted [expr {max(0, $count - int(ceil(($latest - $branch_target) / $stage)))}]
+    if {$wanted == $count} {
+        continue
+    }
+    foreach inst $cells {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+    }
+    set end_net [expr {$wanted == 0 ? [[[lindex $cells 0] findITerm A] getNet] : [[[lindex $cells [expr {$wanted - 1}]] findITerm Y] getNet]}]
+    $load disconnect
+    foreach inst [lrange $cells $wanted end] {
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    $load connect $end_net
+    lappend touched $end_net
+    foreach inst [lrange $cells 0 [expr {$wanted - 1}]] {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+    incr trimmed
+    incr cut_stages [expr {$count - $wanted}]
+}
+puts [format "route repair: latest hub branch without a chain %.1f ps, %d chains shortened by %d stages" \
+    $branch_target $trimmed $cut_stages]
+report_balance "route repair, branches trimmed"
+
+# Set each column's delay chain so that its lanes' latest register comes no later than the hub's latest, less a margin
 # The tree stage sizes the chains on placement estimates, which put the lanes 150 ps ahead of the hub once extracted (run 18).
+# Aimed at the hub's mean with the view's middle, the lanes' late registers set the insertion delay (663.5 ps, trial of
+# the trimmed chains), and the flow's extraction put their pins 9 ps earlier than the sign-off's parasitics did.
 set arrivals [hub_arrivals]
 set hub_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set pin_target [expr {$hub_mean - $lane_middle}]
-puts [format "route repair: hub mean %.1f ps, lane pins aimed at %.1f ps" $hub_mean $pin_target]
+set hub_latest [tcl::mathfunc::max {*}$arrivals]
+set lane_target [expr {$hub_latest - $lane_pin_margin}]
+puts [format "route repair: hub mean %.1f ps, latest %.1f ps, lanes' latest registers aimed at %.1f ps" $hub_mean $hub_latest $lane_target]
 
 proc chain_cells {column} {
     global block
@@ -76,8 +218,6 @@ proc chain_cells {column} {
     }
     return $cells
 }
-global_route -start_incremental
-set touched {}
 set added {}
 foreach column {0 1 2 3} {
     set cells [chain_cells $column]
@@ -91,7 +231,7 @@ foreach column {0 1 2 3} {
     set first_input [[[lindex $cells 0] findITerm A] getNet]
     set stage [expr {([arrival [get_pins clock_delay_${column}_[expr {$count - 1}]/Y]] - \
         [arrival [get_pins clock_delay_${column}_0/A]]) / $count}]
-    set wanted [expr {max(0, $count + round(($pin_target - $pin) / $stage))}]
+    set wanted [expr {max(0, $count + int(floor(($lane_target - [lane_latest [column_pin $column]]) / $stage)))}]
     puts [format "route repair: column %d pin %.1f ps, chain of %d at %.1f ps a stage, %d wanted" \
         $column $pin $count $stage $wanted]
     if {$wanted == $count} {

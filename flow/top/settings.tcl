@@ -81,7 +81,8 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree
 # The trunk is routed three tracks wide on M6 along the channel and M7 down the east strip, and priced so.
-set clock_trunk_cell BUFx24_ASAP7_75t_SL
+set clock_trunk_cell INVx13_ASAP7_75t_SL
+set clock_trunk_inverts 1
 set clock_trunk_spacing 150.0
 set clock_trunk_layers M6-M7
 set clock_trunk_width 0.096
@@ -89,13 +90,19 @@ set clock_trunk_wire_spacing 0.064
 set clock_trunk_resistance [expr {1.18619E-02 / 3}]
 set clock_trunk_capacitance [expr {1.76146E-01 * 1.6}]
 set clock_gate_sinks 150
+set clock_gate_span 70.0
+# The gates are the kit's ICGx4 in SLVT: the clock pin load of ICGx1, and 27 ps into 11.5 fF at SS against ICGx1's 59 ps
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_gate_pull 0.25
 set clock_tap_cell BUFx12f_ASAP7_75t_SL
+set clock_tap_inverter INVx11_ASAP7_75t_SL
 set clock_root_cell BUFx16f_ASAP7_75t_SL
+set clock_root_inverter INVx13_ASAP7_75t_SL
 set clock_tree_layer M5
 set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_delay_cell BUFx4_ASAP7_75t_SL
 set clock_delay_guess 20.0
+set lane_pin_margin 10.0
 set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set repair_hold_margin 5
 
