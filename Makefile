@@ -19,7 +19,7 @@ views: handoff
 signoff: views
 	$(SIGNOFF) run signoff/bfu_lane.toml --out $(BUILD)/signoff/bfu_lane
 	$(SIGNOFF) run signoff/bfu.toml --out $(BUILD)/signoff/bfu
-	$(MAKE) checks
+	$(MAKE) -k checks
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --out tests/cases

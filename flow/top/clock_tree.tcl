@@ -189,7 +189,7 @@ foreach inst [$block getInsts] {
         }
     }
     # A gate is also copied where its registers stand taller than the span: the result FIFO's entry gates, 147 registers
-    # over up to 206 um of the column, had the latest branches without a delay chain (trial of the inverter trunk).
+    # over up to 206 um of the column, had the latest branches without a delay chain (runs 43 and 44).
     set parts [expr {int(ceil(double([llength $sinks]) / $clock_gate_sinks))}]
     if {[llength $sinks]} {
         set heights [lmap sink $sinks { lindex $sink 1 }]

@@ -85,7 +85,7 @@ report_balance "route repair, routed"
 # Shorten the hub's branch chains that routing made later than the latest branch without one
 # The tree stage pads each early branch up to the latest one on placement estimates. Routed, the chains came out slower
 # than estimated, and chained branches held the hub's latest registers, 44 ps after the latest branch without a chain
-# (trial of the inverter trunk). Each such chain loses the stages that its latest register is late by.
+# (run 44). Each such chain loses the stages that its latest register is late by, rounded up.
 proc tree_loads {net} {
     set loads {}
     set front [list $net]
@@ -202,8 +202,8 @@ report_balance "route repair, branches trimmed"
 
 # Set each column's delay chain so that its lanes' latest register comes no later than the hub's latest, less a margin
 # The tree stage sizes the chains on placement estimates, which put the lanes 150 ps ahead of the hub once extracted (run 18).
-# Aimed at the hub's mean with the view's middle, the lanes' late registers set the insertion delay (663.5 ps, trial of
-# the trimmed chains), and the flow's extraction put their pins 9 ps earlier than the sign-off's parasitics did.
+# Aimed at the hub's mean with the view's middle, the lanes' late registers set the insertion delay (663.5 ps in run
+# 46), and the flow's extraction put their pins 9.4 ps earlier than the sign-off's parasitics did.
 set arrivals [hub_arrivals]
 set hub_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set hub_latest [tcl::mathfunc::max {*}$arrivals]
