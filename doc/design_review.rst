@@ -16,7 +16,8 @@ runs 10 to 18, which took both levels through detailed routing with the
 corrected pin tracks, and rows X to Z by the top's first whole sign-off run
 (run 28). Rows AA to AD were found by the review of the result link in two
 beats, and the cases of that review that passed are listed after the table.
-Rows AE to AI were found by runs 28 to 34.
+Rows AE to AI were found by runs 28 to 34, and rows AJ and AK by runs 41
+to 48.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +338,10 @@ Rows AE to AI were found by runs 28 to 34.
      - After detailed route, the route repair stage measures the arrivals on
        extracted wires and lengthens or shortens each column's delay chain
        until the lanes' registers meet the hub's mean. Run 23 reads 896 to
-       1,009 ps over both levels, a spread of 112 ps. The insertion delay
-       still misses 650 ps (signoff/pending).
+       1,009 ps over both levels, a spread of 112 ps. Since run 48 it also
+       trims the hub's branch chains that routing made late, and aims each
+       column's latest lane register 10 ps before the hub's latest: 559.2 to
+       624.3 ps over both levels, within the 650 ps limit.
      - The top's route repair stage and the clock latency check on the
        final netlists.
    * - V
@@ -491,6 +494,25 @@ Rows AE to AI were found by runs 28 to 34.
      - Signals route on M2 and above at both levels, with M1 for pin access
        alone.
      - The lane's DRC (run 35) and the top's (run 38).
+   * - AJ
+     - The flat timing session took its port reference from the mean clock
+       arrival over both levels' registers, 58 ps before the mean over the
+       unit's port registers at FF, and read -9.2 ps of hold on input ports
+       that the top's own sign-off passed (run 41 layout).
+     - Minor
+     - The flat session references the port delays to the top register
+       nearest the mean over the top's registers, as the top's sign-off does.
+     - check-flat-timing (run 41 layout and after).
+   * - AK
+     - The insertion delay was 810.5 ps against 650 ps (run 38 layout): the
+       trunk's buffers spent most of each stage inside the cell, a gate that
+       stayed whole stood 200 um from its registers, and branch chains sized
+       on placement estimates made chained branches the latest once routed.
+     - Serious
+     - An inverter trunk, every gate at its registers, tall gates copied,
+       ICGx4 gates, and chains trimmed and lanes aimed on extracted wires
+       (runs 43 to 48).
+     - check-latency: 624.3 ps, skew 65.1 ps (run 48 layout).
 
 The review of the two-beat link also worked these cases and found no fault.
 

@@ -10,8 +10,8 @@ cluster's clock spine at the northeast corner. The chip holds 16 units, one
 for each electron-repulsion integral engine. The ports and their behaviour
 are given in the *Boys function unit interface*.
 
-The figures come from the layout of runs 40 and 41 and the sign-off of both
-levels in runs 37 and 41.
+The figures come from the layout of run 48 and the sign-off of both
+levels in runs 37 and 49.
 
 Placement
 =========
@@ -84,27 +84,23 @@ The exact pin positions are in the top's LEF abstract.
 Clock and reset
 ===============
 
-``clk`` enters at the northeast corner. The top's trunk runs down the east
-strip and west along the middle channel, taps the clock pins of each column
-of lanes, and ends at the hub's root on the east edge of the hub column. The
-unit has no other clock and no asynchronous input.
+``clk`` enters at the northeast corner. The top's trunk of inverters runs down
+the east strip and west along the middle channel, taps the clock pins of each
+column of lanes, and ends at the hub's root on the east edge of the hub
+column. The unit has no other clock and no asynchronous input.
 
 ==============================================  ======  ====================
 Quantity                                        Limit   Measured
 ==============================================  ======  ====================
-Insertion delay, ``clk`` pin to a flop or SRAM  650 ps  810.5 ps, missed
-Skew across both levels                         120 ps  95.2 ps
-Mean clock arrival at the port registers, SS            710.6 ps
+Insertion delay, ``clk`` pin to a flop or SRAM  650 ps  624.3 ps
+Skew across both levels                         120 ps  65.1 ps
+Mean clock arrival at the port registers, SS            531.5 ps
 ==============================================  ======  ====================
 
 The insertion limit matches the neighbours' clock, so that you can budget the
-paths between the units as register to register. While it is missed, the
-unit's registers see the clock later than a neighbour's registers at 650 ps,
-by the difference (about 160 ps). The result path into the
-recurrence stage loses that time from its setup budget, and the argument
-path from the primitive-pair stage loses it from its hold margin. The unit's
-Liberty models carry its clock tree delay, so chip-level timing with them
-shows this.
+paths between the units as register to register. The unit's port budgets
+count from the mean clock arrival at its port registers, and its Liberty
+models carry its clock tree delay.
 
 ``rst_n`` is synchronous and active low. You must hold it low for at least
 4 clock cycles while ``clk`` runs. ``arg_ready`` and ``res_valid`` fall in the
@@ -154,7 +150,7 @@ above the unit. The IR-drop figures assume one bump for each rail every
 Quantity                                   Value
 =========================================  ==================================
 Supply, typical                            0.7 V
-Power at the sustained workload, TT        454.8 mW, an estimate
+Power at the sustained workload, TT        453.8 mW, an estimate
 Current on each rail                       about 650 mA
 SRAM power taken, each of 128              2 mW at full rate, an estimate
 Static IR drop limit, each rail            3% of which 1% in the lanes and
@@ -291,45 +287,28 @@ of clock pessimism that an arc timed at lane level pays.
 Open items
 ==========
 
-The unit is not signed off. The items below stand open in the sign-off
-record with the figures of runs 28 and 29. Those with a note for you change
-what you see at the unit's boundary.
+No item of the unit stands open in its sign-off record. These limits hold
+whatever its sign-off state, and those with a note for you change what you
+see at the unit's boundary:
 
 ===============================  =============================================
-Item                             Figure and what it means for you
+Item                             What it means for you
 ===============================  =============================================
-Clock insertion delay            870.6 ps against 650 ps. For you: the port
-                                 paths see the late clock described under
-                                 Clock and reset.
-Top hold in ``shift`` mode       -130 ps from ``scan_in`` into the first flops
-                                 of the hub's chains. For you: until it is
-                                 repaired, the logic that drives ``scan_in``
-                                 must hold its data at least 130 ps after
-                                 the clock edge at the port registers,
-                                 against the 0 ps minimum budget.
-Top hold in ``func`` mode        -7.4 ps at FF on eight scan hops inside the
-                                 unit.
-Top setup                        -19.0 ps at SS on lane 7's result valid into
-                                 its capture station.
-Top electrical                   0.54 ns of slew on 48 tied feedthrough inputs
-                                 of lane 1, and 20 argument inputs without a
-                                 port buffer. For you: those inputs present
-                                 their internal load, as the Liberty model
-                                 gives it.
-Top static IR drop               2.10% on ``VDD`` and 2.09% on ``VSS`` against
-                                 the top's 2%. For you: the bump plan above
-                                 the unit may need to be denser.
-Top DRC                          62,612 V6 spacing markers in the core grid's
-                                 stacked vias and 2 V0.M1.AUX.3 markers. For
-                                 you: the chip's DRC run reports them inside
-                                 the unit.
-Top levels                       The lane's whole sign-off run stays open,
-                                 so the top's check of its levels fails.
-Lane electrical                  ``scan_out[1]`` is driven without a buffer.
-Mutants                          25 of 30 caught at each level, against 85%.
-                                 The survivors change no output or could
-                                 not be decided.
-Top equivalence                  The routed top's proof ends without an answer
-                                 at its time limit. The placed top is proven.
-Lane utilization                 55% at the start against 62% in run 20.
+SRAM model                       The kit's ``fakeram_256x64`` has a typical
+                                 view only, derated by 10% at every corner.
+                                 For you: every timing figure and Liberty
+                                 model of the unit rests on it, and the
+                                 SRAMs' power is an estimate.
+SRAM layout                      The kit has no layout of the SRAM, which
+                                 stands in the GDS as an empty cell of its
+                                 name. For you: merge the SRAM's layout at
+                                 chip level; DRC and LVS of the unit leave
+                                 its contents out.
+Parasitic corners                The kit's extraction rules hold one RC
+                                 model, so the three SPEF corners share their
+                                 wires.
+``func`` Liberty models          They leave out the exceptions to
+                                 ``scan_out``. For you: ignore its arcs in
+                                 that mode.
+Lanes                            Only ``LANES`` = 8 is laid out.
 ===============================  =============================================

@@ -491,53 +491,64 @@ Clocking
 
 ``clk`` enters the top at the northeast corner, where the cluster's clock
 spine ends. The top's trunk runs down the east strip and west along the
-middle channel on ten SLVT BUFx24 stages at most 150 um apart, one of them at
+middle channel on ten SLVT INVx13 stages at most 150 um apart, one of them at
 each lane column, and ends at the hub's root (a BUFx16f) on the east edge of
-the hub column. The trunk is routed three tracks wide on M6 and M7. Each
-column taps the clock pins of its two lanes, which face the channel in both
-rows, through a BUFx12f behind a chain of BUFx4 cells that makes the lanes as
-late as the hub's tree. Below the root the tree builder makes the hub's tree
-from SLVT buffers. A clock gate with more than 150 registers is copied, one
-copy at the centre of each block of its registers, and every gate is the
-kit's SLVT ICG. Each gated branch of the hub's tree gets a delay chain up to
-the latest branch, because the tree builder leaves gated branches
-unbalanced. The trunk, taps, root and lane chains are held in place once the
-tree is built.
+the hub column. Inverters take half a buffer's delay a stage: a BUFx24 stage
+spent about 22 ps of its 37 ps inside the cell at SS. Each tap and the root
+take the polarity of their node, so that every sink sees the rising edge of
+``clk``. The trunk is routed three tracks wide on M6 and M7. Each column taps
+the clock pins of its two lanes, which face the channel in both rows, through
+a BUFx12f behind a chain of BUFx4 cells that makes the lanes as late as the
+hub's tree.
 
-The tree stage sizes the lanes' chains on placement estimates. After detailed
-routing, the route repair stage measures the arrivals on extracted wires and
-lengthens or shortens each column's chain until the lanes' registers meet the
-mean of the hub's registers.
+Below the root the tree builder makes the hub's tree from SLVT buffers. Every
+clock gate stands at the centre of its registers: a gate with more than 150
+registers, or with registers more than 70 um apart in height, is copied, one
+copy at the centre of each block of its registers, and a gate that stays whole
+moves to its registers too. Every gate is the kit's SLVT ICGx4, which has the
+clock pin load of ICGx1 and half its delay into a tree. Each gated branch of
+the hub's tree gets a delay chain up to the latest branch, because the tree
+builder leaves gated branches unbalanced. The trunk, taps, root and lane
+chains are held in place once the tree is built.
+
+The tree stage sizes the chains on placement estimates. After detailed
+routing, the route repair stage measures the arrivals on extracted wires. It
+shortens each hub branch chain whose branch routing made later than the
+latest branch without a chain, by the stages that it is late by, rounded up.
+It then lengthens or shortens each column's chain until the column's latest
+lane register, read from the lane view's late table at the pin's slew, comes
+10 ps before the hub's latest register. The 10 ps cover the difference
+between the flow's extraction and the sign-off's parasitics at the lane pins
+(9.4 ps in run 46).
 
 The 650 ps insertion limit is split into segments as below, with the skew
-held under 120 ps. The placed figures are the tree stage's estimates of
-run 36, and the routed figures come from the project's clock latency check
-on the sign-off's netlists and parasitics of both levels (run 38 layout, SS,
-func mode). The routed trunk and lane pin figures come from the flow's timer
-on the same extracted layout.
+held under 120 ps. The placed figures are the tree stage's estimates, and the
+routed figures come from the project's clock latency check on the sign-off's
+netlists and parasitics of both levels (run 48 layout, SS, func mode, late
+arrivals), with the trunk and lane pin arrivals from a flat session on the
+same files (``runs/top_clock_insertion.rst``).
 
 =================================================  ======  =============  ===============
 Segment                                            Budget  Placed         Routed
 =================================================  ======  =============  ===============
-Trunk, corner port to hub root                     330 ps  362.8 ps       379.8 ps
-Hub tree, root to hub registers                    300 ps  274 to 329 ps  335 to 431 ps
-Hub registers, corner port                         630 ps  637 to 692 ps  715.3 to 810.5 ps
-Trunk and chain, corner port to lane clock pin     420 ps  435 to 447 ps  533 to 548 ps
-Lane tree, lane clock pin to flop or SRAM pin      230 ps  182 to 232 ps  183 to 232 ps
-Lane registers, corner port                        650 ps  617 to 680 ps  740.1 to 789.9 ps
-Insertion delay, corner port to any flop or SRAM   650 ps  692 ps         810.5 ps, missed
-Skew across both levels                            120 ps  75 ps          95.2 ps
+Trunk, corner port to hub root                     340 ps  272.8 ps       336.7 ps
+Hub tree, root to hub registers                    300 ps  204 to 281 ps  222.5 to 287.6 ps
+Hub registers, corner port                         640 ps  477 to 553 ps  559.2 to 624.3 ps
+Trunk and chain, corner port to lane clock pin     400 ps  290 to 292 ps  364.1 to 382.4 ps
+Lane tree, lane clock pin to flop or SRAM pin      240 ps  182 to 232 ps  197.3 to 236.7 ps
+Lane registers, corner port                        640 ps  472 to 524 ps  561.4 to 619.1 ps
+Insertion delay, corner port to any flop or SRAM   650 ps  553 ps         624.3 ps
+Skew across both levels                            120 ps  81 ps          65.1 ps
 =================================================  ======  =============  ===============
 
-The insertion delay misses its limit by 160 ps. The hub's tree limits it:
-it takes 335 to 431 ps below the root on extracted wires against its 300 ps
-budget, its registers spread over 95 ps, and the lanes are delayed to meet
-their mean. Extraction adds about 100 ps to the placed estimates, most of it on
-the trunk's 1,000 um and in the hub's tree. Of the fixes tried, SLVT clock
-cells, a trunk stage every 150 um and the narrower outline took the routed
-insertion from 870.6 ps (run 28) to 810.5 ps. Meeting 650 ps needs a hub
-tree of about 200 ps with its branches balanced without delay chains, or a
-clock entry nearer the hub.
+The budgets keep 10 ps in reserve below the limit. The placed lane tree is the
+view's early earliest to late latest register, and the routed one is the late
+arrival of every lane register. Extraction adds about 60 ps to the trunk's
+placed estimate and about 70 ps to the hub's registers. The earlier attempts
+ended at 870.6 ps (run 28) and 810.5 ps (run 38 layout, a BUFx24 trunk); on
+that layout the hub's tree took 335 to 431 ps below its root, because gates
+stood up to 200 um from their registers and the chains that placement sized
+came out later than the branches they were aimed at.
 
 Clock gates must be closed in every cycle in which their unit is frozen. A
 lane is frozen in every cycle that follows one with ``hold`` and ``rst_n``
@@ -599,7 +610,7 @@ cycles you must reset the unit and load the tables again.
 Floorplan
 =========
 
-The outline is 799.740 x 369.090 um, 2.17:1, wide east-west (run 31). The
+The outline is 813.132 x 369.090 um, 2.20:1, wide east-west (runs 36 to 43). The
 hub column is on the west. The lanes
 stand in two rows of four. The north row is placed R0 and the south row MX,
 so that each lane's south edge faces the middle channel. Plain channels
@@ -805,13 +816,15 @@ more ``BUFx12f`` cells, which made it 5.94 um taller at the same utilization.
 The top's width is 1.08 + 48.006 + 4 x (10.8 + W) + 10.8 + 1.08 um for a lane
 die width W, and its height twice the lane's die height, the 10.968 um middle
 channel, row rounding and 1.08 um die margins. With the lane of run 20 it was
-841.590 x 401.220 um, 2.10:1 (run 23). With the 62% lane it is 799.740 x
-369.090 um, 2.17:1 and 295,180 um^2 (run 31). The lane columns stand 183.6 um
+841.590 x 401.220 um, 2.10:1 (run 23). With the 62% lane it was 799.740 x
+369.090 um, 2.17:1 and 295,180 um^2 (run 31), and with the hub column at 16%
+fence utilization it is 813.132 x 369.090 um, 2.20:1 and 300,119 um^2 (runs
+36 to 43). The lane columns stand 183.6 um
 apart, 34 half-pitches of the top's M7 straps, so every lane edge has the
 same phase against the straps and the grid keeps 1.626 um from all of them.
 The channels between columns are then 9.234 um wide. The hub column is
-52.380 um wide at 20% fence utilization. At 45% it was narrower, and the top's global route
-overflowed.
+65.772 um wide at 16% fence utilization. At 45% it was narrower, and the top's global route
+overflowed; at 20% (52.380 um) the two-beat links overflowed 1,208 edges along its east edge (run 31).
 
 The plan estimated about 38,000 cells for each lane and 30,000 at the top,
 about 334,000 for the unit. The design is larger. Synthesis gives 48,116

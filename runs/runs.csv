@@ -41,3 +41,10 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 40,bfu,e25b729,eco,48.4,0.0,9.2,71,0,n/a,36528,top_two_beat.rst
 41,bfu,e25b729,signoff,54.2,0.0,0.7,71,0,n/a,36528,top_two_beat.rst
 42,both,00f1928,signoff,54.2,0.0,0.7,71,0,n/a,n/a,top_two_beat.rst
+43,bfu,bd2169d,final,0.8,0.0,9.7,n/a,n/a,n/a,n/a,top_clock_insertion.rst
+44,bfu,bd2169d,final,-0.1,-0.0001,8.0,n/a,n/a,n/a,n/a,top_clock_insertion.rst
+45,bfu,bd2169d,route_repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,top_clock_insertion.rst
+46,bfu,bd2169d,final,14.1,0.0,11.9,n/a,0,n/a,n/a,top_clock_insertion.rst
+47,bfu,bd2169d,final,7.8,0.0,7.8,n/a,n/a,n/a,n/a,top_clock_insertion.rst
+48,bfu,e3dd6d5,final,27.0,0.0,11.9,51,0,n/a,n/a,top_clock_insertion.rst
+49,bfu,e3dd6d5,signoff,27.8,0.0,9.8,51,0,6676,32267,top_clock_insertion.rst

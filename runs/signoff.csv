@@ -1,18 +1,18 @@
 name,figure,value
 bfu,bench_cycles,10376
 bfu,bench_cycles_per_result,4
-bfu,cell_area_um2,6781.77
+bfu,cell_area_um2,6676.44
 bfu,core_area_um2,297570
 bfu,die_area_um2,300119
 bfu,excepted_endpoints,80
 bfu,exceptions,3
-bfu,hold_slack_ns,0.000697
+bfu,hold_slack_ns,0.009806
 bfu,period_ns,0.9
-bfu,power_mw,454.844
-bfu,setup_slack_ns,0.05423
+bfu,power_mw,453.797
+bfu,setup_slack_ns,0.027835
 bfu,synth_cells,18373
-bfu,timed_endpoints,44052
-bfu,wire_length_um,1.06303e+06
+bfu,timed_endpoints,44084
+bfu,wire_length_um,1.0547e+06
 bfu_lane,bench_cycles,10376
 bfu_lane,bench_cycles_per_result,4
 bfu_lane,cell_area_um2,9152.14

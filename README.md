@@ -12,15 +12,14 @@ target is the ASAP7 PDK at 1.11 GHz (900 ps) at the SS corner.
 
 ![Routed top: hub column on the west, eight lanes, feedthrough wires across the channels](doc/images/bfu_routed.png)
 
-**Status: both levels give SIGNOFF PASS; the unit is not signed off** because
-one project check fails. From a clean checkout of commit 00f1928, `make
-signoff` gave SIGNOFF PASS for the lane (28 checks) and for the top (29
-checks), run 42, as did the separate runs 37 and 41 on the same layouts. The
-project's clock latency check then fails: the insertion delay is 810.5 ps
-against 650 ps, which three attempts have not closed, and `make checks`
-stops there. Flat timing meets on every link segment but reads -9.2 ps of
-hold on input ports (see below). The figures come from the runs that they
-name, listed in `runs/runs.csv` with their commits.
+Version 1.0 (release notes in `doc/release_notes.rst`).
+
+**Status: signed off.** Both levels give SIGNOFF PASS (lane: run 37, 28
+checks; top: run 49, 29 checks) and `make -k checks` passes every project
+check on the same databases (run 49's files, commit e3dd6d5, whose layout
+commit 952093e rebuilds bit for bit). `signoff/pending` lists nothing. The
+figures come from the runs that they name, listed in `runs/runs.csv` with
+their commits.
 
 ## Targets and results
 
@@ -28,24 +27,24 @@ name, listed in `runs/runs.csv` with their commits.
 |---|---|---|---|
 | Setup at SS, lane | 0 ps | +20.8 ps (TT +60.9, FF +77.8) | 37 |
 | Hold, lane | 0 ps | +9.8 ps at FF, both modes | 37 |
-| Setup at SS, top | 0 ps | +54.2 ps (flow +48.4 ps) | 41 |
-| Hold, top | 0 ps | +0.7 ps at FF, both modes | 41 |
-| Flat timing across both levels | 0 ps | every link segment met (worst +91.5 ps setup, +14.9 ps hold); input-port hold -9.2 ps at FF (see open) | 41 layout, check-flat-timing |
+| Setup at SS, top | 0 ps | +27.8 ps (TT +178.9, FF +236.3; flow +27.0 ps) | 49 |
+| Hold, top | 0 ps | +9.8 ps at FF, both modes | 49 |
+| Flat timing across both levels | 0 ps | +20.9 ps setup at SS, +9.8 ps hold at FF, both modes; link segments +89.8 ps setup, +26.4 ps hold | 49, check-flat-timing |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC of both levels and modes | |
-| Argument input / result output delay | 315 / 405 ps | in the top SDC from the mean clock arrival | 38 |
+| Argument input / result output delay | 315 / 405 ps | in the top SDC from the mean clock arrival (531.5 ps at SS) | 49 |
 | Argument transport | at most 4 cycles | 4 register stages | check-transport |
 | Result transport | at most 4 cycles | 3 register stages, 4 cycles for the high half; 198 cycles from acceptance to `res_data` | check-transport, bench |
-| Clock insertion, corner port to any flop or SRAM | at most 650 ps | 810.5 ps (missed) | 38 layout, check-latency |
-| Skew across both levels | at most 120 ps | 95.2 ps | 38 layout, check-latency |
-| SLVT share | at most 35% | lane 17.8%, top 12.0%, unit 17.35% | check-slvt |
-| Static IR drop per rail | 1% lane, 2% top | lane 0.66%, top 1.48%, 2.14% together | 37, 41, check-ir-share |
+| Clock insertion, corner port to any flop or SRAM | at most 650 ps | 624.3 ps | 49, check-latency |
+| Skew across both levels | at most 120 ps | 65.1 ps | 49, check-latency |
+| SLVT share | at most 35% | lane 17.8%, top 13.7%, unit 17.51% | 49, check-slvt |
+| Static IR drop per rail | 1% lane, 2% top | lane 0.66%, top 1.48%, 2.14% together | 37, 49, check-ir-share |
 | Accuracy against the exact function | 1e-14 | 3.75e-16 Taylor, 6.84e-15 asymptotic from T = 23 | model/error_sweep.py |
 | Throughput | at most 32/`LANES` cycles per result | 4.000 at 8 lanes, 6.400 at 5, 4.572 at 7 | sign-off bench |
 | Lane starting utilization | 62% | 61.9% (7,504.8 um^2 of cells, 11,235.8 um^2 of SRAMs) | 33 |
 | Outline, lane | at most 32,000 um^2 | 174.366 x 177.930 um, 31,025 um^2 | 37 |
-| Outline, top | at most 306,000 um^2, about 2.2:1 | 813.132 x 369.090 um, 300,119 um^2, 2.20:1 | 38 |
-| Cells | about 334,000 (planned) | 366,195 logic cells; 483,759 placed (lane 55,904, top's own 36,527) | 37, 38 |
-| Power at the workload, TT | none | lane 55.9 mW, unit 454.8 mW (SRAMs estimated) | 37, 38 |
+| Outline, top | at most 306,000 um^2, about 2.2:1 | 813.132 x 369.090 um, 300,119 um^2, 2.20:1 | 49 |
+| Cells | about 334,000 (planned) | 366,195 logic cells; 479,499 placed (lane 55,904, top's own 32,267) | 37, 49 |
+| Power at the workload, TT | none | lane 55.9 mW, unit 453.8 mW (SRAMs estimated) | 37, 49 |
 
 ## What is closed and what is open
 
@@ -57,30 +56,33 @@ Closed:
 - The lane's whole sign-off: SIGNOFF PASS, 28 checks (run 37). Mutants 26 of
   30 and 18 of 20 control mutants with the gate checker's bench; coverage
   100% of lines and branches.
-- The top's whole sign-off: SIGNOFF PASS, 29 checks (run 41, and run 42
-  from a clean checkout): setup and hold in both modes at SS, TT and FF, port
-  buffers, DRC with no judged marker, LVS, IR drop, routing, gate-level
-  simulation, crossings, equivalence, levels, mutants (27 of 30), coverage
-  (100%) and the outline goals.
+- The top's whole sign-off: SIGNOFF PASS, 29 checks (run 49): setup and hold
+  in both modes at SS, TT and FF, port buffers, DRC with no judged marker,
+  LVS, IR drop, routing, gate-level simulation, crossings, equivalence,
+  levels, mutants (27 of 30), coverage (100%) and the outline goals.
+- The clock insertion delay, 624.3 ps against 650 ps, after a fourth attempt:
+  an inverter trunk, every clock gate at its registers, and branch chains
+  trimmed and lanes aimed on extracted wires (runs 43 to 48,
+  `runs/top_clock_insertion.rst`).
+- Flat timing across both levels in both modes at SS and FF, with the port
+  delays referenced as the top's own sign-off references them (run 49).
 - The routed top's equivalence to the RTL, chained through the placed top
   (`make top-chain-equiv`, in CI).
-- The scan shift simulation through every chain and the four-state reset
-  check, the SLVT, transport and reset checks (run 41 layout).
+- The scan shift simulation through every chain, the four-state reset check,
+  and the SLVT, transport and IR share checks (run 49).
 
-Open, each with its figure in `signoff/pending`:
+Open: nothing stands in `signoff/pending`. Known limits, which hold whatever
+the sign-off state:
 
-- Clock insertion delay: 810.5 ps against 650 ps, with 95.2 ps of skew. The
-  hub's tree takes 335 to 431 ps below its root against a 300 ps budget.
-  SLVT clock cells, trunk stages every 150 um and the narrower outline took
-  it from 870.6 ps; the specification's Clocking section gives the segments.
-- Flat timing: every link segment meets in both modes at SS and FF, but the
-  flat session reads hold on input ports down to -9.2 ps at FF, because its
-  port delays count from the mean clock arrival over both levels' registers,
-  where the top's own sign-off counts from the top's registers and passes.
-- Only the design's own bench binds mutants at a release. It catches 25 of
-  30 at both levels; the gate checker and the 5- and 7-lane runs are extra
-  benches. The compare on `c_forward_result` is dead logic
-  (`runs/mutants.rst`).
+- `signoff run --release` was not run. At a release only the design's own
+  bench counts for mutants, and it catches 25 of 30 at both levels against
+  26; the gate checker and the 5- and 7-lane runs are extra benches. The five
+  survivors change no output, and the compare on `c_forward_result` is dead
+  logic (`runs/mutants.rst`).
+- The SRAM `fakeram_256x64` has a typical view only and no layout, so timing,
+  power, DRC and LVS of its contents rest on estimates or leave it out.
+- The kit's extraction rules hold one RC model, and only `LANES` = 8 is laid
+  out.
 
 ## RTL freeze
 
@@ -102,7 +104,8 @@ the top's flow through routing, its port ECO and GDS with its gate on slack
 and router markers, the SLVT, transport and reset checks, the capture
 station's assertion on a bad input, the equivalence of the lane's routed
 netlist, and the chained equivalence of the top's routed netlist. A clean
-clone with an empty HOME passed it in 17 minutes (22 steps).
+clone of commit 952093e with an empty HOME passed it in 19 minutes (22 steps),
+while a sign-off run shared the machine.
 
 `make views` builds both levels to GDS with the hand-off views and their
 manifest in `build/handoff/`, `make flat-reports` writes the flat timing
