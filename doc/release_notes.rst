@@ -13,8 +13,11 @@ a west column and eight lane partitions in a 4x2 array, in the ASAP7 PDK at
 The release is the commit tagged ``v1.0``. ``make`` builds both levels from a
 clean checkout and writes the hand-off views into ``build/handoff/``, listed
 with their SHA-256 in ``build/handoff/MANIFEST.rst``, and ``make signoff``
-then runs the whole sign-off of both levels and the project's checks. The
-README names the clean-checkout run of ``make signoff`` on the tagged commit.
+then runs the whole sign-off of both levels and the project's checks. From a
+clean checkout of the tagged commit 34520bf, ``make signoff`` ran to its end in
+run 50, with SIGNOFF PASS at both levels and every project check passing; its
+manifest had the SHA-256
+96ada78ef1a605d13710e9d0a0b7b7976f1b1dadd23fb0c196dcc9a2e6f285b5.
 
 Contents
 --------
@@ -45,22 +48,21 @@ Sign-off state
 
 The unit is signed off: both levels give SIGNOFF PASS and every project
 check passes on the same databases, and ``signoff/pending`` lists nothing.
-The figures below come from the lane's run 37 and the top's run 49 with
-``make -k checks`` on their files; the layout of the tagged commit is the
-same bit for bit.
+The figures below come from the clean-checkout run 50, and equal those of
+the lane's run 37 and the top's run 49.
 
 =================================  ===================  ==================
 Check                              Verdict              Run
 =================================  ===================  ==================
-``signoff`` on ``bfu_lane``        SIGNOFF PASS         37
-``signoff`` on ``bfu``             SIGNOFF PASS         49
-Scan shift through every chain     pass                 49
-Four-state reset check             pass                 49
-Flat timing across both levels     pass                 49
-Clock insertion and skew           pass                 49
-Argument and result transport      pass                 49
-SLVT share                         pass                 49
-IR-drop share between the levels   pass                 49
+``signoff`` on ``bfu_lane``        SIGNOFF PASS         37, 50
+``signoff`` on ``bfu``             SIGNOFF PASS         49, 50
+Scan shift through every chain     pass                 49, 50
+Four-state reset check             pass                 49, 50
+Flat timing across both levels     pass                 49, 50
+Clock insertion and skew           pass                 49, 50
+Argument and result transport      pass                 49, 50
+SLVT share                         pass                 49, 50
+IR-drop share between the levels   pass                 49, 50
 =================================  ===================  ==================
 
 =====================================  ==================  =================

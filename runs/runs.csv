@@ -48,3 +48,4 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 47,bfu,bd2169d,final,7.8,0.0,7.8,n/a,n/a,n/a,n/a,top_clock_insertion.rst
 48,bfu,e3dd6d5,final,27.0,0.0,11.9,51,0,n/a,n/a,top_clock_insertion.rst
 49,bfu,e3dd6d5,signoff,27.8,0.0,9.8,51,0,6676,32267,top_clock_insertion.rst
+50,both,34520bf,signoff,27.8,0.0,9.8,51,0,6676,32267,top_clock_insertion.rst

@@ -115,3 +115,28 @@ Every link segment meets in both modes at SS and FF, the worst by +89.8 ps of
 setup and +26.4 ps of hold. Built again at commit 952093e, whose changes to
 the flow are comments, the top's DEF, database and GDS have the same SHA-256
 as run 48's.
+
+Run 50: make signoff from a clean checkout
+------------------------------------------
+
+A clean clone of commit 34520bf, with build/ empty, ran ``make signoff`` to
+its end (exit 0) in 80 minutes: both levels from synthesis to GDS, the
+hand-off views, the whole sign-off of each level, then ``make -k checks``::
+
+    SIGNOFF PASS bfu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bfu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SLVT PASS: unit 17.51%, limit 35%
+    TRANSPORT PASS: argument 4, result 3 stages (limit 4)
+    CLOCK LATENCY PASS: insertion 624.3 ps (limit 650), skew 65.1 ps (limit 120)
+    FLAT TIMING PASS: worst setup 20.9 ps, worst hold 9.8 ps
+    IR SHARE PASS: the levels drop 2.137% together, limit 3%
+    RESET XCHECK PASS: no control output unknown in 64 cycles after a 4-cycle reset
+    SCAN SHIFT PASS: 40 chains, 64 bits each (16 s)
+
+The lock check had no locked copy to compare from the clone's folder and was
+not applicable there; runs 37 and 49 passed it in the project's folder. The
+record check compared 16 figures at each level with ``runs/signoff.csv`` and
+passed. Both levels' DEFs are identical to runs 33 and 48. The GDS files
+differ from run 48's only in the BGNLIB and BGNSTR records, which carry the
+time of writing. The hand-off manifest had the SHA-256
+96ada78ef1a605d13710e9d0a0b7b7976f1b1dadd23fb0c196dcc9a2e6f285b5.

@@ -14,12 +14,12 @@ target is the ASAP7 PDK at 1.11 GHz (900 ps) at the SS corner.
 
 Version 1.0 (release notes in `doc/release_notes.rst`).
 
-**Status: signed off.** Both levels give SIGNOFF PASS (lane: run 37, 28
-checks; top: run 49, 29 checks) and `make -k checks` passes every project
-check on the same databases (run 49's files, commit e3dd6d5, whose layout
-commit 952093e rebuilds bit for bit). `signoff/pending` lists nothing. The
-figures come from the runs that they name, listed in `runs/runs.csv` with
-their commits.
+**Status: signed off.** From a clean checkout of commit 34520bf (tag
+`v1.0`), `make signoff` ran to its end (run 50): SIGNOFF PASS for the lane
+(28 checks) and for the top (29 checks), and every project check of `make -k
+checks` passes. The separate runs 37 and 49 gave the same figures on the same
+layouts. `signoff/pending` lists nothing. The figures come from the runs that
+they name, listed in `runs/runs.csv` with their commits.
 
 ## Targets and results
 
