@@ -72,16 +72,16 @@ proc flat_port_reference {clock} {
 }
 
 # Constrain the top in the session's mode, with port budgets counted from the built tree
-# The session's copy of the SDC takes the port reference above in place of the sign-off helper's, which would count
-# every register of the flat netlist.
+# The session's copy of the SDC takes the port reference above in place of the sign-off command's at_mean_arrival,
+# which would count every register of the flat netlist.
 set sdc_text [read [set sdc_in [open $::env(FLAT_SDC)]]]
 close $sdc_in
-set helper_call {[at_mean_arrival core_clk]}
-set at [string first $helper_call $sdc_text]
-if {$at < 0 || [string first $helper_call $sdc_text [expr {$at + 1}]] >= 0} {
+set reference_call {[at_mean_arrival core_clk]}
+set at [string first $reference_call $sdc_text]
+if {$at < 0 || [string first $reference_call $sdc_text [expr {$at + 1}]] >= 0} {
     error "flat open: $::env(FLAT_SDC) does not take its port reference from at_mean_arrival core_clk exactly once"
 }
-set sdc_text [string replace $sdc_text $at [expr {$at + [string length $helper_call] - 1}] {[flat_port_reference core_clk]}]
+set sdc_text [string replace $sdc_text $at [expr {$at + [string length $reference_call] - 1}] {[flat_port_reference core_clk]}]
 set sdc_copy [file join [file dirname $::env(FLAT_OUT)] "flat_$::env(FLAT_MODE)_$::env(FLAT_CORNER).sdc"]
 set sdc_out [open $sdc_copy w]
 puts -nonewline $sdc_out $sdc_text
