@@ -113,8 +113,9 @@ layout. Then
 
 Every link segment meets in both modes at SS and FF, the worst by +89.8 ps of
 setup and +26.4 ps of hold. Built again at commit 952093e, whose changes to
-the flow are comments, the top's DEF, database and GDS have the same SHA-256
-as run 48's.
+the flow are comments, the top's DEF and database have the same SHA-256 as
+run 48's, so the stream step, which follows the DEF's content, did not run
+again.
 
 Run 50: make signoff from a clean checkout
 ------------------------------------------
