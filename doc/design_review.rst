@@ -5,8 +5,9 @@ Boys function unit design review
 The plan was reviewed against the requirements before design work, and again
 after a later change. Each row gives a case that fails under the plan as it
 was, its severity, the fix now in the design or the reason for none, and the
-test or run that covers it. No target was eased, and row N records one that
-is missed. Rows 1 to 12 come from the first review and rows A and B from the
+test or run that covers it. No target was eased. Row N records a target
+that the first lane missed and that the lane with the result link in two
+beats meets. Rows 1 to 12 come from the first review and rows A and B from the
 later one. Rows C and D were found afterwards, row D by the lane's placement
 and routing. Rows E to M were found by the review of the revised lane
 schedule (a 5-stage FMA, op k at S + OFFSET(k)). Row F lies outside that
@@ -262,12 +263,15 @@ to 48.
        feedthrough wires taking 74% of M6 (run 2,
        runs/lane_first_route.rst).
      - Serious
-     - None that meets the requirement. The M6 tracks for 2,010
-       feedthrough wires in four bands set the lane's height, so the lane
-       starts at 55% in 184.356 x 187.920 um. The specification states the
-       miss.
-     - The floorplan check and the lane's routing (261 edges over after
-       global route, no marker after detailed route, run 2).
+     - The result link goes in two beats of 294 bits (rows AA to AD), so a
+       lane carries 1,128 feedthrough wires instead of 2,010. The lane
+       starts at 61.9% in a core of 172.206 x 175.770 um and a die of
+       174.366 x 177.930 um (run 30). With the one-beat link it had started
+       at 55% in 184.356 x 187.920 um.
+     - The floorplan check (61.9% of a 30,269 um^2 core, run 30) and the
+       lane's routing (24 tracks of overflow on 24 edges after global
+       route and no marker after detailed route, run 33). The lane's
+       sign-off on that outline (run 37).
    * - O
      - The top's detailed route stopped with DRT-0073 on 3,122 pins of the
        four south-row lanes. Mirrored in MX, a lane's M6 pins cannot lie on

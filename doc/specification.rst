@@ -827,13 +827,29 @@ The channels between columns are then 9.234 um wide. The hub column is
 overflowed; at 20% (52.380 um) the two-beat links overflowed 1,208 edges along its east edge (run 31).
 
 The plan estimated about 38,000 cells for each lane and 30,000 at the top,
-about 334,000 for the unit. The design is larger. Synthesis gives 48,116
-cells and 16 SRAMs for each lane and 17,746 cells at the top, 402,674 cells
-in all. After placement and repair the unit has 507,099 cells: 58,957 in each
-lane (run 20) and 35,443 of the top's own (run 28). No function was added or
+about 334,000 for the unit. The design is larger. No function was added or
 left out to meet the estimate, and ``LANES`` stays 8. The estimate left out
 the feedthrough buffers, and the lane has six contexts and a five-stage FMA
-where the plan expected four of each.
+where the plan expected four of each. The unit's cells are counted three
+ways, with the 128 SRAMs apart:
+
+=================  =======  =========  =======  ==========================
+Count              Lane     Top's own  Unit     Source
+=================  =======  =========  =======  ==========================
+Synthesized cells  45,798   18,373     384,757  Synthesized netlists of
+                                                runs 37 and 49
+Logic cells        43,479   18,363     366,195  The same, without buffers
+                                                and tie cells
+Placed cells       55,904   32,267     479,499  Layouts of runs 37 and 49,
+                                                taps, fill and decaps left
+                                                out
+=================  =======  =========  =======  ==========================
+
+The synthesized counts are the sign-off's ``synth_cells`` of runs 37 and 49.
+A synthesized lane holds 2,317 buffers (2,256 of them feedthrough buffers)
+and 2 tie cells, and the top 8 buffers and 2 tie cells, which the logic
+cells leave out. The placed counts are those of ``check-slvt`` on the same
+layouts.
 
 The tables below count the synthesized netlists by the first level of each
 cell's instance path (the level below ``u_hub`` at the top), with SRAMs
@@ -842,55 +858,57 @@ name carries no path, so it is counted with the unit of the cells that it
 feeds. The collector, which has no register of its own, is therefore counted
 with the result FIFO. ``scripts/cell_breakdown.py`` generates the tables from
 the synthesized netlists of both levels (``build/bfu_lane/synth.v`` and
-``build/bfu/synth.v``), here of the one-beat RTL of commit 281427f:
+``build/bfu/synth.v``), here of release 1.0 as ``make views`` builds it at
+commit 21136f6, with the counts of runs 37 and 49::
+
+    python3 scripts/cell_breakdown.py --lane build/bfu_lane/synth.v --top build/bfu/synth.v
 
 =====================  =========  ==================
 Lane unit              Registers  Cells
 =====================  =========  ==================
-``u_scheduler``        4,454      17,832
-``u_scheduler.u_fma``  1,155      10,900
-``u_range_select``     2,452      10,299
-``u_feedthrough``      0          4,020
-``u_result``           589        3,303
-``u_table``            563        1,540 and 16 SRAMs
+``u_scheduler``        4,454      17,423
+``u_scheduler.u_fma``  1,155      10,855
+``u_range_select``     2,452      10,270
+``u_result``           590        3,235
+``u_feedthrough``      0          2,256
+``u_table``            563        1,537 and 16 SRAMs
 ``u_input``            145        221
 ``u_select_gate``      0          1
-Total                  9,358      48,116
+Total                  9,359      45,798
 =====================  =========  ==================
 
 =============================  =========  ======
 Hub unit                       Registers  Cells
 =============================  =========  ======
-``u_result_fifo``              4,714      10,867
-``g_link.u_capture_station``   4,720      4,785
-``g_link.u_dispatch_station``  632        1,435
-``u_input``                    159        335
-``u_registers``                72         198
-``u_dispatch``                 13         89
+``u_result_fifo``              4,714      11,426
+``g_link.u_capture_station``   4,728      4,842
+``g_link.u_dispatch_station``  632        1,443
+``u_input``                    159        331
+``u_registers``                72         206
+``u_dispatch``                 13         88
 ``u_control``                  18         37
-Total                          10,328     17,746
+Total                          10,336     18,373
 =============================  =========  ======
 
 ============  ======  =========  =================
 Level         Cells   Instances  Cells in the unit
 ============  ======  =========  =================
-``bfu_lane``  48,116  8          384,928
-``bfu`` own   17,746  1          17,746
-Unit                             402,674
+``bfu_lane``  45,798  8          366,384
+``bfu`` own   18,373  1          18,373
+Unit                             384,757
 ============  ======  =========  =================
 
-Each lane holds 4,020 feedthrough buffers, 32,160 in the unit. The
-synthesized netlists have buffers at ports only on ``scan_out`` (4 in each
-lane, 8 at the top), which the RTL ties to 0 until the flow stitches the
-chains. The port buffers proper are added in placement, 82 ``BUFx4f`` cells in
-each lane and none at the top. Placement and repair add 10,841 cells to each
-lane (run 20): 6,983 buffers of timing repair, 2,585 hold buffers, 755 clock
-buffers, 136 slew and capacitance buffers, the 82 port buffers, 2 scan-out
-inverters and 298 from remapped logic.
-
-The two-beat link takes 882 x 2 = 1,764 feedthrough buffers out of each lane,
-14,112 in the unit, and adds a 294-bit staging register to ``u_result``.
-These are planned figures, and the counts of the next synthesis replace them.
+Each lane holds 2,256 feedthrough buffers, two for each of its 1,128
+feedthrough wires, 18,048 in the unit. The two-beat link took 1,764 of them
+out of each lane (4,020 with the one-beat link of commit 281427f), and gave
+``u_result`` a 294-bit staging register beside an output register of 294
+bits instead of 588. The synthesized netlists have buffers at ports only on
+``scan_out`` (4 in each lane, 8 at the top), which the RTL ties to 0 until
+the flow stitches the chains. The port buffers proper are added in
+placement, 82 ``BUFx4f`` cells on a lane's ports and 81 on the top's input
+ports. Placement and repair add 10,106 cells to each lane (run 37) and
+13,894 to the top's own (run 49), mostly buffers of timing, slew and hold
+repair and of the clock trees.
 
 Timing budget
 =============

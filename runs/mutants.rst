@@ -93,10 +93,8 @@ lane 0, a constant bit of operand c's halving in lane 2, the reset term of a
 dispatch station's enable stuck at 1, the enable of lane 1's range select
 clock gate stuck at 1, and one bit of a context entry's term in operand
 selection in one lane. The last three are of the classes analysed above,
-which change no output. The first two were not analysed in full: the
-multiplier's flag is of the class of mutants 15 and 21 of the lane draw, and
-the halving constant matters only for exponents of 1 or below. They stay
-listed in signoff/pending.
+which change no output. The first two change no output either, as shown
+under "Top mutants 1 and 4" below.
 
 Clock gate checks and other lane counts
 ---------------------------------------
@@ -184,9 +182,91 @@ Still open: the survivors of the lane's draw are mutants 15 and 21 (the y/3
 multiplier, analysed above), 24 and 25 (the dead compare), and control 97
 (the reset term of ``lookup_q``, which a reset of at least two lane cycles
 clears anyway) and 102 (SRAM 8 read in every lane cycle, reads that no
-output uses). The top keeps 1, 4 and 27 (the multiplier's flag and operand
-c's halving constant and entry bit, not analysed in full) and control 99 (a
-context's asymptotic flag without its reset term). At a release only the
-design's own bench counts, and both levels then stay at 25 of 30. The
-pending rows of both levels' mutants have nothing left to fail under the
+output uses). The top keeps 1 and 4 (the multiplier's flag and operand c's
+halving constant, which change no output, below), 27 (operand c's entry bit)
+and control 99 (a context's asymptotic flag without its reset term). At a
+release only the design's own bench counts, and both levels then stay at 25
+of 30. The pending rows of both levels' mutants have nothing left to fail under the
 extra benches, and the command fails the group until they are removed.
+
+Top mutants 1 and 4
+-------------------
+
+The top's default draw was taken again on commit 21136f6 with ``signoff run
+signoff/bfu.toml --only mutants`` on four cores (641 s). It gives the same
+result as before, 25 of 30 with the design's own bench and 27 of 30 with the
+gate checker's, and names the two survivors as follows::
+
+    1,all,survived,,"rtl/bfu_const_mul.sv:138: u_lane_0.u_range_select.u_third.low_zero_q stuck at 1 in 'low_zero_q & (top_2q ? upper_q[52:LOW] == '0 : upper_q[51:LOW] == '0)', ..."
+    4,all,survived,,"rtl/bfu_lane_operand.sv:79: bit 55 of a constant inverted in '(exponent <= 11'd1) ? 64'd0 : {base[63], exponent - 11'd1, base[51:0]}', in the logic of u_lane_2.u_scheduler.u_operand_c.scaled ..."
+
+Neither changes an output under any legal input sequence, so no test can
+catch them. The bench is unchanged.
+
+Mutant 1 raises ``tie`` in the y/3 multiplier whenever the bits below the
+kept ones lie from a half up to a half plus 2^50 units, and then clears the
+last kept bit. The constant's significand is C = (2^54 - 1)/3. For an operand
+significand S = 3q + r, with r from 0 to 2, the exact product is
+q 2^54 - q + rC, so the bits below the kept ones are (rC - q) mod 2^52, or
+mod 2^53 when the product reaches 2^105. Over the range of q in each class
+they lie as follows, in units of the last kept bit:
+
+===  ===================  ===================  ==================
+r    product              bits below           false tie window
+===  ===================  ===================  ==================
+0    below 2^105          0.5 to 0.667         0.5 to 0.75
+0    2^105 and above      0.667 to 0.75        0.5 to 0.625
+1    below 2^105          0.833 to 1           0.5 to 0.75
+1    2^105 and above      0.333 to 0.417       0.5 to 0.625
+2    below 2^105          0.167 to 0.333       0.5 to 0.75
+2    2^105 and above      0 to 0.083           0.5 to 0.625
+===  ===================  ===================  ==================
+
+S = 2^52 (r = 1) gives an exact product. Only the first class meets the
+window. Its product q 2^54 - q, with q at most 2^51, rounds up to 4q units,
+which is even, so clearing the last kept bit changes nothing. Its one exact
+tie, S = 3 x 2^51, is raised by the unmutated flag as well. The exponent,
+sign and flush do not use the flag. The product is therefore the same for
+every operand, and the range select and tables cannot change that. A
+bit-exact model of the multiplier agreed with and without the mutant on
+420,005 significands: random ones, the ends of the range and of its two
+product cases, and the 19,999 multiples of 3 just below 3 x 2^51.
+
+Mutant 4 turns the +0 that operand c's halving returns for an exponent
+field of 1 or below into 2^-1015. Operand c is halved only at op 11 of the
+asymptotic branch. There it is h = p/2, where p = s^2 is op 10's result, and
+op 11's result u = h - h^2 is written to no entry and goes only through the
+bypass into op 12, v = e u, with e^-T from entry 9. In the reference model
+p has the exponent field 1017 or 1018 over T from 23 (the lowest
+``SWITCHOVER``) to 39.9375, and 1 or below only for T above 2^1021. At and
+above T = 39.9375 the range select reads no exponential word and sets the
+step to 0, so entry 9 holds +0 and op 0 leaves e = +0, whatever the tables
+hold. Then v is +0 with either u, op 13 takes the negated v as +0, and F_0
+and the upward recursion do not change. Both arguments take ``scan_en`` low.
+With ``scan_en`` high during an evaluation every clock gate opens and a
+context entry that is not written loads the FMA's result, so T and e^-T can
+hold values that no evaluation produces. The interface gives no outcome for that case, because a scan shift
+loses every register and the unit must then be reset.
+
+Both mutants were applied to a scratch copy of the RTL, each in the lane
+that the draw names, and all nine runs of the bench passed on them. A
+monitor on the copies showed where each mutant is reached:
+
+=======================================  =======================================
+Mutant                                   Reached
+=======================================  =======================================
+1, false tie in lane 0                   2,901 cycles of ``directed``, 1,172 of
+                                         ``workload`` and 980 of
+                                         ``random_gaps``
+4, flushed operand c at op 11 in lane 2  never in ``directed``, ``workload`` or
+                                         ``random_gaps``, and at 15 issues when
+                                         640 arguments from 2^509 to 2^1022
+                                         were added to ``directed``, which
+                                         still passed
+=======================================  =======================================
+
+The added arguments are not kept, since they cannot catch the mutant. The
+unmutated bench passes all nine runs, with 4.000 cycles per result. The
+command's prover did not decide either mutant on a design of this size, so
+both stay survivors and the release bar of 26 stays missed by one at both
+levels.

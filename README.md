@@ -43,7 +43,7 @@ they name, listed in `runs/runs.csv` with their commits.
 | Lane starting utilization | 62% | 61.9% (7,504.8 um^2 of cells, 11,235.8 um^2 of SRAMs) | 33 |
 | Outline, lane | at most 32,000 um^2 | 174.366 x 177.930 um, 31,025 um^2 | 37 |
 | Outline, top | at most 306,000 um^2, about 2.2:1 | 813.132 x 369.090 um, 300,119 um^2, 2.20:1 | 49 |
-| Cells | about 334,000 (planned) | 366,195 logic cells; 479,499 placed (lane 55,904, top's own 32,267) | 37, 49 |
+| Cells | about 334,000 (planned) | 384,757 synthesized (lane 45,798, top's own 18,373), of which 366,195 are logic cells without buffers and tie cells; 479,499 placed without taps, fill and decaps (lane 55,904, top's own 32,267) | 37, 49 |
 | Power at the workload, TT | none | lane 55.9 mW, unit 453.8 mW (SRAMs estimated) | 37, 49 |
 
 ## What is closed and what is open
