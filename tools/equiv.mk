@@ -153,4 +153,55 @@ top-chain-equiv:
 	if [ $$status -eq 0 ]; then echo "equiv: top chain passes"; else echo "equiv: top chain fails"; fi; \
 	exit $$status
 
+# ECO: the patched RTL against its synthesized netlist, then that netlist against the ECO's routed one
+# The second link pairs registers by name, as the routed top's check does, so it proves the patch itself.
+ECO_EQUIV_DIR := $(EQUIV_DIR)/eco_route
+ECO_EQUIV_BUILD := $(BUILD)/bfu_eco1
+
+.PHONY: eco-synth-equiv eco-route-equiv eco-chain-equiv
+
+eco-synth-equiv:
+	$(call equiv_run,eco_synth,bfu,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/synth.v,eco/design.json,--blackbox bfu_lane)
+
+eco-route-equiv:
+	@echo "equiv: eco_route start"
+	@rm -rf $(ECO_EQUIV_DIR)
+	@mkdir -p $(ECO_EQUIV_DIR)/in
+
+	@# Write both netlists and take their scan outputs off
+	$(call equiv_netlist,eco_route,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/synth.v,synth)
+	$(call equiv_netlist,eco_route,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/eco_3_final.odb,routed)
+	@$(EQUIV_JOB) strip $(ECO_EQUIV_DIR)/synth.v $(ECO_EQUIV_DIR)/in/synth.v --top bfu --port scan_out
+	@$(EQUIV_JOB) strip $(ECO_EQUIV_DIR)/routed.v $(ECO_EQUIV_DIR)/in/routed.v --top bfu --port scan_out
+
+	@# Take the lane's box from the patched RTL
+	@$(SYNTH) ref --top bfu --blackbox bfu_lane $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--threads $(EQUIV_THREADS) -o $(ECO_EQUIV_DIR)/ref.v $$($(EQUIV_JOB) files eco/design.json) \
+		> $(ECO_EQUIV_DIR)/ref.log 2>&1 \
+		|| { echo "equiv: eco_route box not written, see $(ECO_EQUIV_DIR)/ref.log"; exit 1; }
+	@cp $(ECO_EQUIV_DIR)/ref.v.boxes $(ECO_EQUIV_DIR)/in/boxes.v
+
+	@{ echo "input_paths:"; \
+	echo "  - ['in/synth.v', 'in/boxes.v']"; \
+	echo "  - ['in/routed.v', 'in/boxes.v']"; \
+	echo "verilog_design1_top: 'bfu'"; \
+	echo "verilog_design2_top: 'bfu'"; \
+	echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
+	echo "mode: replace"; \
+	echo "clock: ['clk']"; \
+	echo "constants: {scan_en: 0}"; \
+	echo "control_rule: on"; \
+	echo "threads: $(EQUIV_THREADS)"; \
+	echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	echo "report_json: 'report.json'"; \
+	echo "log_file: 'check.log'"; } > $(ECO_EQUIV_DIR)/job.yaml
+	$(call equiv_check,eco_route)
+
+eco-chain-equiv:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-synth-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-route-equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "equiv: eco chain passes"; else echo "equiv: eco chain fails"; fi; \
+	exit $$status
+
 .DEFAULT_GOAL := $(equiv_default_goal)
