@@ -89,16 +89,18 @@ are not checked, so several packets in flight can carry the same tag.
 Registers
 =========
 
-=======  ===============  ======  =====================  ==========================
-Address  Register         Access  Reset                  Use
-=======  ===============  ======  =====================  ==========================
-0        ``SWITCHOVER``   R/W     24.0                   T at and above which the
-                                  (0x4038000000000000)   asymptotic branch is used
-1        ``LANE_ENABLE``  R/W     Bits 0 to LANES-1 set  Bit k enables lane k
-                                  (0xFF)
-2        ``UNIT_INFO``    R       {48'b0, 8'd1, LANES}   Version 1 in bits 15:8,
-                                  (0x108)                ``LANES`` in bits 7:0
-=======  ===============  ======  =====================  ==========================
+=======  ================  ======  =====================  ==========================
+Address  Register          Access  Reset                  Use
+=======  ================  ======  =====================  ==========================
+0        ``SWITCHOVER``    R/W     24.0                   T at and above which the
+                                   (0x4038000000000000)   asymptotic branch is used
+1        ``LANE_ENABLE``   R/W     Bits 0 to LANES-1 set  Bit k enables lane k
+                                   (0xFF)
+2        ``UNIT_INFO``     R       {48'b0, 8'd2, LANES}   Version 2 in bits 15:8,
+                                   (0x208)                ``LANES`` in bits 7:0
+3        ``RESULT_COUNT``  R       0                      Evaluation results since
+                                                          reset, in bits 31:0
+=======  ================  ======  =====================  ==========================
 
 A write to ``SWITCHOVER`` is clamped to the range from SWITCH_MIN to 24.0, with
 SWITCH_MIN = 23.0 (0x4037000000000000):
@@ -111,8 +113,23 @@ SWITCH_MIN = 23.0 (0x4037000000000000):
 
 A read returns the stored value. A write to ``LANE_ENABLE`` ignores the bits
 above ``LANES`` - 1, which read as 0. A write whose low ``LANES`` bits are all
-0 is ignored. Writes to address 2 and to any address above 2 are ignored, and
-reads of an address above 2 return 0.
+0 is ignored. Writes to addresses 2 and 3 and to any address above 3 are
+ignored, and reads of an address above 3 return 0.
+
+``RESULT_COUNT`` is a 32-bit count in bits 31:0 of the read response, and bits
+63:32 are 0. A read returns the number of evaluation results that were
+transferred on the result port after the last reset ended and before the
+read's own response. Invalid evaluations (count 15) and T = +Inf are counted
+like any other evaluation, and register read responses are not counted. The
+count wraps from 2^32 - 1 to 0. Because results leave in order and a read
+waits for the results of all earlier evaluations, the value depends only on
+the order of the packets since reset, and not on timing or ``res_ready``. It
+equals the number of evaluations that the unit accepted after the reset ahead
+of the read.
+
+Release 1.1 added ``RESULT_COUNT`` and version 2. In release 1.0, address 3
+reads 0 like the addresses above it, and ``UNIT_INFO`` reads version 1
+(0x108).
 
 Special values
 ==============
@@ -175,6 +192,18 @@ Requests that meet
    * - A register read among evaluations
      - The response leaves after the results of all earlier evaluations
        and before that of any later one.
+   * - A ``RESULT_COUNT`` read while earlier evaluations are in flight
+     - It waits like any register read, and its value includes every
+       earlier evaluation, also those whose results are still in the FIFO
+       when the read is served, because they leave ahead of the response.
+       No later evaluation is included. Two reads with no evaluation between
+       them return the same value.
+   * - A ``RESULT_COUNT`` read while ``res_ready`` is low
+     - The value is the same as without the stall. The response waits in the
+       FIFO behind the results that it counts.
+   * - A write to address 3
+     - Ignored. The count goes on, and a later read returns the same value
+       as without the write.
    * - A ``LANE_ENABLE`` write that disables lanes
      - Later evaluations go only to enabled lanes, and the slots of the
        disabled lanes stay empty, so the rate falls to one evaluation every
@@ -198,8 +227,8 @@ Requests that meet
      - The evaluations in flight, the results in the FIFO (the one on
        ``res_data`` included) and the packets waiting in the hub's input
        stage are lost.
-       ``SWITCHOVER`` and ``LANE_ENABLE`` return to their reset values. The
-       table words written before the reset are kept.
+       ``SWITCHOVER``, ``LANE_ENABLE`` and ``RESULT_COUNT`` return to their
+       reset values. The table words written before the reset are kept.
    * - A transfer on the edge at the end of the first cycle with ``rst_n``
        low
      - It takes place, because ``arg_ready`` and ``res_valid`` fall only in
@@ -218,6 +247,11 @@ Requests that meet
      - ``arg_ready`` is low, and the packet waits until ``arg_ready`` rises,
        3 cycles after ``rst_n`` rises. It is then processed
        normally with the tables from before the reset.
+   * - A ``RESULT_COUNT`` read offered in the first cycle after reset
+     - It waits for ``arg_ready`` like any packet and returns 0. Results
+       that were in flight, in the FIFO or on ``res_data`` at the reset are
+       never counted, and neither is a result transferred on the edge at the
+       end of the first cycle with ``rst_n`` low.
    * - ``rst_n`` low for fewer than 4 cycles
      - Free. You must hold reset for at least that length.
    * - Scan shift
