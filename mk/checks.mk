@@ -49,10 +49,12 @@ check-ir-share:
 	$(PYTHON) scripts/check_ir_share.py --lane-report $(CHECK_LANE_REPORT) --top-report $(CHECK_TOP_REPORT)
 
 # Reset both levels' RTL from all X for the minimum length
+CHECK_RESET_LIST ?= tb/reset_xcheck.f
+
 check-reset-x:
 	@mkdir -p $(CHECKS_DIR)/reset
 	@echo "reset xcheck: simulating, log $(CHECKS_DIR)/reset/sim.log"
-	$(call check_sim,tb/reset_xcheck.f,reset_xcheck_tb) > $(CHECKS_DIR)/reset/sim.log 2>&1; \
+	$(call check_sim,$(CHECK_RESET_LIST),reset_xcheck_tb) > $(CHECKS_DIR)/reset/sim.log 2>&1; \
 		status=$$?; grep "^reset xcheck:\|^RESET XCHECK" $(CHECKS_DIR)/reset/sim.log; \
 		test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(CHECKS_DIR)/reset/sim.log
 
