@@ -157,6 +157,7 @@ top-chain-equiv:
 # The second link pairs registers by name, as the routed top's check does, so it proves the patch itself.
 ECO_EQUIV_DIR := $(EQUIV_DIR)/eco_route
 ECO_EQUIV_BUILD := $(BUILD)/bfu_eco1
+ECO_ROUTE_EQUIV_SOURCE ?= $(ECO_EQUIV_BUILD)/eco_3_final.odb
 
 .PHONY: eco-synth-equiv eco-route-equiv eco-chain-equiv
 
@@ -170,7 +171,7 @@ eco-route-equiv:
 
 	@# Write both netlists and take their scan outputs off
 	$(call equiv_netlist,eco_route,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/synth.v,synth)
-	$(call equiv_netlist,eco_route,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/eco_3_final.odb,routed)
+	$(call equiv_netlist,eco_route,$(ECO_EQUIV_BUILD),$(ECO_ROUTE_EQUIV_SOURCE),routed)
 	@$(EQUIV_JOB) strip $(ECO_EQUIV_DIR)/synth.v $(ECO_EQUIV_DIR)/in/synth.v --top bfu --port scan_out
 	@$(EQUIV_JOB) strip $(ECO_EQUIV_DIR)/routed.v $(ECO_EQUIV_DIR)/in/routed.v --top bfu --port scan_out
 
