@@ -12,14 +12,17 @@ include tools/tools.mk
 
 all: views
 
-# Hand-off views of both levels, with their manifest
-views: handoff
+# Hand-off views of both levels, with their manifest, for release 1.0 and then for the release 1.1 ECO
+views: handoff handoff-eco
 
-# Whole sign-off of both levels, lane first, then the project's own checks
+# Whole sign-off of both levels of release 1.0, lane first, then the project's own checks, then the same for the
+# release 1.1 ECO on the 1.0 top
 signoff: views
 	$(SIGNOFF) run signoff/bfu_lane.toml --out $(BUILD)/signoff/bfu_lane
 	$(SIGNOFF) run signoff/bfu.toml --out $(BUILD)/signoff/bfu
 	$(MAKE) -k checks
+	$(SIGNOFF) run signoff/bfu_eco1.toml --out $(BUILD)/signoff/bfu_eco1
+	$(MAKE) -k eco-checks
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --out tests/cases
@@ -33,7 +36,8 @@ clean:
 # Sign-off groups that CI runs on every landing
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci-function-top ci-function-lane ci-mutants-lane ci-coverage-top ci-coverage-lane ci-checks lane-gate top-gate
+.PHONY: ci-function-top ci-function-lane ci-mutants-lane ci-coverage-top ci-coverage-lane ci-checks lane-gate top-gate \
+	ci-function-eco ci-mutants-eco ci-coverage-eco
 
 # Hold the lane's routed slack and router markers to the open items
 lane-gate: lane-final
@@ -65,6 +69,16 @@ ci-coverage-top:
 ci-coverage-lane:
 	$(SIGNOFF) run signoff/bfu_lane.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/signoff-bfu_lane-coverage
 
+# The ECO's function groups run on the patched copy that eco-src makes
+ci-function-eco: eco-src
+	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/signoff-bfu_eco1
+
+ci-mutants-eco: eco-src
+	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(CI_CORES) --only mutants --out $(CI_DIR)/signoff-bfu_eco1-mutants
+
+ci-coverage-eco: eco-src
+	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/signoff-bfu_eco1-coverage
+
 ci-checks:
 	$(MAKE) check-slvt
 	$(MAKE) check-transport
@@ -72,10 +86,13 @@ ci-checks:
 	$(MAKE) check-capture-hold-bad
 
 # Three streams side by side, each quoted list in order: the top's function groups, the lane's, and the flow
-CI_STEPS := "model-check unit ci-function-top ci-coverage-top" \
-	"ci-function-lane ci-mutants-lane ci-coverage-lane" \
+CI_STEPS := "model-check unit ci-function-top ci-coverage-top ci-function-eco ci-mutants-eco" \
+	"ci-function-lane ci-mutants-lane ci-coverage-lane eco-bench ci-coverage-eco" \
 	"lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
-	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-chain-equiv"
+	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-chain-equiv \
+	eco-gate eco-chain-equiv"
 
+# The patched copy is made once before the streams start, since three of them read it
 ci:
+	-$(MAKE) --no-print-directory eco-src
 	scripts/ci.sh $(CI_STEPS)

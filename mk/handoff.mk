@@ -9,8 +9,16 @@ HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_THREADS := 4
 
 # Name the levels' folders here, because mk/lane.mk and mk/top.mk are read after this file.
+# A later release hands off another top database by overriding the top's folder, stage, stream log and target.
 HANDOFF_LANE_BUILD := $(BUILD)/bfu_lane
-HANDOFF_TOP_BUILD := $(BUILD)/bfu
+HANDOFF_TOP_BUILD ?= $(BUILD)/bfu
+HANDOFF_TOP_STAGE ?= 6_1_final
+HANDOFF_TOP_LANE_STAGES ?= $(HANDOFF_TOP_STAGE)
+HANDOFF_TOP_STREAM ?= 6_2_stream
+HANDOFF_TOP_GDS_TARGET ?= top-final
+HANDOFF_MANIFEST_OPTIONS ?=
+HANDOFF_TOP_DATABASE := $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb
+HANDOFF_TOP_STREAM_LOG := $(HANDOFF_TOP_BUILD)/logs/$(HANDOFF_TOP_STREAM).log
 HANDOFF_LANE := $(HANDOFF_DIR)/bfu_lane
 HANDOFF_TOP := $(HANDOFF_DIR)/bfu
 
@@ -73,9 +81,9 @@ $(HANDOFF_TOP_BUILD)/final/bfu.gds.inputs: $(HANDOFF_LANE_BUILD)/final/bfu_lane.
 # Copy the top's layout once its stream log shows the lanes merged
 $(HANDOFF_DIR)/$(HANDOFF_TOP_GDS): $(HANDOFF_TOP_BUILD)/final/bfu.gds
 	@mkdir -p $(@D)
-	@grep -q "^stream: top bfu " $(HANDOFF_TOP_BUILD)/logs/6_2_stream.log || \
-		{ echo "handoff: no stream summary in $(HANDOFF_TOP_BUILD)/logs/6_2_stream.log"; exit 1; }
-	@! grep "^stream: top bfu " $(HANDOFF_TOP_BUILD)/logs/6_2_stream.log | grep -q "'bfu_lane'" || \
+	@grep -q "^stream: top bfu " $(HANDOFF_TOP_STREAM_LOG) || \
+		{ echo "handoff: no stream summary in $(HANDOFF_TOP_STREAM_LOG)"; exit 1; }
+	@! grep "^stream: top bfu " $(HANDOFF_TOP_STREAM_LOG) | grep -q "'bfu_lane'" || \
 		{ echo "handoff: the top's stream holds the lanes as empty cells"; exit 1; }
 	cp $< $@
 
@@ -105,20 +113,23 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LANE_WRITTEN)) &: $(HANDOFF_WORK)/bfu_lane
 	done
 
 # Top abstract, netlist, timing views and parasitics by corner, and constraints by mode, one session each
-# The first two steps refuse a top laid out on other lane views than the ones handed off.
-HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_BUILD)/6_1_final.odb constraints/bfu.sdc flow/top/views.tcl flow/top/settings.tcl tools/hooks/extract.tcl \
+# The first step refuses a top whose layout stages read other lane views than the ones handed off.
+HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DATABASE) constraints/bfu.sdc flow/top/views.tcl flow/top/settings.tcl tools/hooks/extract.tcl \
 	$(addprefix $(HANDOFF_LANE_BUILD)/views/,bfu_lane.lef bfu_lane_ss.lib bfu_lane_tt.lib bfu_lane_ff.lib)
 HANDOFF_TOP_ENV = TOP_BUILD=$(abspath $(HANDOFF_TOP_BUILD)) LANE_VIEWS=$(abspath $(HANDOFF_LANE_BUILD))/views \
-	TOP_THREADS=$(HANDOFF_THREADS) VIEW_LEVEL=bfu VIEW_INPUT=$(abspath $(HANDOFF_TOP_BUILD))/6_1_final.odb \
+	TOP_THREADS=$(HANDOFF_THREADS) VIEW_LEVEL=bfu VIEW_INPUT=$(abspath $(HANDOFF_TOP_DATABASE)) \
 	VIEW_DIR=$(abspath $(HANDOFF_TOP))
 
-$(HANDOFF_WORK)/bfu.inputs: $(HANDOFF_TOP_BUILD)/6_1_final.odb $(HANDOFF_LANE_BUILD)/views/final_views.done handoff-force
+$(HANDOFF_WORK)/bfu.inputs: $(HANDOFF_TOP_DATABASE) $(HANDOFF_LANE_BUILD)/views/final_views.done handoff-force
 	$(call handoff_hash,bfu,$(HANDOFF_TOP_INPUTS))
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_WRITTEN)) &: $(HANDOFF_WORK)/bfu.inputs
 	@echo "handoff: top views"
-	test `grep -c '/views/bfu_lane' $(HANDOFF_TOP_BUILD)/6_1_final.inputs` -eq 2
-	grep '/views/bfu_lane' $(HANDOFF_TOP_BUILD)/6_1_final.inputs | sha256sum --check --quiet
+	for stage in $(HANDOFF_TOP_LANE_STAGES); do \
+		inputs=$(HANDOFF_TOP_BUILD)/$$stage.inputs; \
+		test `grep -c '/views/bfu_lane' $$inputs` -eq 2 && grep '/views/bfu_lane' $$inputs | sha256sum --check --quiet || \
+			{ echo "handoff: $$inputs names other lane views than the ones handed off"; exit 1; }; \
+	done
 	grep -v '^set_driving_cell' constraints/bfu.sdc > $(HANDOFF_WORK)/bfu_view.sdc
 	! grep -n 'set_driving_cell' $(HANDOFF_WORK)/bfu_view.sdc
 	for corner in slow typical fast; do \
@@ -134,12 +145,12 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_WRITTEN)) &: $(HANDOFF_WORK)/bfu.input
 
 # List every file with its corner, mode, target and hash
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_FILES) scripts/manifest.py
-	$(PYTHON) scripts/manifest.py --dir $(HANDOFF_DIR) \
+	$(PYTHON) scripts/manifest.py --dir $(HANDOFF_DIR) $(HANDOFF_MANIFEST_OPTIONS) \
 		--made-by lane-gds $(HANDOFF_LANE_GDS) \
 		--made-by lane-views $(HANDOFF_LANE_VIEWS) \
 		--made-by lane-final $(HANDOFF_LANE_NETLIST) \
 		--made-by handoff-lane-views $(HANDOFF_LANE_WRITTEN) \
-		--made-by top-final $(HANDOFF_TOP_GDS) \
+		--made-by $(HANDOFF_TOP_GDS_TARGET) $(HANDOFF_TOP_GDS) \
 		--made-by handoff-top-views $(HANDOFF_TOP_WRITTEN)
 
 endif
