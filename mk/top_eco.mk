@@ -90,7 +90,7 @@ $(ECO_DIR)/final/bfu.gds: $(ECO_DIR)/final/bfu.gds.inputs
 	@grep "^stream:" $(ECO_DIR)/logs/eco_4_stream.log
 
 # Hold the ECO's routed slack and router markers to the open items
-eco-gate: $(ECO_DIR)/final/bfu.gds
+eco-gate: $(ECO_DIR)/eco_3_final.odb
 	$(PYTHON) scripts/flow_gate.py --level bfu_eco1 --summary $(ECO_DIR)/reports/eco_3_final_summary.rpt \
 		--drc $(ECO_DIR)/reports/eco_1_patch_route_drc.rpt $(ECO_DIR)/reports/eco_2_repair_route_drc.rpt
 

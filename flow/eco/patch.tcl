@@ -94,7 +94,16 @@ proc patch_net {kind name} {
     return [dict get $::new_nets $name]
 }
 set hub [$block findGroup hub]
-set escaped_names [expr {[llength [lsearch -all -inline -glob [lmap inst [lrange [$block getInsts] 0 2000] {$inst getName}] {*\\\[*}]] > 0}]
+# New registers take the routed registers' form of their names, brackets escaped or not
+set escaped_names 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first {[} $name] >= 0} {
+        set escaped_names [expr {[string first {\[} $name] >= 0}]
+        break
+    }
+}
+puts "eco: escaped brackets in names: $escaped_names"
 set new_insts {}
 set new_registers {}
 set clock_pins {}
