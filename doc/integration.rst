@@ -13,6 +13,14 @@ are given in the *Boys function unit interface*.
 The figures come from the layout of run 48 and the sign-off of both
 levels in runs 37 and 49.
 
+Release 1.1 is a functional ECO on the routed top of release 1.0. It adds
+one register, raises the version in ``UNIT_INFO`` and lengthens hub scan
+chain 3. It keeps the lanes, the outline, the pins, the port budgets and the
+LEF abstract of 1.0. The
+*Boys function unit specification*, section Release 1.1 ECO, describes how
+the change was made. A figure that these notes do not mark with a release
+belongs to release 1.0.
+
 Placement
 =========
 
@@ -134,6 +142,24 @@ the constraints exclude paths from ``scan_in`` and to ``scan_out``. The
 Liberty models leave out exceptions to a pin, so their ``scan_out`` arcs are
 timed in ``func`` mode too. Ignore them there.
 
+Registers
+=========
+
+The register map is given in the *Boys function unit interface*, section
+Registers. Release 1.1 adds one read-only register at address 3:
+
+=======  ================  ======  =====  ====================================
+Address  Register          Access  Reset  Use
+=======  ================  ======  =====  ====================================
+3        ``RESULT_COUNT``  R       0      Evaluation results since reset, in
+                                          bits 31:0
+=======  ================  ======  =====  ====================================
+
+``UNIT_INFO`` (address 2) reads 0x208 (version 2) in release 1.1 and 0x108
+(version 1) in release 1.0, so your software can tell the releases apart by
+it. In release 1.0 a read of address 3 returns 0. A write to address 3 is
+ignored in both releases.
+
 Power
 =====
 
@@ -176,10 +202,18 @@ Quantity                            Value
 ==================================  =====================================
 Chains                              40, ``scan_in[39:0]`` and
                                     ``scan_out[39:0]``
-Hub chain length                    1,292 flops
+Hub chain length, release 1.0       1,292 flops
+Hub chain length, release 1.1       1,324 flops in chain 3, 1,292 flops
+                                    in the others
 Lane chain length                   2,339 and 2,340 flops
 One load at 200 MHz                 11.7 us
 ==================================  =====================================
+
+Release 1.1 splices the 32 ``RESULT_COUNT`` registers into hub chain 3
+(``scan_in[3]`` to ``scan_out[3]``), so your test patterns for 1.1 must shift
+32 more bits through that chain than those for 1.0. The lane chains of 2,340
+flops still set the length of one load, which stays 11.7 us at 200 MHz in
+both releases.
 
 ``scan_en`` is also the test enable of all clock gates. The SRAM wrappers
 block their chip and write enables while ``scan_en`` is high, so a shift
@@ -236,6 +270,19 @@ SPEF, and the lane's SPEF once for each lane instance (``u_lane_0`` to
 plan is in the *Boys function unit specification*, section Bus plan, and
 ``make check-flat-timing`` writes the flat timing reports of both modes at SS
 and FF.
+
+``make handoff-eco`` (also run by ``make views``) writes the views of release
+1.1 into ``build/handoff_eco1/``, with the same folders and file names, and
+lists them in ``build/handoff_eco1/MANIFEST.rst``. It hands off release 1.0
+first, because the manifest compares the top's LEF abstract with that of 1.0.
+The manifest names release 1.1 and the databases that the views come from
+(``build/bfu_eco1/eco_3_final.odb`` for the top and
+``build/bfu_lane/6_1_fill.odb`` for the lane), and states that ``bfu/bfu.lef``
+is identical to that of 1.0, with the SHA-256
+12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c. The lane's
+files are identical to those of 1.0. The top's GDS, netlist, Liberty models,
+SPEF and SDC files differ. Take all of them from the same folder. The notes
+in the list above hold for both releases.
 
 Lane abstract
 =============

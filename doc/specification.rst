@@ -86,8 +86,20 @@ cycles 0, 6, 12, 19 and 25, so the wait can be 7 cycles.
 The packets, registers and the outcome of each special case are given in the
 *Boys function unit interface*. In short, the argument port carries
 evaluations (type 0), table writes (type 1), register writes (type 2) and
-register reads (type 3). There are three registers: ``SWITCHOVER`` (address
-0), ``LANE_ENABLE`` (1) and ``UNIT_INFO`` (2).
+register reads (type 3). Release 1.0 has three registers. Release 1.1 adds
+``RESULT_COUNT`` at address 3 as a fourth:
+
+=======  ================  ======  ========
+Address  Register          Access  Added in
+=======  ================  ======  ========
+0        ``SWITCHOVER``    R/W     1.0
+1        ``LANE_ENABLE``   R/W     1.0
+2        ``UNIT_INFO``     R       1.0
+3        ``RESULT_COUNT``  R       1.1
+=======  ================  ======  ========
+
+``UNIT_INFO`` reads version 1 (0x108) in release 1.0 and version 2 (0x208)
+in release 1.1. In release 1.0 address 3 reads 0 like every address above it.
 
 Hub
 ===
@@ -95,6 +107,16 @@ Hub
 The hub holds the argument input stage (a register and one spare entry), the
 dispatcher, the registers, eight dispatch stations, eight capture stations, the collector and an 8-entry
 result FIFO whose head register drives ``res_valid`` and ``res_data``.
+
+The registers hold ``SWITCHOVER`` and ``LANE_ENABLE``, and from release 1.1
+also the 32-bit ``RESULT_COUNT``. The count goes up by one in every cycle in
+which an evaluation result enters the result FIFO. Because a register read
+waits until the results of all earlier evaluations are in the FIFO, its
+response counts every one of them and none after it. The count wraps at 2^32
+and clears with ``rst_n``. Its 32 registers sit behind their own clock gate
+(``u_count_gate``), which is enabled by the write of an evaluation result or
+by reset, and each bit takes its carry from all lower bits at once rather
+than through a ripple chain.
 
 Evaluations are dispatched by time slot. A 32-cycle frame counter, frozen by
 ``hold`` like the lanes, gives lane k its slot at frame cycle
@@ -447,8 +469,9 @@ reset) and not ``hold``, and ``hold`` itself resets to 0.
 
 A reset clears all evaluations in flight (their results are never
 delivered), the result beats on the links, the input stage, the result FIFO,
-``hold``, the frame counter, ``SWITCHOVER`` (in the hub and all lanes) and
-``LANE_ENABLE``. It does not clear the SRAM tables.
+``hold``, the frame counter, ``SWITCHOVER`` (in the hub and all lanes),
+``LANE_ENABLE`` and, in release 1.1, ``RESULT_COUNT``. It does not clear the
+SRAM tables.
 
 ``arg_ready`` and ``res_valid`` fall in the cycle after the first cycle with
 ``rst_n`` low, and rise 3 cycles after ``rst_n`` returns high, when every lane
@@ -596,6 +619,10 @@ on a separate pair of top ports, ``4*LANES + 8`` = 40 chains in all. Chains 0 to
 200 MHz in mode ``shift``. The lane's chains are the longest, about 2,120
 flops each (8,479 registers over 4 chains in run 4), and the hub's chains
 have 1,290 flops each (run 3). One load therefore takes about 10.6 us.
+Release 1.1 splices its 32 ``RESULT_COUNT`` registers into hub chain 3,
+which in the ECO's layout (``build/bfu_eco1``) has 1,324 flops against the
+1,292 of each other hub chain. The lane chains stay the longest, and the load
+time does not change.
 
 The chains are stitched by the flow. In the RTL the hub's ``scan_out[7:0]``
 and the lanes' ``scan_out`` are tied to 0.
@@ -992,28 +1019,63 @@ The testbench ``tb/bfu_tb.sv`` is self-checking. It compares each result
 bit for bit with the vectors that the model writes to ``tests/cases/``, and
 also compares them with the exact function within 1e-14. Each run is chosen by
 ``+test=NAME``, prints its progress and ends with ``BENCH PASS`` or
-``BENCH FAIL``. A watchdog stops a run that hangs.
+``BENCH FAIL``. A watchdog stops a run that hangs. From release 1.1 the
+testbench also takes ``+cases=DIR``, the folder that it reads the vectors
+from, which is ``tests/cases/`` when the plusarg is not given.
 
-==================  ========================================================
-Run                 What it covers
-==================  ========================================================
-``workload``        Sustained evaluations at full rate. Measures
-                    ``bench_cycles_per_result`` and gives the activity for
-                    power
-``random_gaps``     Random gaps of 1 to 40 cycles in the argument stream at
-                    full load, both branches, all orders
-``backpressure``    ``res_ready`` toggled at random, single cycles and long
-                    stretches, in sustained traffic
-``config``          Register writes and reads and ``LANE_ENABLE`` changes in
-                    mid-traffic, ``SWITCHOVER`` clamping
-``table2``          A second table load and evaluations with it
-``directed``        Special values, T = 39.9375, 39.95, 39.999 and 40.0, T
-                    at and just below 24 and ``SWITCHOVER``
-``reset``           Reset in mid-traffic, then an argument in the first cycle
-                    after reset
-``min_reset``       Reset at its minimum length from a random start state,
-                    tables kept
-==================  ========================================================
+=========================  =======  ==========================================
+Run                        Release  What it covers
+=========================  =======  ==========================================
+``workload``               1.0      Sustained evaluations at full rate.
+                                    Measures ``bench_cycles_per_result`` and
+                                    gives the activity for power
+``random_gaps``            1.0      Random gaps of 1 to 40 cycles in the
+                                    argument stream at full load, both
+                                    branches, all orders
+``backpressure``           1.0      ``res_ready`` toggled at random, single
+                                    cycles and long stretches, in sustained
+                                    traffic
+``config``                 1.0      Register writes and reads and
+                                    ``LANE_ENABLE`` changes in mid-traffic,
+                                    ``SWITCHOVER`` clamping
+``table2``                 1.0      A second table load and evaluations with
+                                    it
+``directed``               1.0      Special values, T = 39.9375, 39.95, 39.999
+                                    and 40.0, T at and just below 24 and
+                                    ``SWITCHOVER``
+``reset``                  1.0      Reset in mid-traffic, then an argument in
+                                    the first cycle after reset
+``min_reset``              1.0      Reset at its minimum length from a random
+                                    start state, tables kept
+``result_count``           1.1      Reads of ``RESULT_COUNT`` and
+                                    ``UNIT_INFO`` in the first cycle after
+                                    reset, ahead of the table load. Then reads
+                                    of ``RESULT_COUNT`` between bursts of up
+                                    to 23 evaluations and back to back, after
+                                    invalid evaluations and T = +Inf, and
+                                    after writes to address 3, ``SWITCHOVER``
+                                    and a table word, and reads of addresses
+                                    above 3
+``result_count_pressure``  1.1      ``result_count`` with ``res_ready``
+                                    toggled at random as in ``backpressure``
+``result_count_reset``     1.1      ``reset`` on the ``result_count`` stream,
+                                    after the same reads in the first cycle
+                                    after reset. The result port stalls until
+                                    results wait in the FIFO and the lanes
+                                    are held. After the reset, reads of every
+                                    register at its reset value, 40
+                                    evaluations and a ``RESULT_COUNT`` read
+=========================  =======  ==========================================
+
+The three release 1.1 runs exist only in the patched copy of the sources
+(see Release 1.1 ECO). ``make eco-bench`` runs them there, together with the
+runs of release 1.0 and the hub's own bench, and points the testbench at the
+vectors of the patched model with ``+cases``. The model counts the
+evaluations of each stream from its start, so the testbench adds the
+evaluations that it sent in earlier streams since the last reset to every
+expected ``RESULT_COUNT``. ``make eco-bench-bad`` runs the patched testbench
+and hub bench on the 1.0 RTL, where they must fail on ``UNIT_INFO`` and
+``RESULT_COUNT``.
 
 The unit has one clock, so there are no transfers between clocks to test a
 reset against.
@@ -1040,3 +1102,98 @@ level. The project's own scripts cover the rest:
 * SLVT share of the cells (at most 35%),
 * utilization, channel widths, pin sides, macro orientation, scan chains and
   routing layers against the floorplan.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 adds ``RESULT_COUNT`` and version 2 of ``UNIT_INFO`` as a
+functional ECO on the routed top of release 1.0. The lanes are those of 1.0,
+and the top keeps its outline, ports, pins and clock tree and the placement
+of every routed cell. Its LEF abstract is therefore that of 1.0. ``rtl/``
+stays the RTL of release 1.0, and make still rebuilds the 1.0 databases from
+it.
+
+Patched sources
+---------------
+
+The changes to the RTL, the model and the testbench are patches in ``eco/``.
+``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and ``tests/`` into
+``build/eco/src``, applies every patch there, generates the vectors again
+from the patched model and points the copy's file lists at the copy, the
+vectors through ``+cases``. Every target of release 1.1 reads this copy. To
+change the function of 1.1, you change a patch and leave the files in
+``rtl/`` as they are. The RTL patch touches only the hub's registers and the
+connection that brings them the FIFO write of each evaluation result.
+
+Patch
+-----
+
+``make eco-synth`` synthesizes the patched RTL with the script and settings
+of 1.0 into ``build/bfu_eco1/synth.v``. ``scripts/eco_patch.py`` then
+compares that netlist with the routed netlist of 1.0. Both are simulated from
+the same random port values and register states, which proposes a routed net
+for every net of the patched netlist whose values match it, and a SAT solver
+proves each match. The points that changed are the data inputs of the 32 new
+registers, the enable of their clock gate, and the data inputs of the 256
+result FIFO registers of bits 31:0 (the head register ``res_data[31:0]`` and
+entries 0 to 6), in which a read response carries the count. The script
+copies the cells of the changed cones, joined to nets that the routed design
+already has, moves the changed pins and removes the routed cells that are
+left without a load.
+
+=====================  =======================================================
+Change                 Count
+=====================  =======================================================
+Cells copied           363 (330 logic cells, 32 registers as scan flops
+                       ``SDFHx1``, 1 clock gate ``ICGx4_ASAP7_75t_SL``)
+Pins moved             256
+Routed cells removed   341
+=====================  =======================================================
+
+Layout
+------
+
+``make eco-patch`` (``flow/eco/patch.tcl``) opens the routed 1.0 database
+``build/bfu/6_1_final.odb``, takes out the fill and locks every routed cell,
+so that only the new cells move. Each new cell is placed at the mean of the
+pins that it joins and then legalized beside the routed cells. The new
+gate's clock pin joins the clock net of the nearest routed gate. The clock
+tree gains this one sink and is otherwise unchanged. The 32 new registers are
+spliced into hub scan chain 3 as one run ordered by place. That chain grows
+from 1,292 to 1,324 flops, while the other hub chains keep 1,292 flops and the
+lane chains 2,339 and 2,340. Because an even number of flops joins the chain,
+it still passes a flush without inversion. The stage then routes the 1,131
+nets that lost or gained a pin again.
+
+``make eco-repair`` (``flow/eco/repair.tcl``) holds every routed cell and
+every net that no patch cell touches and repairs the patch alone. It adds 107
+buffers for slew, 310 for setup and 6 for hold. Hold is repaired in both
+modes, because the new chain hops are timed in ``shift``. ``make eco-final``
+runs ``flow/eco/final.tcl``, which fills the rows and writes the final
+database, DEF and netlist, and then streams the GDS with the lane of 1.0. The
+ECO adds 786 cells in all, and the router leaves no marker.
+
+Checks
+------
+
+The random simulation of the patch script only proposes matches. The ECO
+therefore rests on its equivalence proof. ``make eco-chain-equiv`` proves the
+patched RTL against its synthesized netlist, and that netlist against the
+ECO's routed netlist with the registers paired by name and ``scan_en`` held
+low. Given ``ECO_ROUTE_EQUIV_SOURCE=build/bfu/6_1_final.odb``, the second link
+reads the 1.0 top instead and must end not equivalent.
+
+The ECO has its own sign-off configuration, ``signoff/bfu_eco1.toml``. It
+takes the top's limits and the 1.0 lane views, runs the testbench of the
+patched copy, and freezes the ports, pins, pin order, outline, placement and
+clock tree against the 1.0 DEF. Only the new registers, their gate and the
+removed cells are excepted, and no routed cell may move. ``make signoff``
+runs it after both levels of 1.0, and ``make eco-checks`` then runs the
+project's own checks on the ECO's database with the lane of 1.0.
+``make eco-gate`` holds the ECO's routed slack and router markers to the open
+items.
+
+To rebuild release 1.1, run ``make handoff-eco`` (also run by
+``make views``). It hands off 1.0 first, runs the ECO through
+``make eco-final`` and writes the views of 1.1, which the
+*Boys function unit integration notes*, section Hand-off views, describe.
