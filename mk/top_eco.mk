@@ -16,7 +16,7 @@ eco-synth: $(ECO_DIR)/synth.v
 eco-patch: $(ECO_DIR)/eco_1_patch.odb
 eco-repair: $(ECO_DIR)/eco_2_repair.odb
 eco-final: $(ECO_DIR)/final/bfu.gds
-eco-picture: $(ECO_DIR)/final/bfu.png
+eco-picture: $(ECO_DIR)/final/bfu.png $(ECO_DIR)/final/bfu_patch.png
 
 # Rewrite a stage's input hash only when the content changed
 # $(call eco_hash,STAGE,FILES)
@@ -102,3 +102,16 @@ $(ECO_DIR)/final/bfu.png: $(ECO_DIR)/final/bfu.png.inputs
 	@echo "eco: picture"
 	$(ECO_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit \
 		$(TOP_FLOW)/picture.tcl > $(ECO_DIR)/logs/eco_5_picture.log 2>&1
+
+# Draw the hub column with the patch's cells in one colour and the repair's buffers in another
+ECO_PATCH_PICTURE_INPUTS := $(ECO_DIR)/eco_3_final.odb $(TOP_DIR)/final/bfu.def $(ECO_FLOW)/picture.tcl
+
+$(ECO_DIR)/final/bfu_patch.png.inputs: $(ECO_PATCH_PICTURE_INPUTS) eco-force
+	$(call eco_hash,final/bfu_patch.png,$(ECO_PATCH_PICTURE_INPUTS))
+
+$(ECO_DIR)/final/bfu_patch.png: $(ECO_DIR)/final/bfu_patch.png.inputs
+	@echo "eco: patch picture"
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(TOP_DIR)/final/bfu.def | awk '$$1 == "-" { print $$2 }' > $(ECO_DIR)/start_cells.txt
+	$(ECO_ENV) ECO_START_CELLS=$(abspath $(ECO_DIR))/start_cells.txt QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit \
+		$(ECO_FLOW)/picture.tcl > $(ECO_DIR)/logs/eco_6_patch_picture.log 2>&1
+	test -s $@
