@@ -103,7 +103,13 @@ Quantity                                        Limit   Measured
 Insertion delay, ``clk`` pin to a flop or SRAM  650 ps  624.3 ps
 Skew across both levels                         120 ps  65.1 ps
 Mean clock arrival at the port registers, SS            531.5 ps
+Insertion delay, release 1.1                    650 ps  623.9 ps
+Skew across both levels, release 1.1            120 ps  83.0 ps
 ==============================================  ======  ====================
+
+In release 1.1 the ``RESULT_COUNT`` registers are the hub's earliest, at
+540.9 ps, which raises the skew. The mean arrival at the port registers is
+the same, so the port budgets do not change.
 
 The insertion limit matches the neighbours' clock, so that you can budget the
 paths between the units as register to register. The unit's port budgets

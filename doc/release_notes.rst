@@ -2,6 +2,78 @@
 Boys function unit release notes
 =================================
 
+Release 1.1
+===========
+
+Release 1.1 changes the unit's function in the hub and is made as an ECO on
+the routed top of release 1.0. The lanes, the outline, the pins, the port
+budgets and the LEF abstract are those of 1.0.
+
+What changed
+------------
+
+* ``RESULT_COUNT``, a read-only register at address 3, returns the number of
+  evaluation results transferred on the result port after the last reset and
+  before the read's own response, in bits 31:0. A write to address 3 is
+  ignored, and reads above address 3 still return 0.
+* ``UNIT_INFO`` reads version 2 (0x208 at eight lanes).
+* Hub scan chain 3 holds the 32 new registers and is 1,324 flops long. The
+  other chains are unchanged.
+
+The *Boys function unit interface* gives the register and which results a
+read includes, and the *Boys function unit specification*, section Release
+1.1 ECO, describes how the change is made. The RTL, model and testbench
+changes are the patches in ``eco/``, which make applies to a copy in
+``build/eco/src``. ``rtl/`` keeps the RTL of release 1.0, so the same
+checkout builds both releases.
+
+``make`` writes the 1.1 hand-off views into ``build/handoff_eco1/``, listed in
+its manifest, which states that the top's LEF abstract equals that of 1.0.
+The lane's views are those of 1.0.
+
+Sign-off state
+--------------
+
+The ECO's whole sign-off (run 57) passed 29 checks, the frozen checks
+against the 1.0 layout and the goals of no cell moved and at most 1,064
+cells added among them. Its levels check read the lane's release run in
+place of the lane's whole run 58, and its record check found no rows for the
+ECO, which run 60 wrote. Every project check passes on the ECO's database,
+and the ECO's routed netlist is proved equal to the patched RTL.
+
+=====================================  ==================  =================
+Target                                 Limit               1.1 (run 57)
+=====================================  ==================  =================
+Setup at SS, top                       0 ps                +19.9 ps
+Hold at FF, top                        0 ps                +9.1 ps
+Flat timing, both modes                0 ps                +19.6 ps setup,
+                                                           +9.0 ps hold
+Clock insertion delay                  650 ps              623.9 ps
+Skew across both levels                120 ps              83.0 ps
+SLVT share                             35%                 17.53%
+Static IR drop, top                    2%                  1.48%
+Cells moved by the ECO                 0                   0
+Cells added by the ECO                 at most 1,064       786
+Power at the workload, TT              no limit            453.9 mW
+=====================================  ==================  =================
+
+The skew grew from 65.1 ps because the new registers' gate takes its clock
+from an early leaf of the hub's tree: they are the hub's earliest registers
+at 540.9 ps.
+
+Known misses
+------------
+
+* Release 1.1 has not yet been signed off by a clean-checkout
+  ``make signoff``.
+* ``signoff run --release`` fails on the mutant bar at both levels of 1.0
+  (runs 51 and 59), 25 of 30 caught by the design's own bench against 26. The
+  survivors change no output under any legal input (``runs/mutants.rst``).
+  The ECO configuration's draw on the patched RTL is caught 27 of 30 with the
+  gate checker's bench and 25 of 30 by the design's own bench alone.
+
+The limits of release 1.0 below hold for 1.1 too.
+
 Release 1.0
 ===========
 
@@ -93,8 +165,9 @@ typical-only model and its estimated power, so they are estimates.
 Known misses
 ------------
 
-None stands open in the sign-off record. ``signoff run --release`` was not
-run: at a release only the design's own bench counts for mutants, and it
+None stands open in the sign-off record. ``signoff run --release`` ran on
+both levels after the release (runs 51 and 59) and fails on the mutant bar
+alone: at a release only the design's own bench counts for mutants, and it
 catches 25 of 30 at both levels against a bar of 26. The five survivors
 change no output (``runs/mutants.rst``). With the gate checker's extra bench
 the sign-off runs catch 26 of 30 in the lane and 27 of 30 in the top.

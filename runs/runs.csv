@@ -49,3 +49,13 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 48,bfu,e3dd6d5,final,27.0,0.0,11.9,51,0,n/a,n/a,top_clock_insertion.rst
 49,bfu,e3dd6d5,signoff,27.8,0.0,9.8,51,0,6676,32267,top_clock_insertion.rst
 50,both,34520bf,signoff,27.8,0.0,9.8,51,0,6676,32267,top_clock_insertion.rst
+51,bfu_lane,21136f6,release,20.8,0.0,9.8,n/a,0,9152,55904,release_1_0.rst
+52,bfu_eco1,06082c3,patch,n/a,n/a,n/a,n/a,n/a,n/a,n/a,top_eco1.rst
+53,bfu_eco1,06082c3,repair,-103.3,n/a,10.4,n/a,0,n/a,n/a,top_eco1.rst
+54,bfu_eco1,06082c3,repair,-275.5,n/a,8.8,n/a,0,n/a,n/a,top_eco1.rst
+55,bfu_eco1,06082c3,final,10.1,0.0,8.8,n/a,0,n/a,32727,top_eco1.rst
+56,bfu_eco1,6a6c990,final,9.9,0.0,8.7,n/a,0,n/a,32712,top_eco1.rst
+57,bfu_eco1,da11c56,signoff,19.9,0.0,9.1,n/a,0,6734,32712,top_eco1.rst
+58,bfu_lane,21136f6,signoff,20.8,0.0,9.8,n/a,0,9152,55904,release_1_0.rst
+59,bfu,21136f6,release,27.8,0.0,9.8,51,0,6676,32267,release_1_0.rst
+60,bfu_eco1,8956273,record,19.9,0.0,9.1,n/a,0,6734,32712,top_eco1.rst

@@ -13,6 +13,20 @@ bfu,setup_slack_ns,0.027835
 bfu,synth_cells,18373
 bfu,timed_endpoints,44084
 bfu,wire_length_um,1.0547e+06
+bfu_eco1,bench_cycles,10376
+bfu_eco1,bench_cycles_per_result,4
+bfu_eco1,cell_area_um2,6733.79
+bfu_eco1,core_area_um2,297570
+bfu_eco1,die_area_um2,300119
+bfu_eco1,excepted_endpoints,80
+bfu_eco1,exceptions,3
+bfu_eco1,hold_slack_ns,0.009076
+bfu_eco1,period_ns,0.9
+bfu_eco1,power_mw,453.876
+bfu_eco1,setup_slack_ns,0.019919
+bfu_eco1,synth_cells,18378
+bfu_eco1,timed_endpoints,44214
+bfu_eco1,wire_length_um,1.06824e+06
 bfu_lane,bench_cycles,10376
 bfu_lane,bench_cycles_per_result,4
 bfu_lane,cell_area_um2,9152.14
