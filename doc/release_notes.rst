@@ -34,15 +34,17 @@ The lane's views are those of 1.0.
 Sign-off state
 --------------
 
-The ECO's whole sign-off (run 57) passed 29 checks, the frozen checks
+The release is the commit tagged ``v1.1`` (02d3c55). From a clean checkout
+of it, ``make signoff`` ran to its end in run 61: SIGNOFF PASS for the lane
+(28 checks), the 1.0 top (29) and the ECO (30, with the frozen checks
 against the 1.0 layout and the goals of no cell moved and at most 1,064
-cells added among them. Its levels check read the lane's release run in
-place of the lane's whole run 58, and its record check found no rows for the
-ECO, which run 60 wrote. Every project check passes on the ECO's database,
-and the ECO's routed netlist is proved equal to the patched RTL.
+cells added), and every project check passes on both tops. The ECO's routed
+netlist is proved equal to the patched RTL (``make eco-chain-equiv``). Its
+1.1 manifest had the SHA-256
+f64d40531d77a6173a7f8836d7be4a51ea8ff8728fa5fc8f615b9b675da23013.
 
 =====================================  ==================  =================
-Target                                 Limit               1.1 (run 57)
+Target                                 Limit               1.1 (runs 57, 61)
 =====================================  ==================  =================
 Setup at SS, top                       0 ps                +19.9 ps
 Hold at FF, top                        0 ps                +9.1 ps
@@ -64,8 +66,6 @@ at 540.9 ps.
 Known misses
 ------------
 
-* Release 1.1 has not yet been signed off by a clean-checkout
-  ``make signoff``.
 * ``signoff run --release`` fails on the mutant bar at both levels of 1.0
   (runs 51 and 59), 25 of 30 caught by the design's own bench against 26. The
   survivors change no output under any legal input (``runs/mutants.rst``).

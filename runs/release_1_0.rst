@@ -8,9 +8,8 @@ level of release 1.0, on databases rebuilt by ``make views`` at commit
 the SHA-256 e84b5aa3a1184acedd646c566f5a5b8ea8f46636e83b524e141addc6a45ad54f
 and the lane's 246244f5bcaf8e1fe7c40b6ca3c8610d75b707b0886e4ba1517dd5a8fe636b44.
 Run 48's own hashes were not recorded. Run 50 found its clean-checkout DEFs
-equal to those of runs 33 and 48, and the flow has not changed since
-(commit 34520bf, tag ``v1.0``), but this rebuild was not compared with run 48's
-files.
+equal to those of runs 33 and 48, and run 62 below rebuilt the tagged commit
+with the same hashes as this rebuild.
 
 Verdicts
 --------
@@ -48,3 +47,14 @@ Run 58 is the lane's whole sign-off on the same rebuilt database, without
 extra bench catching 26 of 30 mutants. The top's sign-off of release 1.1
 needs such a run of the lane, since it checks that each hardened block has
 passed a whole run of its own.
+
+Run 62: the tagged 1.0 rebuilt
+------------------------------
+
+A clean clone checked out at tag ``v1.0`` (commit 34520bf) built the lane and
+the top to GDS with ``make lane-gds lane-views`` and
+``make TOP_LANE_VIEWS=routed top-final``. Its DEFs have the SHA-256 above, the
+same as the 1.0 databases that the 1.1 checkout builds (runs 51, 59 and 61).
+So the ECO work has left the 1.0 database as the tag builds it. Run 50, from
+the same commit, had found its DEFs equal to run 48's, so this is run 48's
+DEF as far as the records go.

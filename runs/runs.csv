@@ -59,3 +59,5 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 58,bfu_lane,21136f6,signoff,20.8,0.0,9.8,n/a,0,9152,55904,release_1_0.rst
 59,bfu,21136f6,release,27.8,0.0,9.8,51,0,6676,32267,release_1_0.rst
 60,bfu_eco1,8956273,record,19.9,0.0,9.1,n/a,0,6734,32712,top_eco1.rst
+61,all,02d3c55,signoff,19.9,0.0,9.1,n/a,0,6734,32712,top_eco1.rst
+62,both,34520bf,final,27.0,0.0,11.9,51,0,n/a,n/a,release_1_0.rst

@@ -192,3 +192,28 @@ The skew rose from 65.1 ps to 83.0 ps. The new gate's clock pin sits on the
 leaf of the nearest routed gate, which is early, so the ``RESULT_COUNT``
 registers are the hub's earliest at 540.9 ps, against 623.9 ps for its
 latest. Timing passes with it, and it is left as it is.
+
+Run 61: make signoff from a clean checkout
+------------------------------------------
+
+A clean clone of commit 02d3c55, with build/ empty and an empty HOME, ran
+``make signoff`` to its end in 103 minutes with exit status 0: both levels of
+1.0 from synthesis to GDS, the ECO, both hand-offs, the whole sign-off of the
+lane, the top and the ECO, and the project checks of 1.0 and of the ECO::
+
+    SIGNOFF PASS bfu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bfu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bfu_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    CLOCK LATENCY PASS: insertion 623.9 ps (limit 650), skew 83.0 ps (limit 120)
+    FLAT TIMING PASS: worst setup 19.6 ps, worst hold 9.0 ps
+    SCAN SHIFT PASS: 40 chains, 64 bits each (16 s)
+
+Every other ECO check of ``make eco-checks`` passed as in run 57, and every
+1.0 check as in run 50. The figures equal runs 57 and 60, and the record
+check passed. The ECO's DEF has the same SHA-256 as the working build's
+(4cfe2de353c9b32d569fbb955f368f0f3901d2db669b30a47c6537fc8a2dc99f), and
+the 1.0 DEFs equal those of runs 51 and 59. The lock check is not applicable
+in a clone outside the project's folder; run 57 passed it. The 1.1 hand-off
+manifest states that the top's LEF abstract equals 1.0's (SHA-256
+12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c). The
+commit is tagged ``v1.1``.

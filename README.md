@@ -20,19 +20,17 @@ stay in `rtl/`, `model/` and `tb/`, and the changes for 1.1 are patches in
 `eco/` that make applies to a copy. `make` builds both releases from the
 same checkout, the 1.0 top from its own RTL and scripts.
 
-**Status.** Release 1.0 (tag `v1.0`, commit 34520bf) is signed off: SIGNOFF
-PASS for the lane and the top from a clean checkout (run 50). Its release
-bars (`signoff run --release`, runs 51 and 59) fail on the mutant bar alone,
-25 of 30 caught by the design's own bench against 26 at both levels. For
-release 1.1, the ECO's whole sign-off (run 57) passed 29 checks, among them
-slack, DRC, LVS, IR drop, equivalence, the frozen checks against the 1.0
-layout and the ECO's goals. Two failed for reasons outside the design. The
-levels check read the lane's release run, whose verdict is FAIL, in place of
-the lane's whole run 58 (SIGNOFF PASS), and the record check found no rows
-for the ECO, which run 60 then wrote. Every project check passes on the
-ECO's database (`make eco-checks`). A clean-checkout `make signoff` of
-release 1.1 has not run yet, so 1.1 is not signed off. The figures come from
-the runs that they name, listed in `runs/runs.csv` with their commits.
+**Status: signed off.** From a clean checkout of commit 02d3c55 (tag
+`v1.1`), `make signoff` ran to its end (run 61): SIGNOFF PASS for the lane
+(28 checks), the 1.0 top (29 checks) and the 1.1 ECO (`signoff/bfu_eco1.toml`,
+30 checks, among them the frozen checks against the 1.0 layout and the ECO's
+goals of no cell moved and at most 1,064 added), and every project check
+passes on both tops. Release 1.0 (tag `v1.0`, commit 34520bf) stays signed
+off by run 50, and the tag rebuilds to the same DEF as this checkout's 1.0
+build (run 62). The release bars (`signoff run --release`, runs 51 and 59)
+fail on the mutant bar alone, 25 of 30 caught by the design's own bench
+against 26 at both levels. `signoff/pending` lists nothing. The figures come
+from the runs that they name, listed in `runs/runs.csv` with their commits.
 
 ## Targets and results
 
@@ -40,8 +38,8 @@ the runs that they name, listed in `runs/runs.csv` with their commits.
 |---|---|---|---|---|---|
 | Setup at SS, lane | 0 ps | +20.8 ps (TT +60.9, FF +77.8) | 37, 58 | the lane of 1.0 | |
 | Hold, lane | 0 ps | +9.8 ps at FF, both modes | 37, 58 | the lane of 1.0 | |
-| Setup at SS, top | 0 ps | +27.8 ps (TT +178.9, FF +236.3) | 49, 59 | +19.9 ps (TT +177.3, FF +235.4) | 57 |
-| Hold, top | 0 ps | +9.8 ps at FF, both modes | 49, 59 | +9.1 ps at FF, both modes | 57 |
+| Setup at SS, top | 0 ps | +27.8 ps (TT +178.9, FF +236.3) | 49, 59 | +19.9 ps (TT +177.3, FF +235.4) | 57, 61 |
+| Hold, top | 0 ps | +9.8 ps at FF, both modes | 49, 59 | +9.1 ps at FF, both modes | 57, 61 |
 | Flat timing across both levels | 0 ps | +20.9 ps setup at SS, +9.8 ps hold at FF, both modes | 49, check-flat-timing | +19.6 ps setup, +9.0 ps hold | 57, eco-checks |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC of both levels and modes | | the same SDC | |
 | Argument input / result output delay | 315 / 405 ps | from the mean clock arrival (531.5 ps at SS) | 49 | the same (531.5 ps) | 57 |
@@ -73,6 +71,8 @@ Closed:
   650 ps took four attempts (`runs/top_clock_insertion.rst`).
 - Release 1.0's release bars, run on both levels (runs 51 and 59,
   `runs/release_1_0.rst`).
+- Release 1.1: SIGNOFF PASS of the ECO's configuration and every project
+  check on its database, from a clean checkout (run 61, tag `v1.1`).
 - The release 1.1 ECO (`runs/top_eco1.rst`): the patch's cones found and
   copied by `scripts/eco_patch.py`, placed in the hub with no routed cell
   moved, the 32 new registers spliced into hub chain 3, routed with no router
@@ -85,8 +85,6 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off until a clean-checkout `make signoff` gives
-  SIGNOFF PASS for the ECO's configuration.
 - The release bars fail on mutants at both levels: the design's own bench
   catches 25 of 30 against 26. The five survivors of each draw change no
   output under any legal input, as `runs/mutants.rst` shows for each, so no
@@ -128,6 +126,9 @@ by side and reports each step's outcome with its log in `build/ci/`:
   synthesis, patch, placement, routing, repair and fill with its gate on
   slack and router markers (`make eco-gate`) and its chained equivalence to
   the patched RTL (`make eco-chain-equiv`).
+
+A clean clone of commit 02d3c55 with an empty HOME passed it in 27 minutes
+(28 steps), while a `make signoff` run shared the machine.
 
 `make views` builds both levels of release 1.0 to GDS with the hand-off views
 and their manifest in `build/handoff/`, then the 1.1 ECO on the 1.0 top with
