@@ -164,23 +164,25 @@ ECO_ROUTE_EQUIV_SOURCE ?= $(ECO_EQUIV_BUILD)/eco_3_final.odb
 eco-synth-equiv:
 	$(call equiv_run,eco_synth,bfu,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/synth.v,eco/design.json,--blackbox bfu_lane)
 
-eco-route-equiv:
-	@echo "equiv: eco_route start"
-	@rm -rf $(ECO_EQUIV_DIR)
-	@mkdir -p $(ECO_EQUIV_DIR)/in
+# $(call route_equiv,NAME,BUILD_DIR,SYNTH_NETLIST,ROUTED_SOURCE,DESIGN_JSON): a synthesized netlist against a routed one
+# Registers pair by name, and the lane is a box taken from the RTL of DESIGN_JSON.
+define route_equiv
+	@echo "equiv: $(1) start"
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
 
 	@# Write both netlists and take their scan outputs off
-	$(call equiv_netlist,eco_route,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/synth.v,synth)
-	$(call equiv_netlist,eco_route,$(ECO_EQUIV_BUILD),$(ECO_ROUTE_EQUIV_SOURCE),routed)
-	@$(EQUIV_JOB) strip $(ECO_EQUIV_DIR)/synth.v $(ECO_EQUIV_DIR)/in/synth.v --top bfu --port scan_out
-	@$(EQUIV_JOB) strip $(ECO_EQUIV_DIR)/routed.v $(ECO_EQUIV_DIR)/in/routed.v --top bfu --port scan_out
+	$(call equiv_netlist,$(1),$(2),$(3),synth)
+	$(call equiv_netlist,$(1),$(2),$(4),routed)
+	@$(EQUIV_JOB) strip $(EQUIV_DIR)/$(1)/synth.v $(EQUIV_DIR)/$(1)/in/synth.v --top bfu --port scan_out
+	@$(EQUIV_JOB) strip $(EQUIV_DIR)/$(1)/routed.v $(EQUIV_DIR)/$(1)/in/routed.v --top bfu --port scan_out
 
-	@# Take the lane's box from the patched RTL
+	@# Take the lane's box from the RTL of the design file
 	@$(SYNTH) ref --top bfu --blackbox bfu_lane $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		--threads $(EQUIV_THREADS) -o $(ECO_EQUIV_DIR)/ref.v $$($(EQUIV_JOB) files eco/design.json) \
-		> $(ECO_EQUIV_DIR)/ref.log 2>&1 \
-		|| { echo "equiv: eco_route box not written, see $(ECO_EQUIV_DIR)/ref.log"; exit 1; }
-	@cp $(ECO_EQUIV_DIR)/ref.v.boxes $(ECO_EQUIV_DIR)/in/boxes.v
+		--threads $(EQUIV_THREADS) -o $(EQUIV_DIR)/$(1)/ref.v $$($(EQUIV_JOB) files $(5)) \
+		> $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
+		|| { echo "equiv: $(1) box not written, see $(EQUIV_DIR)/$(1)/ref.log"; exit 1; }
+	@cp $(EQUIV_DIR)/$(1)/ref.v.boxes $(EQUIV_DIR)/$(1)/in/boxes.v
 
 	@{ echo "input_paths:"; \
 	echo "  - ['in/synth.v', 'in/boxes.v']"; \
@@ -195,14 +197,38 @@ eco-route-equiv:
 	echo "threads: $(EQUIV_THREADS)"; \
 	echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	echo "report_json: 'report.json'"; \
-	echo "log_file: 'check.log'"; } > $(ECO_EQUIV_DIR)/job.yaml
-	$(call equiv_check,eco_route)
+	echo "log_file: 'check.log'"; } > $(EQUIV_DIR)/$(1)/job.yaml
+	$(call equiv_check,$(1))
+endef
+
+eco-route-equiv:
+	$(call route_equiv,eco_route,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/synth.v,$(ECO_ROUTE_EQUIV_SOURCE),eco/design.json)
 
 eco-chain-equiv:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-synth-equiv || status=1; \
 	$(MAKE) --no-print-directory eco-route-equiv || status=1; \
 	if [ $$status -eq 0 ]; then echo "equiv: eco chain passes"; else echo "equiv: eco chain fails"; fi; \
+	exit $$status
+
+# Release 1.2: the lane with spares against the lane's RTL, and the top with spares against the 1.1 patched RTL
+# through its synthesized netlist
+SPARE_LANE_EQUIV_SOURCE ?= $(BUILD)/bfu_lane_r12/spare_2_final.odb
+SPARE_ROUTE_EQUIV_SOURCE ?= $(BUILD)/bfu_r12/spare_2_final.odb
+
+.PHONY: spare-lane-equiv spare-route-equiv spare-chain-equiv
+
+spare-lane-equiv:
+	$(call equiv_run,lane_r12,bfu_lane,$(BUILD)/bfu_lane,$(SPARE_LANE_EQUIV_SOURCE),designs/bfu_lane.json,,$(LANE_EQUIV_JOB_OPTIONS))
+
+spare-route-equiv:
+	$(call route_equiv,spare_route,$(ECO_EQUIV_BUILD),$(ECO_EQUIV_BUILD)/synth.v,$(SPARE_ROUTE_EQUIV_SOURCE),eco/design.json)
+
+spare-chain-equiv:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-synth-equiv || status=1; \
+	$(MAKE) --no-print-directory spare-route-equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "equiv: 1.2 top chain passes"; else echo "equiv: 1.2 top chain fails"; fi; \
 	exit $$status
 
 .DEFAULT_GOAL := $(equiv_default_goal)
