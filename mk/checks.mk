@@ -121,3 +121,6 @@ check-scan-shift-bad:
 	@mkdir -p $(CHECKS_DIR)/scan_bad
 	SCAN_SIM_COMMAND='$(call check_sim,$(CHECKS_DIR)/scan_bad/files.f,scan_shift_tb)' \
 		$(PYTHON) scripts/scan_shift.py --bad-case --out-dir $(CHECKS_DIR)/scan_bad; test $$? -eq 1
+	@mkdir -p $(CHECKS_DIR)/scan_loose
+	SCAN_SIM_COMMAND='$(call check_sim,$(CHECKS_DIR)/scan_loose/files.f,scan_shift_tb)' \
+		$(PYTHON) scripts/scan_shift.py --bad-loose --out-dir $(CHECKS_DIR)/scan_loose; test $$? -eq 1

@@ -14,6 +14,7 @@ import netlist  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SCAN_FLOP = re.compile(r"^SDF")
 PRIMITIVE = re.compile(r"^\s*primitive\b.*?^\s*endprimitive\b", re.S | re.M)
 
 
@@ -21,7 +22,7 @@ class ChainError(Exception):
     pass
 
 
-def trace_chain(design, chain, scan_out_nets):
+def trace_chain(design, chain, scan_out_nets, chained):
     """Flops and inversions from scan_in[chain] to the scan output it reaches."""
     start = design.net_index.get(f"scan_in[{chain}]")
     if start is None:
@@ -64,6 +65,7 @@ def trace_chain(design, chain, scan_out_nets):
         if flop in seen_flops:
             raise ChainError(f"chain {chain} loops at {design.instance_names[flop]}")
         seen_flops.add(flop)
+        chained.add(flop)
         length += 1
         pins = design.instance_pins[flop]
         if "QN" in pins:
@@ -116,8 +118,11 @@ def physical_stubs(folder, models, modules):
     return path
 
 
-def write_bad_case(folder):
-    """A top with one hub chain and one lane chain, in which a lane flop has scan enable tied low."""
+def write_bad_case(folder, loose=False):
+    """A top with one hub chain and one lane chain, in which a lane flop has scan enable tied low.
+
+    With loose, every chain is sound, and a hub flop that is no spare stands outside them.
+    """
     flop = "SDFHx1_ASAP7_75t_R"
     lane = os.path.join(folder, "bad_lane.v")
     top = os.path.join(folder, "bad_top.v")
@@ -125,7 +130,8 @@ def write_bad_case(folder):
         handle.write("module bfu_lane(clk, scan_en, scan_in, scan_out);\n  input clk;\n  input scan_en;\n"
                      "  input [0:0] scan_in;\n  output [0:0] scan_out;\n  wire a;\n  wire b;\n")
         handle.write(f"  {flop} u_first (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(a));\n")
-        handle.write(f"  {flop} u_second (.CLK(clk), .D(1'b1), .SE(1'b0), .SI(a), .QN(b));\n")
+        enable = "scan_en" if loose else "1'b0"
+        handle.write(f"  {flop} u_second (.CLK(clk), .D(1'b1), .SE({enable}), .SI(a), .QN(b));\n")
         handle.write("  BUFx2_ASAP7_75t_R u_out (.A(b), .Y(scan_out[0]));\nendmodule\n")
     with open(top, "w") as handle:
         handle.write("module bfu(clk, rst_n, arg_valid, arg_ready, arg_data, res_valid, res_ready, res_data,\n"
@@ -135,6 +141,9 @@ def write_bad_case(folder):
                      "  output [1:0] scan_out;\n  wire h;\n")
         handle.write(f"  {flop} u_hub_flop (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[0]), .QN(h));\n")
         handle.write("  INVx1_ASAP7_75t_SL u_hub_out (.A(h), .Y(scan_out[0]));\n")
+        handle.write(f"  {flop} spare_g00_sdfhx1_0 (.CLK(1'b0), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());\n")
+        if loose:
+            handle.write(f"  {flop} u_loose (.CLK(clk), .D(h), .SE(1'b0), .SI(1'b0), .QN());\n")
         handle.write("  bfu_lane u_lane_0 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[1]), "
                      ".scan_out(scan_out[1]));\nendmodule\n")
     return top, lane
@@ -149,6 +158,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out-dir", default="build/checks/scan")
     parser.add_argument("--bad-case", action="store_true", help="run on a made-up netlist pair that must fail")
+    parser.add_argument("--bad-loose", action="store_true",
+                        help="run on a made-up netlist pair with a flop outside the chains, which must fail")
+    parser.add_argument("--spare-prefix", default="spare_g", help="name prefix of spare cells")
     args = parser.parse_args()
 
     started = time.time()
@@ -157,6 +169,10 @@ def main():
         args.top, args.lane = write_bad_case(args.out_dir)
         args.chains = 2
         print(f"scan shift: bad case in {args.out_dir} (a lane flop with scan enable tied low)")
+    if args.bad_loose:
+        args.top, args.lane = write_bad_case(args.out_dir, loose=True)
+        args.chains = 2
+        print(f"scan shift: bad case in {args.out_dir} (a hub flop outside the chains)")
 
     # Learn every chain from the netlists
     try:
@@ -173,7 +189,8 @@ def main():
             if net is None:
                 raise ChainError(f"no port scan_out[{chain}]")
             scan_out_nets[net] = chain
-        chains = [trace_chain(design, chain, scan_out_nets) for chain in range(args.chains)]
+        chained = set()
+        chains = [trace_chain(design, chain, scan_out_nets, chained) for chain in range(args.chains)]
         models = cell_models(args.out_dir)
         models.append(physical_stubs(args.out_dir, models, modules))
     except (ChainError, netlist.NetlistError, OSError) as error:
@@ -186,6 +203,18 @@ def main():
         print(f"scan shift: chains {first}-{first + len(group) - 1}: {text}")
     print(f"scan shift: {sum(length for length, _ in chains)} flops in {args.chains} chains "
           f"(~ marks an inverting chain, {time.time() - started:.0f} s)")
+
+    # Find scan flops outside every chain: spare flops may stand there, no other flop may
+    spares, loose = [], []
+    for instance, master in enumerate(design.instance_masters):
+        if SCAN_FLOP.match(master) and instance not in chained:
+            name = design.instance_names[instance]
+            (spares if name.split(".")[-1].startswith(args.spare_prefix) else loose).append(name)
+    print(f"scan shift: {len(spares)} spare flops ({args.spare_prefix}*) stand outside the chains")
+    if loose:
+        print(f"scan shift: {len(loose)} other scan flops stand outside the chains, first {loose[:3]}")
+        print("SCAN SHIFT FAIL: flops outside the chains")
+        return 1
 
     # Write the chain table and the file list, then run the bench
     with open(os.path.join(args.out_dir, "scan_chains.svh"), "w") as handle:
