@@ -17,8 +17,8 @@ runs 10 to 18, which took both levels through detailed routing with the
 corrected pin tracks, and rows X to Z by the top's first whole sign-off run
 (run 28). Rows AA to AD were found by the review of the result link in two
 beats, and the cases of that review that passed are listed after the table.
-Rows AE to AI were found by runs 28 to 34, and rows AJ and AK by runs 41
-to 48.
+Rows AE to AI were found by runs 28 to 34, rows AJ and AK by runs 41
+to 48, and row AL by the review of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,20 @@ to 48.
        ICGx4 gates, and chains trimmed and lanes aimed on extracted wires
        (runs 43 to 48).
      - check-latency: 624.3 ps, skew 65.1 ps (run 48 layout).
+   * - AL
+     - ``c_forward_result`` and operand c's forward path, and
+       ``b_forward_exp``, in the lane scheduler are 0 under every legal
+       input sequence (*Mutant runs of the top-level bench*, the lane's
+       draw). The logic serves no function, against the rule that every
+       cell does. Synthesis of the 1.0 lane RTL with both signals tied low
+       gives 95 cells fewer (45,719 against 45,814, 28.4 um2 of 18,512 um2),
+       which is what the dead logic holds in the 1.0 lane netlist (run 63).
+     - Minor
+     - Remove both forwards at the lane's next RTL revision. The lane's RTL
+       stays frozen through releases 1.1 to 1.3, whose changes are made on the
+       routed layout, so the logic stays there until then. The mutant draw
+       plays no part in this decision.
+     - ``make review-dead-logic`` (run 63).
 
 The review of the two-beat link also worked these cases and found no fault.
 

@@ -1,17 +1,6 @@
 #!/usr/bin/env python3
 # Functional ECO patch from a routed netlist and a resynthesized one
 
-"""Find the registers, clock gate enables, block inputs and outputs whose function
-changed between the routed netlist and the netlist of the patched RTL, and write
-the cells that the routed design needs to follow it.
-
-Both netlists are simulated with the same random values on ports and register
-states. A net of the new netlist whose values equal those of a net of the routed
-one is taken from the routed design. Every other net of a changed cone is copied
-with its driving cell. The equivalence proof of the patched database against the
-patched RTL is what proves the result, since random values only propose matches.
-"""
-
 import argparse
 import gzip
 import json
@@ -503,7 +492,7 @@ def compare_points(new, old):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="copy the changed cones of a resynthesized netlist into a routed one")
     parser.add_argument("--old", required=True, help="routed netlist")
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--top", default="bfu")
