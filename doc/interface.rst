@@ -96,10 +96,13 @@ Address  Register          Access  Reset                  Use
                                    (0x4038000000000000)   asymptotic branch is used
 1        ``LANE_ENABLE``   R/W     Bits 0 to LANES-1 set  Bit k enables lane k
                                    (0xFF)
-2        ``UNIT_INFO``     R       {48'b0, 8'd2, LANES}   Version 2 in bits 15:8,
-                                   (0x208)                ``LANES`` in bits 7:0
-3        ``RESULT_COUNT``  R       0                      Evaluation results since
-                                                          reset, in bits 31:0
+2        ``UNIT_INFO``     R       {48'b0, 8'd3, LANES}   Version 3 in bits 15:8,
+                                   (0x308)                ``LANES`` in bits 7:0
+3        ``RESULT_COUNT``  R/W     0                      Evaluation results since
+                                                          reset or the last write
+                                                          to address 3, in bits
+                                                          31:0. A write of any
+                                                          value clears it to 0
 =======  ================  ======  =====================  ==========================
 
 A write to ``SWITCHOVER`` is clamped to the range from SWITCH_MIN to 24.0, with
@@ -113,8 +116,9 @@ SWITCH_MIN = 23.0 (0x4037000000000000):
 
 A read returns the stored value. A write to ``LANE_ENABLE`` ignores the bits
 above ``LANES`` - 1, which read as 0. A write whose low ``LANES`` bits are all
-0 is ignored. Writes to addresses 2 and 3 and to any address above 3 are
-ignored, and reads of an address above 3 return 0.
+0 is ignored. A write to address 3 clears ``RESULT_COUNT`` and stores
+nothing else. Writes to address 2 and to any address above 3 are ignored,
+and reads of an address above 3 return 0.
 
 ``RESULT_COUNT`` is a 32-bit count in bits 31:0 of the read response, and bits
 63:32 are 0. A read returns the number of evaluation results that were
@@ -127,9 +131,19 @@ the order of the packets since reset, and not on timing or ``res_ready``. It
 equals the number of evaluations that the unit accepted after the reset ahead
 of the read.
 
-Release 1.1 added ``RESULT_COUNT`` and version 2. In release 1.0, address 3
-reads 0 like the addresses above it, and ``UNIT_INFO`` reads version 1
-(0x108).
+A write to address 3 clears the count. Like every register write, it waits
+in the hub until the results of all earlier evaluations are in the result
+FIFO, and the packets behind it wait too. A read of ``RESULT_COUNT`` therefore
+returns the number of evaluations that the unit accepted after the later of
+the last reset and the last write to address 3, and ahead of the read. The
+value still depends only on the order of the packets, and not on timing,
+``res_ready`` or hold.
+
+Release 1.3 added the clear and version 3, and release 1.2 changed no
+function. Release 1.1 added ``RESULT_COUNT`` and version 2 (0x208). In
+releases 1.1 and 1.2 a write to address 3 is ignored. In release 1.0,
+address 3 reads 0 like the addresses above it, and ``UNIT_INFO`` reads
+version 1 (0x108).
 
 Special values
 ==============
@@ -201,9 +215,27 @@ Requests that meet
    * - A ``RESULT_COUNT`` read while ``res_ready`` is low
      - The value is the same as without the stall. The response waits in the
        FIFO behind the results that it counts.
-   * - A write to address 3
-     - Ignored. The count goes on, and a later read returns the same value
-       as without the write.
+   * - A read of ``RESULT_COUNT`` right behind a write to address 3
+     - It returns 0. With k evaluations accepted between the write and the
+       read, it returns k.
+   * - Results of evaluations accepted before a write to address 3
+     - They are never counted after the write, also when they are still in
+       the FIFO, on ``res_data`` or not yet taken when the write is accepted.
+       All of them enter the FIFO before the hub takes the write, so no
+       result of an earlier evaluation enters it afterwards.
+   * - A write to address 3 and a result transfer in the same cycle
+     - On the ports, a write can be accepted in the same cycle in which a
+       result leaves on the result port. That result belongs to an earlier
+       evaluation and is not counted. Inside the hub, a clear and a result
+       entering the FIFO never fall in one cycle, because the hub takes the
+       write at the earliest in the cycle after the last earlier result has
+       entered the FIFO. The register gives the clear priority, so the count
+       would be 0 after such a cycle and that result would not be counted.
+   * - Two writes to address 3 with no evaluation between them
+     - The count is 0 after either.
+   * - A write to address 3 while ``res_ready`` is low or the unit is held
+     - It waits until the hold ends and the earlier results are in the FIFO.
+       The count after it is the same as without the stall.
    * - A ``LANE_ENABLE`` write that disables lanes
      - Later evaluations go only to enabled lanes, and the slots of the
        disabled lanes stay empty, so the rate falls to one evaluation every
@@ -252,6 +284,10 @@ Requests that meet
        that were in flight, in the FIFO or on ``res_data`` at the reset are
        never counted, and neither is a result transferred on the edge at the
        end of the first cycle with ``rst_n`` low.
+   * - A write to address 3 offered in the first cycle after reset
+     - It waits for ``arg_ready`` like any packet, 3 cycles after ``rst_n``
+       rises, and the count stays 0. A later read counts only the
+       evaluations accepted after the write.
    * - ``rst_n`` low for fewer than 4 cycles
      - Free. You must hold reset for at least that length.
    * - Scan shift
