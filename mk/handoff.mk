@@ -9,14 +9,19 @@ HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_THREADS := 4
 
 # Name the levels' folders here, because mk/lane.mk and mk/top.mk are read after this file.
-# A later release hands off another top database by overriding the top's folder, stage, stream log and target.
-HANDOFF_LANE_BUILD := $(BUILD)/bfu_lane
+# A later release hands off other databases by overriding each level's folder, stage, stream log and targets.
+HANDOFF_LANE_BUILD ?= $(BUILD)/bfu_lane
+HANDOFF_LANE_STAGE ?= 6_1_fill
+HANDOFF_LANE_GDS_TARGET ?= lane-gds
+HANDOFF_LANE_VIEWS_TARGET ?= lane-views
+HANDOFF_LANE_FINAL_TARGET ?= lane-final
 HANDOFF_TOP_BUILD ?= $(BUILD)/bfu
 HANDOFF_TOP_STAGE ?= 6_1_final
 HANDOFF_TOP_LANE_STAGES ?= $(HANDOFF_TOP_STAGE)
 HANDOFF_TOP_STREAM ?= 6_2_stream
 HANDOFF_TOP_GDS_TARGET ?= top-final
 HANDOFF_MANIFEST_OPTIONS ?=
+HANDOFF_LANE_DATABASE := $(HANDOFF_LANE_BUILD)/$(HANDOFF_LANE_STAGE).odb
 HANDOFF_TOP_DATABASE := $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb
 HANDOFF_TOP_STREAM_LOG := $(HANDOFF_TOP_BUILD)/logs/$(HANDOFF_TOP_STREAM).log
 HANDOFF_LANE := $(HANDOFF_DIR)/bfu_lane
@@ -71,7 +76,7 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LANE_VIEWS)): $(HANDOFF_LANE)/%: $(HANDOFF
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LANE_BUILD)/views/$* $@
 
-$(HANDOFF_DIR)/$(HANDOFF_LANE_NETLIST): $(HANDOFF_LANE_BUILD)/6_1_fill.odb
+$(HANDOFF_DIR)/$(HANDOFF_LANE_NETLIST): $(HANDOFF_LANE_DATABASE)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LANE_BUILD)/final/bfu_lane.v $@
 
@@ -89,12 +94,12 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP_GDS): $(HANDOFF_TOP_BUILD)/final/bfu.gds
 
 # Lane parasitics by corner and constraints by mode, one session each
 # The timing sessions read the constraints without port drivers, so that the clock driver's delay stays out of every arc.
-HANDOFF_LANE_INPUTS := $(HANDOFF_LANE_BUILD)/6_1_fill.odb constraints/bfu_lane.sdc flow/top/views.tcl flow/lane/settings.tcl \
+HANDOFF_LANE_INPUTS := $(HANDOFF_LANE_DATABASE) constraints/bfu_lane.sdc flow/top/views.tcl flow/lane/settings.tcl \
 	tools/hooks/extract.tcl
 HANDOFF_LANE_ENV = LANE_BUILD=$(abspath $(HANDOFF_LANE_BUILD)) LANE_THREADS=$(HANDOFF_THREADS) VIEW_LEVEL=bfu_lane \
-	VIEW_INPUT=$(abspath $(HANDOFF_LANE_BUILD))/6_1_fill.odb VIEW_DIR=$(abspath $(HANDOFF_LANE))
+	VIEW_INPUT=$(abspath $(HANDOFF_LANE_DATABASE)) VIEW_DIR=$(abspath $(HANDOFF_LANE))
 
-$(HANDOFF_WORK)/bfu_lane.inputs: $(HANDOFF_LANE_BUILD)/6_1_fill.odb handoff-force
+$(HANDOFF_WORK)/bfu_lane.inputs: $(HANDOFF_LANE_DATABASE) handoff-force
 	$(call handoff_hash,bfu_lane,$(HANDOFF_LANE_INPUTS))
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LANE_WRITTEN)) &: $(HANDOFF_WORK)/bfu_lane.inputs
@@ -146,9 +151,9 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TOP_WRITTEN)) &: $(HANDOFF_WORK)/bfu.input
 # List every file with its corner, mode, target and hash
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_FILES) scripts/manifest.py
 	$(PYTHON) scripts/manifest.py --dir $(HANDOFF_DIR) $(HANDOFF_MANIFEST_OPTIONS) \
-		--made-by lane-gds $(HANDOFF_LANE_GDS) \
-		--made-by lane-views $(HANDOFF_LANE_VIEWS) \
-		--made-by lane-final $(HANDOFF_LANE_NETLIST) \
+		--made-by $(HANDOFF_LANE_GDS_TARGET) $(HANDOFF_LANE_GDS) \
+		--made-by $(HANDOFF_LANE_VIEWS_TARGET) $(HANDOFF_LANE_VIEWS) \
+		--made-by $(HANDOFF_LANE_FINAL_TARGET) $(HANDOFF_LANE_NETLIST) \
 		--made-by handoff-lane-views $(HANDOFF_LANE_WRITTEN) \
 		--made-by $(HANDOFF_TOP_GDS_TARGET) $(HANDOFF_TOP_GDS) \
 		--made-by handoff-top-views $(HANDOFF_TOP_WRITTEN)

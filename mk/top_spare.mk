@@ -79,7 +79,9 @@ $(SPARE_LANE_VIEWS): $(SPARE_LANE_DIR)/views/final_views.inputs
 	touch $@
 
 # Top: spares in the hub of the routed 1.1 top, with the 1.2 lane's views
-SPARE_TOP_COMMON := $(TOP_FLOW_COMMON) $(SPARE_LANE_VIEWS)
+SPARE_TOP_COMMON := $(TOP_FLOW_COMMON) $(SPARE_LANE_DIR)/views/bfu_lane.lef $(SPARE_LANE_DIR)/views/bfu_lane_ss.lib
+
+$(SPARE_LANE_DIR)/views/bfu_lane.lef $(SPARE_LANE_DIR)/views/bfu_lane_ss.lib: $(SPARE_LANE_VIEWS)
 
 $(eval $(call spare_step,$(SPARE_TOP_DIR),$(SPARE_TOP_ENV),spare_1_insert,insert,$(ECO_DIR)/eco_3_final.odb,$(SPARE_TOP_COMMON)))
 $(eval $(call spare_step,$(SPARE_TOP_DIR),$(SPARE_TOP_ENV),spare_2_final,final,$(SPARE_TOP_DIR)/spare_1_insert.odb,$(SPARE_TOP_COMMON)))
@@ -130,3 +132,20 @@ spare-checks: $(ECO_RESET_LIST)
 		CHECK_LANE_FINAL=$(SPARE_LANE_SIGNOFF_DIR)/layout/final.v \
 		CHECK_LANE_SPEF='$(SPARE_LANE_SIGNOFF_DIR)/parasitics/{corner}.spef' \
 		CHECK_LANE_REPORT=$(SPARE_LANE_SIGNOFF_DIR)/report.json CHECK_RESET_LIST=$(ECO_RESET_LIST)
+
+# Draw the hub column and the lane with their spare groups marked
+SPARE_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+$(SPARE_TOP_DIR)/final/bfu_spares.png: $(SPARE_TOP_DIR)/final/bfu.png $(SPARE_FLOW)/picture.tcl
+	PICTURE_DEF=$(abspath $(SPARE_TOP_DIR))/final/bfu.def PICTURE_LEFS="$(abspath $(SPARE_LANE_DIR))/views/bfu_lane.lef" \
+		PICTURE_OUT=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit \
+		$(SPARE_FLOW)/picture.tcl > $(SPARE_TOP_DIR)/logs/spare_6_picture.log 2>&1
+	test -s $@
+
+$(SPARE_LANE_DIR)/final/bfu_lane_spares.png: $(SPARE_LANE_GDS) $(SPARE_FLOW)/picture.tcl
+	PICTURE_DEF=$(abspath $(SPARE_LANE_DIR))/final/bfu_lane.def PICTURE_LEFS="$(SPARE_KIT_LEF)" \
+		PICTURE_OUT=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit \
+		$(SPARE_FLOW)/picture.tcl > $(SPARE_LANE_DIR)/logs/spare_6_picture.log 2>&1
+	test -s $@
+
+spare-picture: $(SPARE_TOP_DIR)/final/bfu_spares.png $(SPARE_LANE_DIR)/final/bfu_lane_spares.png
