@@ -231,4 +231,23 @@ spare-chain-equiv:
 	if [ $$status -eq 0 ]; then echo "equiv: 1.2 top chain passes"; else echo "equiv: 1.2 top chain fails"; fi; \
 	exit $$status
 
+# Release 1.3: the 1.3 RTL against its synthesized netlist, then that netlist against the metal-only fix
+FIX_EQUIV_BUILD := $(BUILD)/bfu_r13
+FIX_ROUTE_EQUIV_SOURCE ?= $(FIX_EQUIV_BUILD)/fix_1_route.odb
+
+.PHONY: fix-synth-equiv fix-route-equiv fix-chain-equiv
+
+fix-synth-equiv:
+	$(call equiv_run,fix_synth,bfu,$(FIX_EQUIV_BUILD),$(FIX_EQUIV_BUILD)/synth.v,eco/r13/design.json,--blackbox bfu_lane)
+
+fix-route-equiv:
+	$(call route_equiv,fix_route,$(FIX_EQUIV_BUILD),$(FIX_EQUIV_BUILD)/synth.v,$(FIX_ROUTE_EQUIV_SOURCE),eco/r13/design.json)
+
+fix-chain-equiv:
+	@status=0; \
+	$(MAKE) --no-print-directory fix-synth-equiv || status=1; \
+	$(MAKE) --no-print-directory fix-route-equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "equiv: 1.3 chain passes"; else echo "equiv: 1.3 chain fails"; fi; \
+	exit $$status
+
 .DEFAULT_GOAL := $(equiv_default_goal)
