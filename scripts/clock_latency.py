@@ -2,6 +2,7 @@
 # Flat clock insertion delay and skew across both levels
 
 import argparse
+import math
 import os
 import sys
 import tempfile
@@ -19,9 +20,12 @@ def read_arrivals(path):
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
             pin, master, latest, earliest = fields
             try:
-                sinks.append((pin, master, float(latest), float(earliest)))
+                arrivals = (float(latest), float(earliest))
             except ValueError:
+                arrivals = (math.nan, math.nan)
+            if not all(math.isfinite(value) for value in arrivals):
                 raise ValueError(f"{path}:{number}: no arrival at {pin} ({latest}), so its clock is not traced")
+            sinks.append((pin, master) + arrivals)
     if not sinks:
         raise ValueError(f"{path} lists no clock pin")
     return sinks

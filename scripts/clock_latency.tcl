@@ -3,13 +3,20 @@
 source [file join [file dirname [info script]] flat_open.tcl]
 
 # Collect flop clock pins and the SRAMs' clock pins, clock gates left out
+# Spare flops are left out too: their clock pins are tied low until a fix uses them.
 set sinks {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match ICG* $master]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_g* [get_property $cell name]]} {
+        incr spares
+        continue
+    }
+    if {![string match ICG* [get_property $cell ref_name]]} {
         lappend sinks $pin
     }
 }
+puts "clock latency: $spares spare flops left out"
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
     lappend sinks [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
 }

@@ -122,8 +122,9 @@ foreach pin [all_registers -clock_pins] {
     if {$slash < 0 || [string first / $name [expr {$slash + 1}]] < 0} {
         continue
     }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master] || [string match fakeram* $master]} {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master] || [string match spare_g* [get_property $cell name]]} {
         continue
     }
     dict lappend lane_sinks [string range $name 0 [expr {$slash - 1}]] $pin

@@ -209,7 +209,7 @@ def main():
     for instance, master in enumerate(design.instance_masters):
         if SCAN_FLOP.match(master) and instance not in chained:
             name = design.instance_names[instance]
-            (spares if name.split(".")[-1].startswith(args.spare_prefix) else loose).append(name)
+            (spares if re.split(r"[./]", name)[-1].startswith(args.spare_prefix) else loose).append(name)
     print(f"scan shift: {len(spares)} spare flops ({args.spare_prefix}*) stand outside the chains")
     if loose:
         print(f"scan shift: {len(loose)} other scan flops stand outside the chains, first {loose[:3]}")
