@@ -12,17 +12,32 @@ include tools/tools.mk
 
 all: views
 
-# Hand-off views of both levels, with their manifest, for release 1.0 and then for the release 1.1 ECO
-views: handoff handoff-eco
+# Hand-off views of both levels, with their manifest, for each release in turn
+views: handoff handoff-eco handoff-r12 handoff-r13
 
-# Whole sign-off of both levels of release 1.0, lane first, then the project's own checks, then the same for the
-# release 1.1 ECO on the 1.0 top
+# Whole sign-off of every release, each top after its lane and followed by the project's own checks
+# Releases 1.0 and 1.1 run as one chain and 1.2 and 1.3 as another, side by side, since neither reads the
+# other's runs. Each run takes seven cores.
+SIGNOFF_CORES := 7
+
+.PHONY: signoff-base signoff-spare
+
 signoff: views
-	$(SIGNOFF) run signoff/bfu_lane.toml --out $(BUILD)/signoff/bfu_lane
-	$(SIGNOFF) run signoff/bfu.toml --out $(BUILD)/signoff/bfu
+	$(MAKE) -j2 -k signoff-base signoff-spare
+
+signoff-base:
+	$(SIGNOFF) run signoff/bfu_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_lane
+	$(SIGNOFF) run signoff/bfu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu
 	$(MAKE) -k checks
-	$(SIGNOFF) run signoff/bfu_eco1.toml --out $(BUILD)/signoff/bfu_eco1
+	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_eco1
 	$(MAKE) -k eco-checks
+
+signoff-spare:
+	$(SIGNOFF) run signoff/bfu_lane_r12.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_lane_r12
+	$(SIGNOFF) run signoff/bfu_r12.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_r12
+	$(MAKE) -k spare-checks
+	$(SIGNOFF) run signoff/bfu_r13.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_r13
+	$(MAKE) -k fix-checks
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --out tests/cases
@@ -69,6 +84,15 @@ ci-coverage-top:
 ci-coverage-lane:
 	$(SIGNOFF) run signoff/bfu_lane.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/signoff-bfu_lane-coverage
 
+# The 1.3 configuration's function groups run on the 1.3 copy that eco13-src makes
+.PHONY: ci-function-r13 ci-mutants-r13
+
+ci-function-r13: eco13-src
+	$(SIGNOFF) run signoff/bfu_r13.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/signoff-bfu_r13
+
+ci-mutants-r13: eco13-src
+	$(SIGNOFF) run signoff/bfu_r13.toml -j $(CI_CORES) --only mutants --out $(CI_DIR)/signoff-bfu_r13-mutants
+
 # The ECO's function groups run on the patched copy that eco-src makes
 ci-function-eco: eco-src
 	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/signoff-bfu_eco1
@@ -86,13 +110,14 @@ ci-checks:
 	$(MAKE) check-capture-hold-bad
 
 # Three streams side by side, each quoted list in order: the top's function groups, the lane's, and the flow
-CI_STEPS := "model-check unit ci-function-top ci-coverage-top ci-function-eco ci-mutants-eco" \
-	"ci-function-lane ci-mutants-lane ci-coverage-lane eco-bench ci-coverage-eco" \
+CI_STEPS := "model-check unit ci-function-top ci-coverage-top ci-function-eco ci-mutants-eco ci-function-r13 ci-mutants-r13" \
+	"ci-function-lane ci-mutants-lane ci-coverage-lane eco-bench ci-coverage-eco eco13-bench" \
 	"lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
 	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-chain-equiv \
-	eco-gate eco-chain-equiv"
+	eco-gate eco-chain-equiv spare-gate spare-lane-equiv spare-route-equiv fix-gate fix-chain-equiv"
 
-# The patched copy is made once before the streams start, since three of them read it
+# The patched copies are made once before the streams start, since all three read them
 ci:
 	-$(MAKE) --no-print-directory eco-src
+	-$(MAKE) --no-print-directory eco13-src
 	scripts/ci.sh $(CI_STEPS)

@@ -458,6 +458,15 @@ def main():
     for instance, pin, target in moves:
         record["moves"].append({"instance": register_key(old.instance_names[instance]), "pin": pin,
                                 "net": f"fix13_{target}"})
+
+    # Measure how far each used spare stands from the cells that its output reaches
+    for gate in record["gates"]:
+        loads = [places[m["instance"]] for m in record["moves"] if m["net"] == gate["output"] and m["instance"] in places]
+        loads += [(g["x_um"], g["y_um"]) for g in record["gates"] if gate["output"] in g["inputs"]]
+        distances = [abs(x - gate["x_um"]) + abs(y - gate["y_um"]) for x, y in loads]
+        gate["loads"] = len(distances)
+        gate["load_distance_max_um"] = round(max(distances), 1) if distances else None
+        gate["load_distance_mean_um"] = round(sum(distances) / len(distances), 1) if distances else None
     with open(args.out, "w") as handle:
         json.dump(record, handle, indent=1)
     with open(args.tcl, "w") as handle:
@@ -469,7 +478,8 @@ def main():
             handle.write(f"fix_move {{{move['instance']}}} {move['pin']} {move['net']}\n")
     for gate in record["gates"]:
         print(f"spare fix: {gate['name']} on {gate['spare']} at ({gate['x_um']:.1f}, {gate['y_um']:.1f}) um, "
-              f"inputs {', '.join(gate['inputs'])}")
+              f"inputs {', '.join(gate['inputs'])}, {gate['loads']} loads at most {gate['load_distance_max_um']} um "
+              f"(mean {gate['load_distance_mean_um']} um)")
     print(f"spare fix: {len(record['gates'])} spares used, {len(record['moves'])} pins moved, "
           f"{encoder.checks} solver checks")
     print("spare fix: PASS")
