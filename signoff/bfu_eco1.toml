@@ -31,6 +31,7 @@ model = ["tb/fakeram_256x64.sv"]
 name = "bfu_lane"
 lef = "$lane_dir/views/bfu_lane.lef"
 gds = "$lane_dir/final/bfu_lane.gds"
+report = "build/signoff/bfu_lane/report.json"
 lib = { slow = "$lane_dir/views/bfu_lane_ss.lib", typical = "$lane_dir/views/bfu_lane_tt.lib", fast = "$lane_dir/views/bfu_lane_ff.lib" }
 
 [[inserted]]
