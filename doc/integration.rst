@@ -21,6 +21,12 @@ LEF abstract of 1.0. The
 the change was made. A figure that these notes do not mark with a release
 belongs to release 1.0.
 
+Release 1.2 adds groups of spare cells to both levels and changes no
+function, pin or abstract. Release 1.3 uses some of the hub's spares and new
+wiring to clear ``RESULT_COUNT`` on a write, with every cell of 1.2 in its
+place. The specification's sections Spare cells, Release 1.2 spare cells and
+Release 1.3 metal-only fix describe both.
+
 Placement
 =========
 
@@ -152,19 +158,23 @@ Registers
 =========
 
 The register map is given in the *Boys function unit interface*, section
-Registers. Release 1.1 adds one read-only register at address 3:
+Registers. It changes from release to release as follows:
 
-=======  ================  ======  =====  ====================================
-Address  Register          Access  Reset  Use
-=======  ================  ======  =====  ====================================
-3        ``RESULT_COUNT``  R       0      Evaluation results since reset, in
-                                          bits 31:0
-=======  ================  ======  =====  ====================================
+=======  ================  =========  =========  =========  =========
+Address  Register          1.0        1.1        1.2        1.3
+=======  ================  =========  =========  =========  =========
+0        ``SWITCHOVER``    R/W        R/W        R/W        R/W
+1        ``LANE_ENABLE``   R/W        R/W        R/W        R/W
+2        ``UNIT_INFO``     R, 0x108   R, 0x208   R, 0x208   R, 0x308
+3        ``RESULT_COUNT``  reads 0    R          R          R, a write
+                                                            clears it
+=======  ================  =========  =========  =========  =========
 
-``UNIT_INFO`` (address 2) reads 0x208 (version 2) in release 1.1 and 0x108
-(version 1) in release 1.0, so your software can tell the releases apart by
-it. In release 1.0 a read of address 3 returns 0. A write to address 3 is
-ignored in both releases.
+``RESULT_COUNT`` counts evaluation results since reset, and from release 1.3
+since the later of the reset and the last write to address 3, in bits 31:0.
+``UNIT_INFO`` gives the version in bits 15:8, so your software can tell the
+releases apart by it, except 1.1 from 1.2, which have the same function.
+Before release 1.3 a write to address 3 is ignored.
 
 Power
 =====
@@ -219,7 +229,15 @@ Release 1.1 splices the 32 ``RESULT_COUNT`` registers into hub chain 3
 (``scan_in[3]`` to ``scan_out[3]``), so your test patterns for 1.1 must shift
 32 more bits through that chain than those for 1.0. The lane chains of 2,340
 flops still set the length of one load, which stays 11.7 us at 200 MHz in
-both releases.
+every release.
+
+From release 1.2 each spare group holds two scan flops (30 in each lane and
+36 in the hub), which stand outside every chain with their clock, data, scan
+enable and scan input tied low. Releases 1.2 and 1.3 therefore have the
+chains of 1.1, and your patterns for 1.1 serve them unchanged. The project's
+scan shift check lists the spare flops outside the chains and fails on any
+other flop found there. A later fix that uses a spare flop must add it to a
+chain and state the chain's new length.
 
 ``scan_en`` is also the test enable of all clock gates. The SRAM wrappers
 block their chip and write enables while ``scan_en`` is high, so a shift
@@ -288,7 +306,16 @@ is identical to that of 1.0, with the SHA-256
 12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c. The lane's
 files are identical to those of 1.0. The top's GDS, netlist, Liberty models,
 SPEF and SDC files differ. Take all of them from the same folder. The notes
-in the list above hold for both releases.
+in the list above hold for every release.
+
+``make handoff-r12`` and ``make handoff-r13`` (also run by ``make views``)
+write the views of releases 1.2 and 1.3 into ``build/handoff_r12/`` and
+``build/handoff_r13/`` in the same way. Both take the 1.2 lane, whose
+database is ``build/bfu_lane_r12/spare_2_final.odb``. The top of 1.2 comes
+from ``build/bfu_r12/spare_2_final.odb`` and that of 1.3 from
+``build/bfu_r13/fix_1_route.odb``. Each manifest states whether both LEF
+abstracts equal those of the release before, and the 1.3 manifest states
+whether the top's GDS has the base layers of 1.2, below M1.
 
 Lane abstract
 =============

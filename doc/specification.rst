@@ -87,7 +87,8 @@ The packets, registers and the outcome of each special case are given in the
 *Boys function unit interface*. In short, the argument port carries
 evaluations (type 0), table writes (type 1), register writes (type 2) and
 register reads (type 3). Release 1.0 has three registers. Release 1.1 adds
-``RESULT_COUNT`` at address 3 as a fourth:
+``RESULT_COUNT`` at address 3 as a fourth, and release 1.3 lets a write to
+it clear it:
 
 =======  ================  ======  ========
 Address  Register          Access  Added in
@@ -95,11 +96,13 @@ Address  Register          Access  Added in
 0        ``SWITCHOVER``    R/W     1.0
 1        ``LANE_ENABLE``   R/W     1.0
 2        ``UNIT_INFO``     R       1.0
-3        ``RESULT_COUNT``  R       1.1
+3        ``RESULT_COUNT``  R/W     1.1, W
+                                   in 1.3
 =======  ================  ======  ========
 
-``UNIT_INFO`` reads version 1 (0x108) in release 1.0 and version 2 (0x208)
-in release 1.1. In release 1.0 address 3 reads 0 like every address above it.
+``UNIT_INFO`` reads version 1 (0x108) in release 1.0, version 2 (0x208) in
+releases 1.1 and 1.2, and version 3 (0x308) in release 1.3. In release 1.0
+address 3 reads 0 like every address above it.
 
 Hub
 ===
@@ -683,6 +686,63 @@ strap's edge in run 23). The hub is placed at a density of 0.30 over its
 whole column. After global placement every dispatch and capture register is
 moved beside the lane pin at its end of the link, on the column's east edge.
 
+Spare cells
+-----------
+
+From release 1.2 both levels hold groups of spare cells, so that a late fix
+can be made in the metal layers alone. Every group holds the same 19 cells,
+all LVT so that a fix built from them alone can meet the clock.
+
+==================  =====  ==============================================
+Cell                Count  Use
+==================  =====  ==============================================
+``INVx2``           2      Inversion, small repeater
+``BUFx4``           2      Repeater for a net with many loads
+``NAND2x1``         2      Two-input logic
+``NOR2x1``          2      Two-input logic
+``AOI21x1``         1      AND-OR in one stage
+``OAI21x1``         1      OR-AND in one stage
+``AND2x2``          1      Two-input logic with drive
+``OR2x2``           1      Two-input logic with drive
+``SDFHx1``          2      Scan flop for a new state bit
+``TIELOx1``         4      Ties every spare input low, 8 loads each
+``TIEHIx1``         1      Constant 1 for a fix, output open
+==================  =====  ==============================================
+
+Every spare input is tied low, the flops' clock, data, scan enable and scan
+input included, every output is left open, and the cells are marked
+don't-touch. The spare flops stand outside the scan chains until a fix uses
+them. Spare cells are named ``spare_gNN_CELL_I`` (group NN, cell I of its
+kind), so that you can find them by query.
+
+The groups are placed by rule, not by hand. The extent of a level's
+registers is cut into equal tiles of at most 45 um a side, and each tile
+that holds registers gets one group. A register counts as control when its
+RTL vector is at most 16 bits wide. A group sits at the mean place of its
+tile's control registers when the tile holds at least four of them, and at
+the mean of all its registers otherwise. Groups therefore gather at the
+scheduler, the input and result control and the table control in the lane,
+and at the register block, the dispatch and the result FIFO's control in the
+hub, rather than over the wide data words. The legalizer puts each cell on
+the nearest free sites, with every routed cell held in place.
+
+==================================  ==================  ==================
+Figure                              Lane                Hub
+==================================  ==================  ==================
+Register extent                     168.6 x 147.4 um    65.8 um wide, the
+                                                        column's height
+Tiles, groups                       4 x 4, 15 groups    2 x 9, 18 groups
+Spare cells, ties included          285                 342
+Share of the level's placed cells   0.51% of 56,189     1.03% of 33,054
+Farthest register from a group      46.1 um             41.5 um
+Farthest spare from its anchor      9.7 um              3.3 um
+==================================  ==================  ==================
+
+The distances are Manhattan, from the register's origin to the group's
+anchor. The placed cells leave out taps, fill and decaps, and the hub's
+count is the top's own cells (build ``build/bfu_lane_r12`` and
+``build/bfu_r12``, figures from the stage logs of run 63).
+
 Bus plan
 --------
 
@@ -1197,3 +1257,117 @@ To rebuild release 1.1, run ``make handoff-eco`` (also run by
 ``make views``). It hands off 1.0 first, runs the ECO through
 ``make eco-final`` and writes the views of 1.1, which the
 *Boys function unit integration notes*, section Hand-off views, describe.
+
+Release 1.2 spare cells
+=======================
+
+Release 1.2 adds the spare groups of section Spare cells to both levels as a
+base change on their routed databases, and changes no function. The lane
+starts from the routed 1.0 lane and the top from the routed 1.1 top, so the
+RTL of each level is the one that it had: the 1.0 lane RTL and the 1.1
+patched RTL.
+
+``make spare-lane`` and ``make spare-top`` run ``flow/spare/insert.tcl`` on
+each level. The stage takes the fill out, locks every routed cell, creates
+the groups at their anchors, ties their inputs, legalizes them, frees the
+routed cells again and routes the new tie nets alone. ``flow/spare/final.tcl``
+fills the rows again and writes the final database, DEF and netlist. The
+lane's abstract and timing views are then written, each corner in a session
+of its own and from the SDC without its port drivers, and the top takes
+these views. The lane's abstract equals that of 1.0.
+
+============================  ==================  ==================
+Figure                        Lane                Top
+============================  ==================  ==================
+Start                         routed 1.0 lane     routed 1.1 top
+Spare cells added             285                 342
+Start cells moved             0                   0
+Tie nets routed               60                  72
+Router markers                0                   0
+Flow slack, setup at SS       +11.1 ps            +9.7 ps
+Flow slack, hold at FF        +10.0 ps            +8.7 ps
+============================  ==================  ==================
+
+Each level has its own sign-off configuration, ``signoff/bfu_lane_r12.toml``
+and ``signoff/bfu_r12.toml``, which includes the level's locked limits. Its
+``[frozen]`` table keeps the ports, pins, pin order, outline, placement and
+clock tree of the level's start, and lists the spare flops as exceptions,
+because the clock tree check counts every new flop even with its clock pin
+tied low. The goals are no cell moved and no more cells added than the
+groups hold. The 1.2 top takes the 1.2 lane's views and its sign-off run.
+``make spare-lane-equiv`` proves the routed 1.2 lane equal to the lane RTL,
+and ``make spare-chain-equiv`` proves the routed 1.2 top equal to the 1.1
+patched RTL through its synthesized netlist.
+
+Release 1.3 metal-only fix
+==========================
+
+Release 1.3 clears ``RESULT_COUNT`` on a write to address 3 and gives
+``UNIT_INFO`` version 3. The change is made on the routed 1.2 top in the metal
+layers alone. It uses spare cells and wiring, and no cell is added, removed,
+resized or moved, so the fill and every layer below M1 stay as they were.
+
+Patched sources
+---------------
+
+The changes to the RTL, the model and the testbench are patches in
+``eco/r13/``. ``make eco13-src`` copies the 1.1 copy ``build/eco/src`` into
+``build/r13/src`` and applies them there, so each release keeps its own
+sources. The RTL patch touches only the hub's register block.
+
+Fix
+---
+
+``make fix-synth`` synthesizes the 1.3 RTL with the script of 1.0, only to
+state what must change. ``scripts/spare_fix.py`` then compares that netlist
+with the routed 1.2 netlist, as ``scripts/eco_patch.py`` does, and finds 41
+changed points: the data inputs of the 32 count registers, the enable of
+their clock gate, and bit 8 of the result FIFO's seven entries and head
+register. It reads the hub's signals that the change needs as functions of
+the hub's registers, finds the routed nets that carry them with a SAT
+solver, and builds the change from spares:
+
+* the clear, from two NAND2 and one NOR2, of the taken slot, the drained
+  dispatcher, a register write and address 3,
+* the count's reset term ORed with the clear (an OR2 for the 5 pins that read
+  the reset and a NOR2 with three BUFx4 for the 27 pins that read it
+  inverted), taken from the reset register's own output, because the
+  reset's buffer tree reaches the count six stages later,
+* the count's clock gate enable ORed with the clear, on an OR2 of its own,
+  since the enable's cone shares gates with the FIFO's write data,
+* bit 8 of a read of address 2, ANDed by a NAND2 and an AND2 into the write
+  data's copy ahead of the head's refill mux, which the entries' copy follows
+  through buffers and an inverter.
+
+The script picks, for each gate, the nearest free spare of its kind to the
+cells that it joins, applies the change to its model of the routed netlist
+and proves every point equal to the 1.3 netlist before it writes the
+commands. ``make fix-route`` (``flow/fix/route.tcl``) moves the spares' pins
+from their tie nets to the fix's nets, checks that every cell keeps its
+master and place, and routes the 29 nets that lost or gained a pin. The fill
+is not touched.
+
+===========================  =============================================
+Figure                       Value
+===========================  =============================================
+Spares used                  11 (3 NAND2x1, 2 NOR2x1, 2 OR2x2, 1 AND2x2,
+                             3 BUFx4), from groups 5, 6 and 7
+Pins moved                   34
+Nets routed again            29
+Farthest load of a spare     54.2 um (the clear's NOR2 to the enable's OR2)
+Router markers               0
+Flow slack, setup at SS      +5.3 ps (+53.9 ps through the fix's cells)
+Flow slack, hold at FF       +8.7 ps
+===========================  =============================================
+
+Checks
+------
+
+``make fix-chain-equiv`` proves the 1.3 RTL against its synthesized netlist,
+and that netlist against the routed fix with the registers paired by name.
+The sign-off configuration ``signoff/bfu_r13.toml`` takes the 1.2 lane's
+views and run, and freezes the base layers, ports, pins, pin order, outline,
+placement and clock tree of the 1.2 top, with no cell added, removed, resized
+or moved. The hand-off manifest of 1.3 states whether the abstracts equal
+those of 1.2, and ``scripts/base_layers.py`` states whether the GDS's layers
+below M1 do.
