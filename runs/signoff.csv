@@ -41,3 +41,45 @@ bfu_lane,setup_slack_ns,0.020787
 bfu_lane,synth_cells,45798
 bfu_lane,timed_endpoints,42386
 bfu_lane,wire_length_um,899717
+bfu_lane_r12,bench_cycles,10376
+bfu_lane_r12,bench_cycles_per_result,4
+bfu_lane_r12,cell_area_um2,9182.54
+bfu_lane_r12,core_area_um2,30268.6
+bfu_lane_r12,die_area_um2,31024.9
+bfu_lane_r12,excepted_endpoints,0
+bfu_lane_r12,exceptions,1
+bfu_lane_r12,hold_slack_ns,0.009756
+bfu_lane_r12,period_ns,0.9
+bfu_lane_r12,power_mw,55.8871
+bfu_lane_r12,setup_slack_ns,0.020692
+bfu_lane_r12,synth_cells,45798
+bfu_lane_r12,timed_endpoints,42386
+bfu_lane_r12,wire_length_um,899968
+bfu_r12,bench_cycles,10376
+bfu_r12,bench_cycles_per_result,4
+bfu_r12,cell_area_um2,6770.27
+bfu_r12,core_area_um2,297570
+bfu_r12,die_area_um2,300119
+bfu_r12,excepted_endpoints,80
+bfu_r12,exceptions,3
+bfu_r12,hold_slack_ns,0.009108
+bfu_r12,period_ns,0.9
+bfu_r12,power_mw,453.884
+bfu_r12,setup_slack_ns,0.019918
+bfu_r12,synth_cells,18378
+bfu_r12,timed_endpoints,44214
+bfu_r12,wire_length_um,1.0685e+06
+bfu_r13,bench_cycles,10376
+bfu_r13,bench_cycles_per_result,4
+bfu_r13,cell_area_um2,6770.27
+bfu_r13,core_area_um2,297570
+bfu_r13,die_area_um2,300119
+bfu_r13,excepted_endpoints,80
+bfu_r13,exceptions,3
+bfu_r13,hold_slack_ns,0.009048
+bfu_r13,period_ns,0.9
+bfu_r13,power_mw,453.885
+bfu_r13,setup_slack_ns,0.005395
+bfu_r13,synth_cells,18361
+bfu_r13,timed_endpoints,44214
+bfu_r13,wire_length_um,1.06899e+06
