@@ -61,3 +61,11 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 60,bfu_eco1,8956273,record,19.9,0.0,9.1,n/a,0,6734,32712,top_eco1.rst
 61,all,02d3c55,signoff,19.9,0.0,9.1,n/a,0,6734,32712,top_eco1.rst
 62,both,34520bf,final,27.0,0.0,11.9,51,0,n/a,n/a,release_1_0.rst
+63,both,90665dd,spare,9.7,0.0,8.7,n/a,0,n/a,n/a,release_1_2.rst
+64,bfu_lane_r12,90665dd,signoff,20.7,0.0,9.8,n/a,0,9183,56189,release_1_2.rst
+65,bfu_r12,90665dd,signoff,19.9,0.0,9.1,n/a,0,6770,33054,release_1_2.rst
+66,bfu_r13,20d071c,fix,-108.0,-2.409,8.7,n/a,0,n/a,n/a,release_1_3.rst
+67,bfu_r13,20d071c,fix,-44.2,-0.299,8.7,n/a,0,n/a,n/a,release_1_3.rst
+68,bfu_r13,20d071c,fix,-10.5,-0.011,8.8,n/a,0,n/a,n/a,release_1_3.rst
+69,bfu_r13,20d071c,fix,2.6,0.0,8.7,n/a,0,n/a,n/a,release_1_3.rst
+70,bfu_r13,ca7cafe,fix,5.3,0.0,8.7,n/a,0,n/a,33054,release_1_3.rst
