@@ -2,6 +2,119 @@
 Boys function unit release notes
 =================================
 
+Release 1.3
+===========
+
+Release 1.3 lets a write to address 3 clear ``RESULT_COUNT`` and raises
+``UNIT_INFO`` to version 3 (0x308 at eight lanes). The change is made on the
+routed top of release 1.2 in the metal layers alone, from 11 of the hub's
+spare cells and new wiring. No cell is added, removed, resized or moved, the
+fill is unchanged, and the lanes are those of 1.2.
+
+What changed
+------------
+
+* A write of any value to address 3 clears ``RESULT_COUNT``. A read then
+  counts the evaluations accepted after the later of the last reset and the
+  last such write, and ahead of the read. The *Boys function unit
+  interface*, section Requests that meet, gives the outcome of each case.
+* ``UNIT_INFO`` reads version 3 (0x308).
+* The scan chains are those of 1.1. No spare flop is used.
+
+The RTL, model and testbench changes are the patches in ``eco/r13/``, which
+make applies to a copy of the 1.1 sources in ``build/r13/src``. The
+*Boys function unit specification*, section Release 1.3 metal-only fix,
+describes how the change is made, and ``runs/release_1_3.rst`` records its
+trials. ``make`` writes the hand-off views into ``build/handoff_r13/``, whose
+manifest states whether the LEF abstracts equal those of 1.2 and whether the
+top's GDS has the base layers of 1.2. Both abstracts equal those of 1.2, and
+so does every layer of the GDS below M1.
+
+Sign-off state
+--------------
+
+The release is the commit tagged ``v1.3`` (b44b408), the commit of ``v1.2``
+too, since one clean-checkout run signed off both. In it, run 73, ``make
+signoff`` ran to its end with SIGNOFF PASS for ``signoff/bfu_r13.toml`` and
+every project check passing on the 1.3 top. The routed netlist is proved
+equal to the 1.3 RTL (``make fix-chain-equiv``). The figures below are those
+of run 71, which run 73 repeated.
+
+=====================================  ==================  =================
+Target                                 Limit               1.3 (run 71)
+=====================================  ==================  =================
+Setup at SS, top                       0 ps                +5.4 ps
+Hold at FF, top                        0 ps                +9.0 ps
+Flat timing, both modes                0 ps                +5.2 ps setup,
+                                                           +9.0 ps hold
+Clock insertion delay                  650 ps              623.9 ps
+Skew across both levels                120 ps              83.0 ps
+SLVT share                             35%                 17.44%
+Static IR drop, top                    2%                  1.48%
+Cells added, removed, resized, moved   0 each              0 each
+Nets routed again                      no limit            39
+Power at the workload, TT              no limit            453.9 mW
+=====================================  ==================  =================
+
+The setup slack fell from +19.9 ps because the clear's first gate loads the
+dispatcher's drained decode, which lies on the top's worst path
+(``runs/release_1_3.rst``).
+
+Known misses
+------------
+
+* ``signoff run --release`` on 1.3 (run 72): it has not reached a verdict. Three attempts beside the clean-checkout run were stopped by the machine's memory limit, the release run having been made the first to go so that run 73 was safe, and the fourth was stopped at landing while in ``drc``, with 26 checks passed and ``mutants`` not yet judged (``runs/release_1_3.rst``).
+* The clear's priority over a result write in the same cycle is tested only
+  by the hub bench, since the two never meet at the ports.
+
+Release 1.2
+===========
+
+Release 1.2 adds groups of spare cells to both levels, so that a later fix
+can be made in the metal layers alone, and changes no function. The lane
+gains 15 groups and the hub 18, placed among the control registers, as the
+specification's section Spare cells plans them. Each group holds inverters,
+buffers, NAND2, NOR2, AOI21, OAI21, AND2 and OR2 gates, two scan flops and
+its tie cells, with every input tied low and every output open. No routed
+cell moved, and the pins, the outline and both LEF abstracts are those of
+1.1. The spare flops stand outside the scan chains.
+
+``make`` writes the hand-off views of both levels into
+``build/handoff_r12/``, whose manifest states whether both abstracts equal
+those of 1.1. ``runs/release_1_2.rst`` records the insertion and the
+sign-off figures before and after.
+
+Sign-off state
+--------------
+
+The release is the commit tagged ``v1.2`` (b44b408). From a clean checkout
+of it, ``make signoff`` ran to its end in run 73, with SIGNOFF PASS for both
+1.2 levels (``signoff/bfu_lane_r12.toml``, ``signoff/bfu_r12.toml``) and
+every project check passing on the 1.2 top. Both routed netlists are proved
+equal to their RTL (``make spare-lane-equiv``, ``make spare-chain-equiv``).
+The figures below are those of runs 64 and 65, which run 73 repeated.
+
+=====================================  ==================  =================
+Target                                 Limit               1.2 (runs 64, 65)
+=====================================  ==================  =================
+Setup at SS, lane / top                0 ps                +20.7 / +19.9 ps
+Hold at FF, lane / top                 0 ps                +9.8 / +9.1 ps
+Flat timing, both modes                0 ps                +19.6 ps setup,
+                                                           +9.2 ps hold
+Clock insertion delay                  650 ps              623.9 ps
+Skew across both levels                120 ps              83.0 ps
+SLVT share                             35%                 17.44%
+Static IR drop, lane / top             1% / 2%             0.66% / 1.48%
+Cells moved                            0                   0
+Cells added, lane / top                at most 285 / 342   270 / 324
+Leakage at TT, lane / top              no limit            2.2455 / 0.1634 mW
+Power at the workload, TT              no limit            453.9 mW
+=====================================  ==================  =================
+
+The sign-off command counts no tie-high cell as added, since they have no
+connection, so its counts are 15 and 18 below the cells placed.
+
+
 Release 1.1
 ===========
 

@@ -91,3 +91,14 @@ lane 0.1 ps of setup at SS and the top none.
 ``make spare-lane-equiv`` proved the routed 1.2 lane equal to the lane RTL in
 49 s, and ``make spare-chain-equiv`` the routed 1.2 top equal to the 1.1
 patched RTL through its synthesized netlist (112 s for the second link).
+
+Rebuild
+-------
+
+Run 73, ``make signoff`` from a clean checkout of b44b408, built the 1.0 and
+1.1 layouts to the DEF hashes of their tags (lane 246244f5…, 1.0 top
+e84b5aa3…, 1.1 top 4cfe2de3…) and the 1.2 layouts to those of runs 64 and 65:
+lane b813ce5ec90d75bf0f31342e9ec347f63cce15d4bc26d384c989242bc587bca7 and top
+1f656f256765abf3050c48c807f2e2dac8170d3dccf44e01b83197f4190fb29e. Its 1.2
+manifest has the SHA-256
+2f56941a1ed198155972cc7984a0acac1d5b53666fb5a60fb19c7b7f03cf91b6.
