@@ -182,7 +182,18 @@ Run 73, ``make signoff`` from a clean checkout of b44b408, built the 1.3 top
 to the DEF of run 70 (c4b99da84977db3ef10e386be65071a54036dd683fb9f1f231b11f2aa14145d3).
 Its 1.3 manifest has the SHA-256
 aa54e7ca7e677cef3b2abb4adab0b43740843a3ce84c3f96d1879f5cf779ae91, and states
-both abstracts and the GDS's layers below M1 equal to those of 1.2.
+both abstracts and the GDS's layers below M1 equal to those of 1.2. Its
+verdicts, in the order that they ended (the record check compared every
+figure with ``runs/signoff.csv`` and passed, hence one check more than in
+runs 64, 65 and 71)::
+
+    SIGNOFF PASS bfu_lane_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bfu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bfu_r12: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS bfu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bfu_r13: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS bfu_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    real	172m27.800s
 
 Not checked
 -----------
