@@ -155,9 +155,9 @@ with its log in `build/ci/`:
   through routing with its gate (`make fix-gate`) and its chained
   equivalence (`make fix-chain-equiv`).
 
-A clean clone of commit ac2748c with an empty HOME passed it in 43 minutes
-(36 steps), while sign-off runs shared the machine. It takes longer than the
-30 minutes aimed at because the 1.2 and 1.3 stages, their equivalence proofs
+A clean clone of commit 8852b7f with an empty HOME passed it in 35 minutes
+(36 steps) alone on the machine, and one of ac2748c in 43 minutes beside
+sign-off runs. It takes longer than the 30 minutes aimed at because the 1.2 and 1.3 stages, their equivalence proofs
 and the 1.3 mutant group add about 16 minutes to the flow's stream, which
 must follow the 1.1 ECO that they start from.
 
