@@ -63,7 +63,11 @@ dispatcher's drained decode, which lies on the top's worst path
 Known misses
 ------------
 
-* ``signoff run --release`` on 1.3 (run 72): it has not reached a verdict. Three attempts beside the clean-checkout run were stopped by the machine's memory limit, the release run having been made the first to go so that run 73 was safe, and the fourth was stopped at landing while in ``drc``, with 26 checks passed and ``mutants`` not yet judged (``runs/release_1_3.rst``).
+* ``signoff run --release`` on 1.3 (run 72) ends in SIGNOFF FAIL on the
+  mutant bar alone, as at 1.0: the design's own bench catches 25 of 30
+  against 26 (17 of 20 in control logic, which passes). The draw is 1.1's,
+  with no mutant in the 1.3 logic, and its survivors change no output under
+  a legal input (``runs/release_1_3.rst``, ``runs/mutants.rst``).
 * The clear's priority over a result write in the same cycle is tested only
   by the hub bench, since the two never meet at the ports.
 

@@ -139,18 +139,27 @@ the flow.
 Release bars
 ------------
 
-Run 72 is ``signoff run signoff/bfu_r13.toml --release`` on the same layout.
-It has no verdict. The first three attempts ran beside the clean-checkout run
-73 and were stopped by the machine's 48 GB memory limit, each after
-``gatesim`` (the release run's processes were given the highest OOM score, so
-that run 73 was safe). The fourth ran alone after run 73, passed 26 checks
-(lock, size, placement, structure, design, frozen, grid, equiv, crossings,
-rtl, macros, electrical, parasitics, corners, slack, lvs, power, bench, ir,
-exceptions, constrained, clocks, sdc, coverage, routing, gatesim) and was
-stopped at landing in ``drc``, with ``mutants`` not yet judged. The draw is
-that of 1.1, which the design's own bench catches 25 of 30 against the bar
-of 26, so the mutant bar is expected to fail as at 1.0; this run has not
-shown it.
+Run 72 is ``signoff run signoff/bfu_r13.toml --release`` on the same layout
+(the DEF of run 70, c4b99da8...), run alone with ``-j 12`` on 15 cores from
+the tree of b8a2a89, whose design, constraint and configuration files are
+those of b44b408. It took 33 minutes (drc ended at 1980 s) and ended::
+
+    FAIL  mutants      1 of 2 items passed, 773 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL bfu_r13 (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Every other check passed as in run 71, with the same figures (setup +5.4 ps,
+hold +9.0 ps, 453.89 mW; drc passed on the same 607 windows). The mutant bar
+is the one release bar that fails, as at 1.0 (runs 51 and 59): at a release
+only the design's own bench counts, which catches 25 of 30 over all modules
+and 17 of 20 in control logic (the control bar of 70% passes). The survivors
+are those of 1.1 (mutants 1, 4, 11, 15 and 27 over all modules; 96, 99 and
+108 in control logic), which change no output or do so only through a clock
+gate's extra edge (``runs/mutants.rst``). No mutant falls in the 1.3 logic.
+Earlier attempts of run 72 ran beside the clean-checkout run 73: three were
+stopped by the machine's 48 GB memory limit after ``gatesim`` (they had the
+highest OOM score, so that run 73 was safe), and a fourth was stopped at the
+end of a session while in ``drc``.
 
 Bench and mutants
 -----------------

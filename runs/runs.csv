@@ -70,5 +70,5 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 69,bfu_r13,20d071c,fix,2.6,0.0,8.7,n/a,0,n/a,n/a,release_1_3.rst
 70,bfu_r13,ca7cafe,fix,5.3,0.0,8.7,n/a,0,n/a,33054,release_1_3.rst
 71,bfu_r13,ca7cafe,signoff,5.4,0.0,9.0,n/a,0,6770,33054,release_1_3.rst
-72,bfu_r13,b44b408,release,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release_1_3.rst
+72,bfu_r13,b8a2a89,release,5.4,0.0,9.0,n/a,0,6770,33054,release_1_3.rst
 73,all,b44b408,signoff,5.4,0.0,9.0,n/a,0,6770,33054,release_1_3.rst

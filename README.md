@@ -30,7 +30,8 @@ every project check passes on each top. The rebuild gives the DEF hashes of
 the `v1.0` and `v1.1` builds and of runs 64, 65 and 70. Release 1.3's
 configuration (`signoff/bfu_r13.toml`) holds the metal-only goals: base
 layers, placement and clock tree of 1.2 kept, no cell added, removed,
-resized or moved. `signoff/pending` lists nothing. The release bars of 1.0 (runs 51 and 59) fail on the mutant bar alone, and those of 1.3 (run 72) have not reached a verdict. The figures come
+resized or moved. `signoff/pending` lists nothing. The release bars of 1.0 (runs 51 and 59) fail on the mutant bar alone, and so do those of 1.3 (run 72: SIGNOFF FAIL on
+`mutants` alone, 25 of 30 against 26, every other check passing). The figures come
 from the runs that they name, listed in `runs/runs.csv` with their commits.
 Both new tags are on one commit, because one clean-checkout run served both
 releases.
@@ -91,16 +92,10 @@ Closed:
 
 Open:
 
-- `signoff run --release` on the 1.3 configuration (run 72) has no verdict.
-  Three attempts beside run 73 were stopped by the machine's 48 GB memory
-  limit (the release run was made the first to go, so that run 73 was safe),
-  and the fourth, alone on the machine, was stopped at landing during `drc`,
-  with 26 checks passed and `mutants` not yet judged. The configuration's
-  draw is 1.1's, caught 25 of 30 by the design's own bench against a bar of
-  26, so the mutant bar is expected to fail as at 1.0, but that has not been
-  run to its end.
-- The release bars fail on mutants at both levels of 1.0: the design's own
-  bench catches 25 of 30 against 26. The five survivors of each draw change
+- The release bars fail on the mutant bar at both levels of 1.0 (runs 51
+  and 59) and at 1.3 (run 72, SIGNOFF FAIL with every other check passing):
+  the design's own bench catches 25 of 30 against 26. The 1.3 draw is 1.1's,
+  with no mutant in the 1.3 logic. The five survivors of each draw change
   no output under any legal input, as `runs/mutants.rst` shows for each, so no
   test can catch them.
 - Tags `v1.2` and `v1.3` are on the same commit (b44b408). One
