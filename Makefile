@@ -109,9 +109,10 @@ ci-checks:
 	$(MAKE) check-reset-x
 	$(MAKE) check-capture-hold-bad
 
-# Three streams side by side, each quoted list in order: the top's function groups, the lane's, and the flow
-CI_STEPS := "model-check unit ci-function-top ci-coverage-top ci-function-eco ci-mutants-eco ci-function-r13 ci-mutants-r13" \
-	"ci-function-lane ci-mutants-lane ci-coverage-lane eco-bench ci-coverage-eco eco13-bench" \
+# Three streams side by side, each quoted list in order: the function groups of the 1.0 and 1.1 tops,
+# those of the lane and the 1.3 top, and the flow
+CI_STEPS := "model-check unit ci-function-top ci-coverage-top ci-function-eco ci-mutants-eco" \
+	"ci-function-lane ci-mutants-lane ci-coverage-lane eco-bench ci-coverage-eco eco13-bench ci-function-r13 ci-mutants-r13" \
 	"lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
 	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-chain-equiv \
 	eco-gate eco-chain-equiv spare-gate spare-lane-equiv spare-route-equiv fix-gate fix-chain-equiv"
