@@ -150,11 +150,11 @@ with its log in `build/ci/`:
   through routing with its gate (`make fix-gate`) and its chained
   equivalence (`make fix-chain-equiv`).
 
-A clean clone of commit 8852b7f with an empty HOME passed it in 35 minutes
-(36 steps) alone on the machine, and one of ac2748c in 43 minutes beside
-sign-off runs. It takes longer than the 30 minutes aimed at because the 1.2 and 1.3 stages, their equivalence proofs
-and the 1.3 mutant group add about 16 minutes to the flow's stream, which
-must follow the 1.1 ECO that they start from.
+A clean clone of commit c7dbc73 with an empty HOME passed it in 24 minutes
+(36 steps, 25 with the installs) alone on the machine, within the 30
+minutes aimed at. The lane's stream takes the 1.3 function and mutant groups,
+since it ends about 12 minutes before the others; beside sign-off runs the
+same steps have taken up to 43 minutes (ac2748c).
 
 `make views` builds every release in turn with its hand-off views and
 manifest: 1.0 in `build/handoff/`, 1.1 in `build/handoff_eco1/`, 1.2 in
