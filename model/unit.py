@@ -12,8 +12,9 @@ REGISTER_READ = 3
 SWITCHOVER = 0
 LANE_ENABLE = 1
 UNIT_INFO = 2
+RESULT_COUNT = 3
 
-VERSION = 1
+VERSION = 3
 SWITCHOVER_RESET = 0x4038000000000000
 SWITCHOVER_MAX = 0x4038000000000000
 SWITCH_MIN = 0x4037000000000000
@@ -44,7 +45,10 @@ class Unit:
 
     Every configuration packet waits until the evaluations before it have
     left, so applying packets one at a time gives the unit's results. The
-    lane that evaluates an argument never changes its result.
+    lane that evaluates an argument never changes its result. A read of
+    RESULT_COUNT leaves after every earlier result, so it returns the number
+    of evaluations processed since reset or since the last write to
+    RESULT_COUNT, which waits for the same drain and clears it.
     """
 
     def __init__(self, table, lanes=8):
@@ -56,6 +60,7 @@ class Unit:
         """Clear the registers. The tables keep their contents."""
         self.switchover = SWITCHOVER_RESET
         self.lane_enable = (1 << self.lanes) - 1
+        self.result_count = 0
 
     def register_value(self, address):
         if address == SWITCHOVER:
@@ -64,6 +69,8 @@ class Unit:
             return self.lane_enable
         if address == UNIT_INFO:
             return (VERSION << 8) | self.lanes
+        if address == RESULT_COUNT:
+            return self.result_count
         return 0
 
     def write_register(self, address, value):
@@ -75,11 +82,14 @@ class Unit:
             enable = value & ((1 << self.lanes) - 1)
             if enable:
                 self.lane_enable = enable
+        elif address == RESULT_COUNT:
+            self.result_count = 0
 
     def process(self, packet):
         """Apply one argument packet and return its result, or None."""
         kind, tag, order, value = unpack_argument(packet)
         if kind == EVALUATE:
+            self.result_count = (self.result_count + 1) & 0xFFFFFFFF
             return lane.evaluate(value, order, tag, self.switchover, self.table)
         if kind == TABLE_WRITE:
             self.table[order][tag] = value

@@ -101,6 +101,7 @@ module bfu_hub #(
     .write         (register_write),
     .address       (packet[75:68]),
     .value         (packet[63:0]),
+    .result_write  (capture_write),
     .switch_update (switch_update),
     .switch_value  (switch_value),
     .lane_enable   (lane_enable),

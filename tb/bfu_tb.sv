@@ -20,7 +20,6 @@ module bfu_tb;
   localparam longint CYCLE_LIMIT = 400000;
   localparam int REPORT_EVERY = 250;
   localparam int ERROR_LIMIT = 40;
-  localparam string CASES = "tests/cases/";
 
   // Packets taken from the start of each stream
   localparam int WORKLOAD_PACKETS = 1500;
@@ -33,6 +32,7 @@ module bfu_tb;
   localparam int PREFIX_PACKETS = 64;
   localparam int RESET_PRE_PACKETS = 48;
   localparam int RESET_STALL_CYCLES = 160;
+  localparam int COUNT_STALL_CYCLES = 400;
   localparam int SWEEP_LOW = 128 / LANES + 8;
 
   logic clk = 1'b0;
@@ -66,17 +66,26 @@ module bfu_tb;
   );
 
   string test = "workload";
+  string cases = "tests/cases/";
   real period_ns = 0.9;
   longint cycle = 0;
   int errors = 0;
   int packets_sent = 0;
   int results_checked = 0;
   int results_expected = 0;
+  int count_base = 0;
+  int count_reads = 0;
+  int clears = 0;
+  int clears_with_result = 0;
+  int results_after_clear = 0;
+  int evaluations_accepted = 0;
+  int evaluations_left = 0;
   longint first_result_cycle = 0;
   longint last_result_cycle = 0;
   bit watching = 1'b0;
   bit pressure = 1'b0;
   bit sweep = 1'b0;
+  bit jitter = 1'b0;
   logic arg_taken = 1'b0;
 
   logic [79:0] arg_words [0:MAX_WORDS];
@@ -108,10 +117,10 @@ module bfu_tb;
   task automatic load_packets(input string file, input int limit, output int packets);
     int count;
     arg_words[0] = '0;
-    $readmemh({CASES, file}, arg_words);
+    $readmemh({cases, file}, arg_words);
     count = int'(arg_words[0]);
     if (count <= 0 || count > MAX_WORDS) begin
-      stop_run($sformatf("%s%s missing or its count %0d out of range", CASES, file, count));
+      stop_run($sformatf("%s%s missing or its count %0d out of range", cases, file, count));
       return;
     end
     packets = (limit < count) ? limit : count;
@@ -123,23 +132,43 @@ module bfu_tb;
     int needed;
     int results;
     int exacts;
+    int base;
+    int result;
+    logic [587:0] word;
     needed = 0;
     for (int i = 1; i <= last; i++)
       if (arg_words[i][77:76] == 2'd0 || arg_words[i][77:76] == 2'd3) needed++;
     if (needed == 0) return;
     result_words[0] = '0;
     exact_words[0] = '0;
-    $readmemh({CASES, name, ".results.hex"}, result_words);
-    $readmemh({CASES, name, ".exact.hex"}, exact_words);
+    $readmemh({cases, name, ".results.hex"}, result_words);
+    $readmemh({cases, name, ".exact.hex"}, exact_words);
     results = int'(result_words[0]);
     exacts = int'(exact_words[0]);
     if (results < needed || results > MAX_WORDS || exacts != results) begin
       stop_run($sformatf("%s: %0d results and %0d exact lines for %0d packets", name, results, exacts, needed));
       return;
     end
-    for (int i = 1; i <= needed; i++) begin
-      expect_queue.push_back(result_words[i]);
-      exact_queue.push_back(exact_words[i]);
+
+    // Add the evaluations of earlier streams since reset to each RESULT_COUNT read ahead of the stream's
+    // first clear, because the model counts from the start of each stream. A write to address 3 clears
+    // the count in the model and in the unit alike.
+    base = count_base;
+    result = 0;
+    for (int i = 1; i <= last; i++) begin
+      if (arg_words[i][77:76] == 2'd2 && arg_words[i][75:68] == 8'd3) begin
+        base = 0;
+        count_base = 0;
+      end else if (arg_words[i][77:76] == 2'd0 || arg_words[i][77:76] == 2'd3) begin
+        result++;
+        word = result_words[result];
+        if (arg_words[i][77:76] == 2'd3 && arg_words[i][75:68] == 8'd3)
+          word[31:0] = word[31:0] + 32'(base);
+        else if (arg_words[i][77:76] == 2'd0)
+          count_base++;
+        expect_queue.push_back(word);
+        exact_queue.push_back(exact_words[result]);
+      end
     end
     results_expected += needed;
     $display("expect %s: %0d of %0d results", name, needed, results);
@@ -181,6 +210,7 @@ module bfu_tb;
     want = expect_queue.pop_front();
     exact = exact_queue.pop_front();
     results_checked++;
+    if (want[587:584] == 4'd0 && want[583:576] == 8'd3) count_reads++;
     if (results_checked == 1) first_result_cycle = cycle;
     last_result_cycle = cycle;
     if (got !== want) begin
@@ -209,6 +239,28 @@ module bfu_tb;
   always @(posedge clk) begin
     arg_taken <= rst_n && arg_valid && arg_ready === 1'b1;
     if (rst_n && res_valid === 1'b1 && res_ready) check_result(res_data);
+  end
+
+  // Count clearing writes at the ports, with the results of earlier evaluations that leave in the same
+  // cycle or later. Register read responses carry count 0 and are left out.
+  logic evaluation_leaves;
+  assign evaluation_leaves = rst_n && res_valid === 1'b1 && res_ready && res_data[587:584] != 4'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      evaluations_accepted <= 0;
+      evaluations_left <= 0;
+    end else begin
+      if (arg_valid && arg_ready === 1'b1) begin
+        if (arg_data[77:76] == 2'd2 && arg_data[75:68] == 8'd3) begin
+          clears <= clears + 1;
+          clears_with_result <= clears_with_result + int'(evaluation_leaves);
+          results_after_clear <= results_after_clear + evaluations_accepted - evaluations_left;
+        end
+        if (arg_data[77:76] == 2'd0) evaluations_accepted <= evaluations_accepted + 1;
+      end
+      if (evaluation_leaves) evaluations_left <= evaluations_left + 1;
+    end
   end
 
   // Check the result port holds while stalled
@@ -254,6 +306,8 @@ module bfu_tb;
   // Drop res_ready for single cycles and long stretches, or in the sweep for the time of four results and
   // 8 cycles more after a random wait. Each hold shifts the lanes' frames against the bench's cycles, so
   // the wait is drawn from a whole frame to let hold start in every cycle in which lanes read their tables.
+  // The jitter drops it for single cycles alone, to move results against the slots in which packets are
+  // accepted.
   int low_left = 0;
   int high_left = 0;
   int low_stretches = 0;
@@ -274,6 +328,9 @@ module bfu_tb;
           res_ready = draw >= 150;
         end
       end
+      if (!res_ready) low_cycles++;
+    end else if (jitter) begin
+      res_ready = $urandom_range(0, 3) != 0;
       if (!res_ready) low_cycles++;
     end else if (sweep) begin
       if (low_left > 0) begin
@@ -304,8 +361,12 @@ module bfu_tb;
     int packets;
     int sent;
     int dropped;
+    string stream;
+    int stall;
 
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases));
+    if (cases.getc(cases.len() - 1) != "/") cases = {cases, "/"};
     $display("bfu_tb: test %s, %0d lanes, clock period %0.3f ns", test, LANES, period_ns);
 
     // Refuse the register test at other lane counts, whose vectors hold the reset values of eight lanes
@@ -315,11 +376,41 @@ module bfu_tb;
     if (test == "min_reset") reset_unit(MIN_RESET_CYCLES);
     else reset_unit(BOOT_RESET_CYCLES);
     watching = 1'b1;
+
+    // Offer register reads in the first cycle after reset, ahead of the table load
+    if (test == "result_count" || test == "result_count_pressure" || test == "result_count_reset") begin
+      load_packets("result_count_boot.args.hex", MAX_WORDS, packets);
+      expect_results("result_count_boot", packets);
+      send_packets(1, packets, 1'b0, 0, sent);
+    end
+
+    // Offer a clear and reads in the first cycle after reset
+    if (test == "count_clear_reset") begin
+      load_packets("count_clear_boot.args.hex", MAX_WORDS, packets);
+      expect_results("count_clear_boot", packets);
+      send_packets(1, packets, 1'b0, 0, sent);
+    end
     load_packets("table_load.hex", MAX_WORDS, packets);
     send_packets(1, packets, 1'b0, 0, sent);
     $display("table loaded at cycle %0d", cycle);
 
     case (test)
+      "result_count", "result_count_pressure": begin
+        pressure = test == "result_count_pressure";
+        load_packets("result_count.args.hex", MAX_WORDS, packets);
+        expect_results("result_count", packets);
+        send_packets(1, packets, 1'b0, 0, sent);
+      end
+
+      "count_clear_load", "count_clear_result", "count_clear_read": begin
+        pressure = test == "count_clear_load";
+        jitter = test == "count_clear_result";
+        stream = test;
+        load_packets({stream, ".args.hex"}, MAX_WORDS, packets);
+        expect_results(stream, packets);
+        send_packets(1, packets, 1'b0, 0, sent);
+      end
+
       "workload": begin
         load_packets("workload.args.hex", WORKLOAD_PACKETS, packets);
         expect_results("workload", packets);
@@ -376,14 +467,19 @@ module bfu_tb;
         send_packets(1, packets, 1'b0, 0, sent);
       end
 
-      "reset": begin
-        load_packets("workload.args.hex", MAX_WORDS, packets);
-        expect_results("workload", packets);
+      "reset", "result_count_reset", "count_clear_reset": begin
+        // Choose the stream before the reset. The count streams' reads and clears drain the lanes, so
+        // their stall lasts a whole lane latency to leave results in the FIFO.
+        stream = (test == "reset") ? "workload" : "result_count";
+        if (test == "count_clear_reset") stream = "count_clear_load";
+        stall = (test == "reset") ? RESET_STALL_CYCLES : COUNT_STALL_CYCLES;
+        load_packets({stream, ".args.hex"}, MAX_WORDS, packets);
+        expect_results(stream, packets);
         send_packets(1, RESET_PRE_PACKETS, 1'b0, 0, sent);
 
         // Stall the result port so that the FIFO fills and hold freezes the lanes
         res_ready = 1'b0;
-        send_packets(RESET_PRE_PACKETS + 1, packets, 1'b0, RESET_STALL_CYCLES, sent);
+        send_packets(RESET_PRE_PACKETS + 1, packets, 1'b0, stall, sent);
         $display("reset at cycle %0d: res_valid %b, arg_ready %b, %0d results checked before it",
                  cycle, res_valid, arg_ready, results_checked);
         if (res_valid !== 1'b1) fail("no result waiting in the FIFO when reset was asserted");
@@ -394,9 +490,11 @@ module bfu_tb;
         dropped = expect_queue.size();
         expect_queue.delete();
         exact_queue.delete();
+        count_base = 0;
         results_expected -= dropped;
-        load_packets("reset_post.args.hex", RESET_POST_PACKETS, packets);
-        expect_results("reset_post", packets);
+        stream = (test == "count_clear_reset") ? "count_clear_post" : "reset_post";
+        load_packets({stream, ".args.hex"}, RESET_POST_PACKETS, packets);
+        expect_results(stream, packets);
         repeat (MIN_RESET_CYCLES) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
@@ -419,6 +517,7 @@ module bfu_tb;
     while (expect_queue.size() != 0) @(negedge clk);
     pressure = 1'b0;
     sweep = 1'b0;
+    jitter = 1'b0;
     res_ready = 1'b1;
     watching = 1'b0;
     repeat (64) @(negedge clk);
@@ -431,10 +530,20 @@ module bfu_tb;
         fail($sformatf("%0d results took %0d cycles, more than one every 32/%0d cycles", results_checked,
                        last_result_cycle - first_result_cycle, LANES));
     end
-    if (test == "backpressure")
+    if (test == "backpressure" || test == "result_count_pressure" || test == "count_clear_load")
       $display("res_ready low for %0d cycles, with %0d long stretches", low_cycles, low_stretches);
+    if (test == "count_clear_result")
+      $display("res_ready low for %0d single cycles", low_cycles);
     if (test == "hold_phases")
       $display("res_ready low in %0d stretches of %0d cycles", low_stretches, SWEEP_LOW);
+
+    // Show that clears met results leaving at the result port, which the count must leave out
+    if (clears > 0 && test != "count_clear_reset")
+      $display("%0d clears accepted, %0d in a cycle with a result transfer, %0d earlier results left after them",
+               clears, clears_with_result, results_after_clear);
+    if (test == "count_clear_result" && (clears_with_result == 0 || results_after_clear == 0))
+      fail("no clear met a result transfer");
+    if (count_reads > 0) $display("%0d RESULT_COUNT reads checked", count_reads);
     $display("FIGURE cycles %0d", cycle);
     $display("bfu_tb: %0d packets sent, %0d of %0d results checked, %0d errors",
              packets_sent, results_checked, results_expected, errors);
