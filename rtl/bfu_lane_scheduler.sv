@@ -105,8 +105,6 @@ module bfu_lane_scheduler #(
   logic                a_forward_result;
   logic                a_forward_exp;
   logic                b_forward_result;
-  logic                b_forward_exp;
-  logic                c_forward_result;
   logic                c_forward_exp;
 
   // Issue stage
@@ -613,11 +611,10 @@ module bfu_lane_scheduler #(
                           & (plan_a_entry == writeback_entry[FMA_LATENCY-1]);
   assign b_forward_result = plan_result_write & (plan_b_source == SOURCE_ENTRY)
                           & (plan_b_entry == writeback_entry[FMA_LATENCY-1]);
-  assign c_forward_result = plan_result_write & (plan_c_source == SOURCE_ENTRY)
-                          & (plan_c_entry == writeback_entry[FMA_LATENCY-1]);
   // Only an entry source names entry 9, so the exponential forward needs no source test
+  // The schedule never reads operand b from the exponential, nor operand c from a result, in the
+  // cycle in which that entry is written, so those two forwards do not exist.
   assign a_forward_exp = plan_exp_write & (plan_a_entry == 4'd9);
-  assign b_forward_exp = plan_exp_write & (plan_b_entry == 4'd9);
   assign c_forward_exp = plan_exp_write & (plan_c_entry == 4'd9);
 
   // Check that no other write meets an entry in the cycle it is staged
@@ -633,6 +630,11 @@ module bfu_lane_scheduler #(
                  || (plan_b_source == SOURCE_ENTRY && plan_b_entry == spare_entry(newest_order))
                  || (plan_c_source == SOURCE_ENTRY && plan_c_entry == spare_entry(newest_order)))))
         else $error("op %0d stages the spare entry in the cycle of the window save", slot_op);
+      assert (!(plan_result_write && plan_c_source == SOURCE_ENTRY
+                && plan_c_entry == writeback_entry[FMA_LATENCY-1]))
+        else $error("op %0d stages operand c from the entry that a result writes in that cycle", slot_op);
+      assert (!(plan_exp_write && plan_b_entry == 4'd9))
+        else $error("op %0d stages operand b from the exponential in its write cycle", slot_op);
     end
   end
 `endif
@@ -664,7 +666,7 @@ module bfu_lane_scheduler #(
     .entry(plan_b_entry),
     .slot(plan_b_slot),
     .forward_result(b_forward_result),
-    .forward_exp(b_forward_exp),
+    .forward_exp(1'b0),
     .context_entries(context_entries),
     .window(window),
     .exp_value(exp_value),
@@ -682,7 +684,7 @@ module bfu_lane_scheduler #(
     .window_read(plan_c_source == SOURCE_WINDOW),
     .entry(plan_c_entry),
     .slot(plan_c_slot),
-    .forward_result(c_forward_result),
+    .forward_result(1'b0),
     .forward_exp(c_forward_exp),
     .context_entries(context_entries),
     .window(window),
