@@ -59,7 +59,10 @@
       "+test=table2",
       "+test=directed",
       "+test=reset",
-      "+test=min_reset"
+      "+test=min_reset",
+      "+test=result_count",
+      "+test=result_count_pressure",
+      "+test=result_count_reset"
     ]
   },
   "spec": "doc/specification.rst",
