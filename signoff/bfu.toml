@@ -48,8 +48,9 @@ reason = "scan input, captured only in shift mode; static in func mode"
 # A bench that the design's own bench cannot be, because that one also runs on the netlists and may not
 # bind into the design. It counts for coverage and mutants, not at a release. The other lane counts run
 # in the lane's configuration, because the mutated top is flattened at eight lanes.
-# Clock gate checks
+# Clock gate checks, with the RESULT_COUNT clear runs
 [[extra_bench]]
 top = "bfu_tb"
 files = ["tb/bfu_gate_check.sv", "tb/bfu_tb.sv"]
-plusargs = ["+test=backpressure", "+test=hold_phases", "+test=reset"]
+plusargs = ["+test=backpressure", "+test=hold_phases", "+test=reset", "+test=result_count_pressure",
+    "+test=count_clear_load", "+test=count_clear_result", "+test=count_clear_read", "+test=count_clear_reset"]
