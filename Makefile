@@ -12,32 +12,16 @@ include tools/tools.mk
 
 all: views
 
-# Hand-off views of both levels, with their manifest, for each release in turn
-views: handoff handoff-eco handoff-r12 handoff-r13
+# Hand-off views of both levels, with their manifest
+views: handoff
 
-# Whole sign-off of every release, each top after its lane and followed by the project's own checks
-# Releases 1.0 and 1.1 run as one chain and 1.2 and 1.3 as another, side by side, since neither reads the
-# other's runs. Each run takes seven cores.
-SIGNOFF_CORES := 7
-
-.PHONY: signoff-base signoff-spare
+# Whole sign-off: the lane, then the top on the lane's views, then the project's own checks
+SIGNOFF_CORES := 12
 
 signoff: views
-	$(MAKE) -j2 -k signoff-base signoff-spare
-
-signoff-base:
 	$(SIGNOFF) run signoff/bfu_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_lane
 	$(SIGNOFF) run signoff/bfu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu
 	$(MAKE) -k checks
-	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_eco1
-	$(MAKE) -k eco-checks
-
-signoff-spare:
-	$(SIGNOFF) run signoff/bfu_lane_r12.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_lane_r12
-	$(SIGNOFF) run signoff/bfu_r12.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_r12
-	$(MAKE) -k spare-checks
-	$(SIGNOFF) run signoff/bfu_r13.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bfu_r13
-	$(MAKE) -k fix-checks
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --out tests/cases
@@ -51,8 +35,7 @@ clean:
 # Sign-off groups that CI runs on every landing
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci-function-top ci-function-lane ci-mutants-lane ci-coverage-top ci-coverage-lane ci-checks lane-gate top-gate \
-	ci-function-eco ci-mutants-eco ci-coverage-eco
+.PHONY: ci-function-top ci-function-lane ci-mutants-lane ci-coverage-top ci-coverage-lane ci-checks lane-gate top-gate
 
 # Hold the lane's routed slack and router markers to the open items
 lane-gate: lane-final
@@ -84,41 +67,18 @@ ci-coverage-top:
 ci-coverage-lane:
 	$(SIGNOFF) run signoff/bfu_lane.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/signoff-bfu_lane-coverage
 
-# The 1.3 configuration's function groups run on the 1.3 copy that eco13-src makes
-.PHONY: ci-function-r13 ci-mutants-r13
-
-ci-function-r13: eco13-src
-	$(SIGNOFF) run signoff/bfu_r13.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/signoff-bfu_r13
-
-ci-mutants-r13: eco13-src
-	$(SIGNOFF) run signoff/bfu_r13.toml -j $(CI_CORES) --only mutants --out $(CI_DIR)/signoff-bfu_r13-mutants
-
-# The ECO's function groups run on the patched copy that eco-src makes
-ci-function-eco: eco-src
-	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/signoff-bfu_eco1
-
-ci-mutants-eco: eco-src
-	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(CI_CORES) --only mutants --out $(CI_DIR)/signoff-bfu_eco1-mutants
-
-ci-coverage-eco: eco-src
-	$(SIGNOFF) run signoff/bfu_eco1.toml -j $(CI_CORES) --only coverage --out $(CI_DIR)/signoff-bfu_eco1-coverage
-
 ci-checks:
 	$(MAKE) check-slvt
 	$(MAKE) check-transport
 	$(MAKE) check-reset-x
 	$(MAKE) check-capture-hold-bad
 
-# Three streams side by side, each quoted list in order: the function groups of the 1.0 and 1.1 tops,
-# those of the lane and the 1.3 top, and the flow
-CI_STEPS := "model-check unit ci-function-top ci-coverage-top ci-function-eco ci-mutants-eco" \
-	"ci-function-lane ci-mutants-lane ci-coverage-lane eco-bench ci-coverage-eco eco13-bench ci-function-r13 ci-mutants-r13" \
+# Three streams side by side, each quoted list in order: the top's function groups and the extra benches,
+# the lane's function groups, and the flow
+CI_STEPS := "model-check unit ci-function-top ci-coverage-top bench-extra bench-extra-bad" \
+	"ci-function-lane ci-mutants-lane ci-coverage-lane" \
 	"lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
-	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-chain-equiv \
-	eco-gate eco-chain-equiv spare-gate spare-lane-equiv spare-route-equiv fix-gate fix-chain-equiv"
+	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-chain-equiv"
 
-# The patched copies are made once before the streams start, since all three read them
 ci:
-	-$(MAKE) --no-print-directory eco-src
-	-$(MAKE) --no-print-directory eco13-src
 	scripts/ci.sh $(CI_STEPS)

@@ -8,8 +8,6 @@ import subprocess
 import sys
 import textwrap
 
-import base_layers
-
 VIEWS = {
     ".gds": "GDS",
     ".lef": "LEF abstract",
@@ -91,9 +89,6 @@ def main():
                         help="database that a level's views come from")
     parser.add_argument("--compare", nargs=3, action="append", default=[], metavar=("FILE", "RELEASE", "REFERENCE"),
                         help="state whether FILE, relative to DIR, equals REFERENCE of an earlier RELEASE")
-    parser.add_argument("--compare-base", nargs=3, action="append", default=[],
-                        metavar=("FILE", "RELEASE", "REFERENCE"),
-                        help="state whether GDS FILE, relative to DIR, has the base layers of REFERENCE")
     args = parser.parse_args()
     out = args.out or os.path.join(args.dir, "MANIFEST.rst")
 
@@ -160,26 +155,6 @@ def main():
             print(f"manifest: {path} differs from {reference} of release {release}", flush=True)
             comparisons.append(f"``{path}`` differs from ``{reference}`` of release {release}. "
                                f"Its SHA-256 is {digest}, and that of release {release} is {reference_digest}.")
-
-    # Compare GDS files' base layers with those of an earlier release
-    for path, release, reference in args.compare_base:
-        if path not in digests:
-            faults.append(f"{path} is compared by its base layers but not listed or missing")
-            continue
-        if not os.path.isfile(reference) or os.path.getsize(reference) == 0:
-            faults.append(f"{reference} of release {release} is missing or empty")
-            continue
-        print(f"manifest: {path} base layers against {reference} of release {release}", flush=True)
-        differ, tops, reference_tops = base_layers.compare(os.path.join(args.dir, path), reference)
-        layers = f"the layers below M1 (GDS layers below {base_layers.BASE_LIMIT})"
-        if differ or tops != reference_tops:
-            print(f"manifest: {path} base layers differ in {len(differ)} cells", flush=True)
-            comparisons.append(f"In {layers}, ``{path}`` differs from ``{reference}`` of release {release}, "
-                               f"in {len(differ)} cells ({', '.join(differ[:3])}).")
-        else:
-            print(f"manifest: {path} base layers equal those of release {release}", flush=True)
-            comparisons.append(f"In {layers}, ``{path}`` equals ``{reference}`` of release {release}: the "
-                               "same cells in the same places, and the same shapes in every cell.")
 
     # Refuse files that the list does not name
     written = os.path.relpath(os.path.abspath(out), os.path.abspath(args.dir))
