@@ -281,7 +281,9 @@ def main():
         words = line.split()
         if len(words) == 2:
             chains[int(words[0])].append(words[1].replace("\\", ""))
-    flops = {name for name, (master, place) in design["components"].items() if master.startswith("SDFH")}
+    # Spare flops stand outside the chains until a fix uses them
+    flops = {name for name, (master, place) in design["components"].items()
+             if master.startswith("SDFH") and not name.startswith("spare_g")}
     plain = [name for name, (master, place) in design["components"].items() if master.startswith("DFF")]
     listed = Counter(name for chain in chains.values() for name in chain)
     print(f"check_floorplan: {len(flops)} scan flops in {len(chains)} chains of {sorted(len(c) for c in chains.values())}")

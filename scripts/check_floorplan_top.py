@@ -234,7 +234,9 @@ def main():
         name = name.replace("\\", "")
         hub_chains.setdefault(int(chain), []).append(name)
     lengths = [len(hub_chains.get(chain, [])) for chain in range(8)]
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops stand outside the chains until a fix uses them
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDFH") and not name.startswith("spare_g")}
     listed = [name for names in hub_chains.values() for name in names]
     checker.check(sorted(hub_chains) == list(range(8)) and min(lengths) > 0 and max(lengths) - min(lengths) <= 1,
                   f"hub chains 0 to 7 with {min(lengths)} to {max(lengths)} flops")

@@ -3,6 +3,9 @@
 set design_input $::env(TOP_BUILD)/3_2_scan_stitch.odb
 source [file join [file dirname [info script]] open.tcl]
 
+# Place the spare groups before the clock tree, outside the scan chains
+source [file join [file dirname [info script]] .. spare place.tcl]
+
 # Buffer the scan nets and legalize
 estimate_parasitics -placement
 repair_design -case_ports

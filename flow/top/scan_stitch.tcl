@@ -50,7 +50,32 @@ for {set chain 0} {$chain < $hub_chains} {incr chain} {
     set last [expr {($chain + 1) * $count / $hub_chains - 1}]
     set column [lrange $flops $first $last]
     set half [expr {[llength $column] / 2}]
-    set order [concat [walk [lrange $column 0 [expr {$half - 1}]] $strip 1] [walk [lrange $column $half end] $strip 0]]
+    set walked [concat [walk [lrange $column 0 [expr {$half - 1}]] $strip 1] [walk [lrange $column $half end] $strip 0]]
+
+    # Keep the flops of one clock gate together, each gate at the mean walk position of its flops
+    # A link between two gates' branches sees their skew and the derate of both branches, as in the lane.
+    set position 0
+    set gates [dict create]
+    foreach flop $walked {
+        set clock_net [[[lindex $flop 2] findITerm CLK] getNet]
+        dict lappend gates [$clock_net getName] [list $position $flop]
+        incr position
+    }
+    set ranked {}
+    dict for {clock_net members} $gates {
+        set sum 0
+        foreach member $members {
+            incr sum [lindex $member 0]
+        }
+        lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set order {}
+    foreach gate [lsort -real -index 0 $ranked] {
+        foreach member [lindex $gate 1] {
+            lappend order [lindex $member 1]
+        }
+    }
+    puts "scan stitch: chain $chain crosses [expr {[dict size $gates] - 1}] gate boundaries"
 
     # Join scan_in, each SI to the previous QN, and scan_out
     # SDFH has only QN, so every flop inverts, and an odd chain ends in an inverter to keep the data's polarity.

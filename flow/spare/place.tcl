@@ -1,24 +1,10 @@
-# Spare cells on a routed level
+# Spare cell groups
 
-set level $::env(SPARE_LEVEL)
-set design_input $::env(SPARE_INPUT)
-if {$level eq "lane"} {
-    set lane_corners {slow fast}
-    source [file join [file dirname [info script]] .. lane open.tcl]
-} else {
-    set top_corners {slow fast}
-    source [file join [file dirname [info script]] .. top open.tcl]
-}
 source [file join [file dirname [info script]] settings.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stage $::env(SPARE_STAGE)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Collect the level's registers, each as control or datapath by its RTL vector's width
 # A register is control when its vector holds at most spare_control_width bits.
@@ -91,17 +77,6 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     }
 }
 puts "spare: [llength $anchors] groups"
-
-# Take the fill out and hold every placed cell, so that only the spares move
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-global_route -start_incremental
 
 # Create each group's cells at its anchor, every input on a tie-low cell, the flops' clock pins too
 proc spare_net {name} {
@@ -176,12 +151,8 @@ foreach anchor $anchors {
 }
 global_connect
 
-# Legalize the spares beside the routed cells, then free the routed cells again
+# Legalize the groups beside the placed cells
 detailed_placement
-check_placement -verbose
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
 # Report how far each spare went from its anchor
 set worst_move 0.0
@@ -213,7 +184,7 @@ puts [format "spare: farthest register %s, %.1f um from its nearest group (Manha
 
 # List the groups for the record
 file mkdir $build_dir/reports
-set listing [open $build_dir/reports/${stage}_groups.txt w]
+set listing [open $build_dir/reports/spare_groups.txt w]
 foreach anchor $anchors {
     lassign $anchor key point kind control_count register_count
     puts $listing [format "%s %.2f %.2f %s %d %d" $key [expr {[lindex $point 0] / double($dbu)}] \
@@ -221,23 +192,3 @@ foreach anchor $anchors {
 }
 close $listing
 
-# Route the tie nets
-puts "spare: [llength $tie_nets] tie nets to route"
-global_route -end_incremental
-set drc_report $build_dir/reports/${stage}_route_drc.rpt
-detailed_route -droute_time_limit $route_time_limit -output_drc $drc_report {*}$route_layer_args
-
-# Count the markers and antennas left, and report timing on extracted wires
-set markers 0
-if {[file exists $drc_report]} {
-    set stream [open $drc_report]
-    set markers [llength [regexp -all -inline {violation type} [read $stream]]]
-    close $stream
-}
-puts "spare: $markers markers"
-set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
-puts "spare: $antennas antenna violations"
-write_db $build_dir/$stage.odb
-source [file join $hook_dir extract.tcl]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
