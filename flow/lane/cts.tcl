@@ -39,7 +39,7 @@ puts [format "cts: mean register clock arrival %.1f slow, %.1f fast" \
 # Repair setup, then hold at both corners, and legalize
 repair_design -case_ports
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold $repair_hold_margin
 detailed_placement
 check_placement -verbose
 

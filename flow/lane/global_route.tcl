@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 report_stage 5_1_before_repair
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold $repair_hold_margin
 repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement -verbose

@@ -34,6 +34,18 @@ source $kit/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 
+# Repair hold with the kit's delay cells alone, and bar them again afterwards
+# A delay cell gives two or three times a small buffer's delay, so an end that misses takes one cell, not a chain.
+proc repair_hold {margin} {
+    global dont_use_cells hold_cells
+    set_dont_use [get_lib_cells BUF*]
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use [get_lib_cells BUF*]
+    set_dont_use [get_lib_cells $hold_cells]
+    set_dont_use $dont_use_cells
+}
+
 # Keep the feedthrough buffers and their wires as they are, the wires on the upper layers
 # The floorplan places two buffers on each wire, so repairs may neither remove nor add any.
 set feed_count 0

@@ -28,7 +28,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold $repair_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args

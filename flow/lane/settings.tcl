@@ -77,7 +77,7 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
-set repair_setup_margin 10
+set repair_setup_margin 20
 
 # Clock tree
 set clock_wire_layer M5
@@ -86,6 +86,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_max_skew 30
 set sram_gate_master ICGx4_ASAP7_75t_SL
 set repair_hold_margin 10
+# Delay cells for hold repair, which the sub-x1 bar keeps out of every other step
+# HB4xp67 gives 35 ps at FF against 14 ps for BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set repair_slew_margin 20
 set repair_cap_margin 10
 
