@@ -10,22 +10,12 @@ cluster's clock spine at the northeast corner. The chip holds 16 units, one
 for each electron-repulsion integral engine. The ports and their behaviour
 are given in the *Boys function unit interface*.
 
-The figures come from the layout of run 48 and the sign-off of both
-levels in runs 37 and 49.
-
-Release 1.1 is a functional ECO on the routed top of release 1.0. It adds
-one register, raises the version in ``UNIT_INFO`` and lengthens hub scan
-chain 3. It keeps the lanes, the outline, the pins, the port budgets and the
-LEF abstract of 1.0. The
-*Boys function unit specification*, section Release 1.1 ECO, describes how
-the change was made. A figure that these notes do not mark with a release
-belongs to release 1.0.
-
-Release 1.2 adds groups of spare cells to both levels and changes no
-function, pin or abstract. Release 1.3 uses some of the hub's spares and new
-wiring to clear ``RESULT_COUNT`` on a write, with every cell of 1.2 in its
-place. The specification's sections Spare cells, Release 1.2 spare cells and
-Release 1.3 metal-only fix describe both.
+These notes describe release 2.0. It has the function of release 1.3 and is
+laid out anew from its RTL, with the outline, the pins and their order and
+the port budgets of 1.3. The *Boys function unit specification*, section
+Release 2.0, gives the changes. The measured figures of the current build
+(timing, clock insertion and skew, power and IR drop) are in the README's
+targets table and in the release record ``runs/release_2_0.rst``.
 
 Placement
 =========
@@ -103,19 +93,12 @@ the east strip and west along the middle channel, taps the clock pins of each
 column of lanes, and ends at the hub's root on the east edge of the hub
 column. The unit has no other clock and no asynchronous input.
 
-==============================================  ======  ====================
-Quantity                                        Limit   Measured
-==============================================  ======  ====================
-Insertion delay, ``clk`` pin to a flop or SRAM  650 ps  624.3 ps
-Skew across both levels                         120 ps  65.1 ps
-Mean clock arrival at the port registers, SS            531.5 ps
-Insertion delay, release 1.1                    650 ps  623.9 ps
-Skew across both levels, release 1.1            120 ps  83.0 ps
-==============================================  ======  ====================
-
-In release 1.1 the ``RESULT_COUNT`` registers are the hub's earliest, at
-540.9 ps, which raises the skew. The mean arrival at the port registers is
-the same, so the port budgets do not change.
+==============================================  ======
+Quantity                                        Limit
+==============================================  ======
+Insertion delay, ``clk`` pin to a flop or SRAM  650 ps
+Skew across both levels                         120 ps
+==============================================  ======
 
 The insertion limit matches the neighbours' clock, so that you can budget the
 paths between the units as register to register. The unit's port budgets
@@ -158,23 +141,24 @@ Registers
 =========
 
 The register map is given in the *Boys function unit interface*, section
-Registers. It changes from release to release as follows:
+Registers. Release 2.0 has four registers:
 
-=======  ================  =========  =========  =========  =========
-Address  Register          1.0        1.1        1.2        1.3
-=======  ================  =========  =========  =========  =========
-0        ``SWITCHOVER``    R/W        R/W        R/W        R/W
-1        ``LANE_ENABLE``   R/W        R/W        R/W        R/W
-2        ``UNIT_INFO``     R, 0x108   R, 0x208   R, 0x208   R, 0x308
-3        ``RESULT_COUNT``  reads 0    R          R          R, a write
-                                                            clears it
-=======  ================  =========  =========  =========  =========
+=======  ================  ======  ==========================================
+Address  Register          Access  Use
+=======  ================  ======  ==========================================
+0        ``SWITCHOVER``    R/W     T at and above which the asymptotic
+                                   branch is used
+1        ``LANE_ENABLE``   R/W     One bit for each lane
+2        ``UNIT_INFO``     R       0x308 at eight lanes, version 3 in bits
+                                   15:8
+3        ``RESULT_COUNT``  R/W     Evaluation results since the later of the
+                                   reset and the last write to address 3, in
+                                   bits 31:0. A write clears it
+=======  ================  ======  ==========================================
 
-``RESULT_COUNT`` counts evaluation results since reset, and from release 1.3
-since the later of the reset and the last write to address 3, in bits 31:0.
-``UNIT_INFO`` gives the version in bits 15:8, so your software can tell the
-releases apart by it, except 1.1 from 1.2, which have the same function.
-Before release 1.3 a write to address 3 is ignored.
+Release 2.0 reads version 3 like release 1.3, because the two have the same
+function. Releases 1.1 and 1.2 read version 2 and ignore a write to
+address 3, and release 1.0 reads version 1 and returns 0 from address 3.
 
 Power
 =====
@@ -192,18 +176,16 @@ above the unit. The IR-drop figures assume one bump for each rail every
 Quantity                                   Value
 =========================================  ==================================
 Supply, typical                            0.7 V
-Power at the sustained workload, TT        453.8 mW, an estimate
-Current on each rail                       about 650 mA
 SRAM power taken, each of 128              2 mW at full rate, an estimate
 Static IR drop limit, each rail            3% of which 1% in the lanes and
                                            2% in the top
-Static IR drop, top                        1.48%
-Static IR drop, lane                       0.66%
 =========================================  ==================================
 
-The power figure rests on the SRAM's estimated power, so it is an estimate.
-The 3% limit covers the unit from its M9 straps to its cells. The drop in the
-chip's bumps and package is not part of it. Sixteen units draw about 7.3 W.
+The IR-drop analysis takes each SRAM at its full-rate estimate. The workload
+power and the IR drop of the current build are in the README, and every
+power figure rests on the SRAM's estimated power, so it is an estimate. The
+3% limit covers the unit from its M9 straps to its cells. The drop in the
+chip's bumps and package is not part of it.
 
 Scan
 ====
@@ -218,26 +200,23 @@ Quantity                            Value
 ==================================  =====================================
 Chains                              40, ``scan_in[39:0]`` and
                                     ``scan_out[39:0]``
-Hub chain length, release 1.0       1,292 flops
-Hub chain length, release 1.1       1,324 flops in chain 3, 1,292 flops
-                                    in the others
+Hub chain length                    1,296 flops
 Lane chain length                   2,339 and 2,340 flops
 One load at 200 MHz                 11.7 us
 ==================================  =====================================
 
-Release 1.1 splices the 32 ``RESULT_COUNT`` registers into hub chain 3
-(``scan_in[3]`` to ``scan_out[3]``), so your test patterns for 1.1 must shift
-32 more bits through that chain than those for 1.0. The lane chains of 2,340
-flops still set the length of one load, which stays 11.7 us at 200 MHz in
-every release.
+The chain lengths are those of the current build (``build/bfu`` and
+``build/bfu_lane``). The flow splits each level's flops evenly over its
+chains and keeps the flops of one clock gate together, so the order of the
+flops differs from that of releases 1.0 to 1.3. Generate your test patterns
+from the 2.0 netlists, and not from those of an earlier release.
 
-From release 1.2 each spare group holds two scan flops (30 in each lane and
-36 in the hub), which stand outside every chain with their clock, data, scan
-enable and scan input tied low. Releases 1.2 and 1.3 therefore have the
-chains of 1.1, and your patterns for 1.1 serve them unchanged. The project's
-scan shift check lists the spare flops outside the chains and fails on any
-other flop found there. A later fix that uses a spare flop must add it to a
-chain and state the chain's new length.
+Each spare group holds two scan flops, which stand outside every chain with
+their clock, data, scan enable and scan input tied low. The current build
+has 15 groups in each lane and 18 in the hub, so 30 spare flops in each
+lane and 36 in the hub. The project's scan shift check lists the spare flops
+outside the chains and fails on any other flop found there. A later fix that
+uses a spare flop must add it to a chain and state the chain's new length.
 
 ``scan_en`` is also the test enable of all clock gates. The SRAM wrappers
 block their chip and write enables while ``scan_en`` is high, so a shift
@@ -247,7 +226,7 @@ must reset the unit and load the tables again.
 Hand-off views
 ==============
 
-``make handoff`` (also run by ``make views``) builds both levels and writes
+``make views`` (which runs ``make handoff``) builds both levels and writes
 the views into ``build/handoff/``, with ``bfu/`` for the top and
 ``bfu_lane/`` for the lane. ``build/handoff/MANIFEST.rst`` is generated with
 them and lists each file with its level, corner, mode, the make target that
@@ -295,38 +274,18 @@ plan is in the *Boys function unit specification*, section Bus plan, and
 ``make check-flat-timing`` writes the flat timing reports of both modes at SS
 and FF.
 
-``make handoff-eco`` (also run by ``make views``) writes the views of release
-1.1 into ``build/handoff_eco1/``, with the same folders and file names, and
-lists them in ``build/handoff_eco1/MANIFEST.rst``. It hands off release 1.0
-first, because the manifest compares the top's LEF abstract with that of 1.0.
-The manifest names release 1.1 and the databases that the views come from
-(``build/bfu_eco1/eco_3_final.odb`` for the top and
-``build/bfu_lane/6_1_fill.odb`` for the lane), and states that ``bfu/bfu.lef``
-is identical to that of 1.0, with the SHA-256
-12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c. The lane's
-files are identical to those of 1.0. The top's GDS, netlist, Liberty models,
-SPEF and SDC files differ. Take all of them from the same folder. The notes
-in the list above hold for every release.
-
-``make handoff-r12`` and ``make handoff-r13`` (also run by ``make views``)
-write the views of releases 1.2 and 1.3 into ``build/handoff_r12/`` and
-``build/handoff_r13/`` in the same way. Both take the 1.2 lane, whose
-database is ``build/bfu_lane_r12/spare_2_final.odb``. The top of 1.2 comes
-from ``build/bfu_r12/spare_2_final.odb`` and that of 1.3 from
-``build/bfu_r13/fix_1_route.odb``. Each manifest states whether both LEF
-abstracts equal those of the release before, and the 1.3 manifest states
-whether the top's GDS has the base layers of 1.2, below M1.
-
 Lane abstract
 =============
 
 ``bfu_lane`` is one hardened master placed eight times, R0 in the north row
 and MX in the south row. Lanes 5 to 7 sit in generate blocks for ``LANES``
-below 8, so their instance paths carry the block's name. The die is
-174.366 x 177.930 um, at 61.9% starting utilization. Its LEF blocks M1 to M6, so the top routes only on
-M7 over a lane, and only in the vertical direction. Its supply pins are on
-M6. Its M4 and M6 tracks have the offsets given under Placement, so that the
-mirrored south-row lanes have their pins on the top's tracks too.
+below 8, so their instance paths carry the block's name. The die height
+follows from the synthesized area at 62% starting utilization, and the
+current build's lane (``build/bfu_lane``) is 174.366 x 177.660 um. Its LEF
+blocks M1 to M6, so the top routes only on M7 over a lane, and only in the
+vertical direction. Its supply pins are on M6. Its M4 and M6 tracks have the
+offsets given under Placement, so that the mirrored south-row lanes have
+their pins on the top's tracks too.
 
 =================  ============================================================
 Lane edge          Pins
@@ -367,9 +326,9 @@ of clock pessimism that an arc timed at lane level pays.
 Open items
 ==========
 
-No item of the unit stands open in its sign-off record. These limits hold
-whatever its sign-off state, and those with a note for you change what you
-see at the unit's boundary:
+The sign-off state of release 2.0 is given in the *Boys function unit
+release notes*, section Release 2.0. These limits hold whatever that state,
+and those with a note for you change what you see at the unit's boundary:
 
 ===============================  =============================================
 Item                             What it means for you

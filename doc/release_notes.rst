@@ -2,6 +2,68 @@
 Boys function unit release notes
 =================================
 
+Release 2.0
+===========
+
+Release 2.0 has the function of release 1.3 and is implemented anew from its
+RTL, to lower the placed cells and the workload power of both levels. The
+RTL, model, testbench and vectors in ``rtl/``, ``model/``, ``tb/`` and
+``tests/`` now hold ``RESULT_COUNT``, its clear by a write to address 3 and
+``UNIT_INFO`` version 3 (0x308 at eight lanes), which releases 1.1 and 1.3
+made as changes on routed layouts. The outline, the pins and their order,
+the port budgets and the locked limits are those of 1.3. Software reads the
+same version as in 1.3, because the function is the same.
+
+What changed
+------------
+
+* The lane scheduler's forwards of a result into operand c and of the
+  exponential into operand b, which no legal input uses, are removed.
+* The scan chains keep the flops of one clock gate together, so that fewer
+  scan hops join two branches of the clock tree and need hold buffers. The
+  flow still splits each level's flops evenly over its chains, and the order
+  of the flops differs from that of 1.3, so test patterns must be generated
+  again from the 2.0 netlists.
+* Hold repair in ``func`` mode may use the kit's delay cells ``HB1xp67`` to
+  ``HB4xp67``. Hold repair in ``shift`` mode keeps the small buffers.
+* The base flow places the spare groups at detailed placement, before the
+  clock tree and outside the scan chains (``flow/spare/place.tcl``), by the
+  group rule of release 1.2.
+* The hub's collector merges the capture stations of each lane row first,
+  lanes 0 to 3 in the north row and lanes 4 to 7 with a register read in the
+  south row, and then the two rows.
+* The clock tree stage clocks the capture stations of column 0 (links 0 and
+  4) 30 ps earlier at SS (``capture_advance``), because their lanes' results
+  reach them over a short wire.
+* The design's own bench holds the twelve runs of the 1.3 bench,
+  ``result_count``, ``result_count_pressure`` and ``result_count_reset``
+  included, on the RTL in ``rtl/`` and the vectors in ``tests/cases``. The
+  four ``count_clear`` runs are in the top's extra bench, ``make
+  bench-extra`` runs them with the hub's own bench, and ``make
+  bench-extra-bad`` shows that they fail on the register file of 1.1.
+* The configurations, ``eco/`` patches and make targets of releases 1.1 to
+  1.3 are gone, and ``make views`` writes the hand-off views into
+  ``build/handoff/`` alone.
+
+The *Boys function unit specification*, section Release 2.0, describes the
+changes and the goals of the release.
+
+Earlier releases
+----------------
+
+Releases 1.0 to 1.3 build from commit b44b408, where ``make views`` rebuilds
+their databases and hand-off views and ``make signoff`` signs them off. The
+tags ``v1.0`` to ``v1.3`` may not travel with a copy of the repository, so
+use the commit. The sections below describe those releases as they were
+made. The make targets, patches and folders that they name exist only at
+that commit.
+
+Sign-off state
+--------------
+
+The figures of 2.0 are not final yet. The README's targets table and the
+release record ``runs/release_2_0.rst`` give those of the current build.
+
 Release 1.3
 ===========
 

@@ -86,9 +86,10 @@ cycles 0, 6, 12, 19 and 25, so the wait can be 7 cycles.
 The packets, registers and the outcome of each special case are given in the
 *Boys function unit interface*. In short, the argument port carries
 evaluations (type 0), table writes (type 1), register writes (type 2) and
-register reads (type 3). Release 1.0 has three registers. Release 1.1 adds
-``RESULT_COUNT`` at address 3 as a fourth, and release 1.3 lets a write to
-it clear it:
+register reads (type 3). The RTL holds four registers, and ``UNIT_INFO``
+reads version 3 (0x308 at eight lanes). Release 1.0 had the first three,
+release 1.1 added ``RESULT_COUNT`` at address 3, and release 1.3 let a write
+to it clear it:
 
 =======  ================  ======  ========
 Address  Register          Access  Added in
@@ -100,26 +101,29 @@ Address  Register          Access  Added in
                                    in 1.3
 =======  ================  ======  ========
 
-``UNIT_INFO`` reads version 1 (0x108) in release 1.0, version 2 (0x208) in
-releases 1.1 and 1.2, and version 3 (0x308) in release 1.3. In release 1.0
-address 3 reads 0 like every address above it.
+Releases 1.1 and 1.2 read version 2 (0x208), and release 1.0 read version 1
+(0x108), with address 3 reading 0 like every address above it.
 
 Hub
 ===
 
 The hub holds the argument input stage (a register and one spare entry), the
-dispatcher, the registers, eight dispatch stations, eight capture stations, the collector and an 8-entry
-result FIFO whose head register drives ``res_valid`` and ``res_data``.
+dispatcher, the registers, eight dispatch stations, eight capture stations,
+the collector and an 8-entry result FIFO whose head register drives
+``res_valid`` and ``res_data``.
 
-The registers hold ``SWITCHOVER`` and ``LANE_ENABLE``, and from release 1.1
-also the 32-bit ``RESULT_COUNT``. The count goes up by one in every cycle in
-which an evaluation result enters the result FIFO. Because a register read
-waits until the results of all earlier evaluations are in the FIFO, its
-response counts every one of them and none after it. The count wraps at 2^32
-and clears with ``rst_n``. Its 32 registers sit behind their own clock gate
-(``u_count_gate``), which is enabled by the write of an evaluation result or
-by reset, and each bit takes its carry from all lower bits at once rather
-than through a ripple chain.
+The registers hold ``SWITCHOVER``, ``LANE_ENABLE`` and the 32-bit
+``RESULT_COUNT``. The count goes up by one in every cycle in which an
+evaluation result enters the result FIFO. Because a register read waits until
+the results of all earlier evaluations are in the FIFO, its response counts
+every one of them and none after it. The count wraps at 2^32 and clears with
+``rst_n`` or a write to address 3. A register write is taken only with no
+evaluation in flight, so a clear never meets a result write in one cycle. Were
+both to come together, the clear would win. The count's 32 registers sit
+behind their own clock gate (``u_count_gate``), which is enabled by the write
+of an evaluation result, by a write to address 3 or by reset, and each bit
+takes its carry from all lower bits at once rather than through a ripple
+chain.
 
 Evaluations are dispatched by time slot. A 32-cycle frame counter, frozen by
 ``hold`` like the lanes, gives lane k its slot at frame cycle
@@ -140,7 +144,11 @@ dispatcher sends at most one packet per cycle, and a broadcast counts as one.
 All lanes have the same latency and all links have the same number of
 register stages, so results reach the collector in dispatch order and at most
 one per cycle. The collector takes the one valid capture station without
-arbitration.
+arbitration, in two levels. It merges the stations of the north row (lanes 0
+to 3) into one word, and those of the south row (lanes 4 to 7) with a
+register read's response into another, and then merges the two rows into the
+FIFO's write data. The north row's stations stand half the hub column away
+from the FIFO, so one merged word crosses the column in place of four.
 
 A lane sends its 588-bit result to its capture station in two beats of 294
 bits, over a 295-bit result link (``res_valid`` and ``res_data[293:0]``). The
@@ -473,8 +481,7 @@ reset) and not ``hold``, and ``hold`` itself resets to 0.
 A reset clears all evaluations in flight (their results are never
 delivered), the result beats on the links, the input stage, the result FIFO,
 ``hold``, the frame counter, ``SWITCHOVER`` (in the hub and all lanes),
-``LANE_ENABLE`` and, in release 1.1, ``RESULT_COUNT``. It does not clear the
-SRAM tables.
+``LANE_ENABLE`` and ``RESULT_COUNT``. It does not clear the SRAM tables.
 
 ``arg_ready`` and ``res_valid`` fall in the cycle after the first cycle with
 ``rst_n`` low, and rise 3 cycles after ``rst_n`` returns high, when every lane
@@ -534,8 +541,12 @@ copy at the centre of each block of its registers, and a gate that stays whole
 moves to its registers too. Every gate is the kit's SLVT ICGx4, which has the
 clock pin load of ICGx1 and half its delay into a tree. Each gated branch of
 the hub's tree gets a delay chain up to the latest branch, because the tree
-builder leaves gated branches unbalanced. The trunk, taps, root and lane
-chains are held in place once the tree is built.
+builder leaves gated branches unbalanced. The chains of the capture
+stations of column 0 (links 0 and 4) aim 30 ps earlier at SS
+(``capture_advance`` in ``flow/top/settings.tcl``), because their lanes'
+results reach them over a short wire and missed hold at the common arrival.
+The trunk, taps, root and lane chains are held in place once the tree is
+built.
 
 The tree stage sizes the chains on placement estimates. After detailed
 routing, the route repair stage measures the arrivals on extracted wires. It
@@ -619,16 +630,16 @@ Scan
 Every flop is a scan flop. The hub has eight chains and each lane four, each
 on a separate pair of top ports, ``4*LANES + 8`` = 40 chains in all. Chains 0 to
 7 are the hub's, and chain 8 + 4k + c is chain c of lane k. Scan shifts at
-200 MHz in mode ``shift``. The lane's chains are the longest, about 2,120
-flops each (8,479 registers over 4 chains in run 4), and the hub's chains
-have 1,290 flops each (run 3). One load therefore takes about 10.6 us.
-Release 1.1 splices its 32 ``RESULT_COUNT`` registers into hub chain 3,
-which in the ECO's layout (``build/bfu_eco1``) has 1,324 flops against the
-1,292 of each other hub chain. The lane chains stay the longest, and the load
-time does not change.
+200 MHz in mode ``shift``.
 
-The chains are stitched by the flow. In the RTL the hub's ``scan_out[7:0]``
-and the lanes' ``scan_out`` are tied to 0.
+The chains are stitched by the flow after global placement. It cuts each
+level into one strip for each chain with an equal share of the level's flops,
+walks each strip, and keeps the flops of one clock gate together (see Release
+2.0). In the RTL the hub's ``scan_out[7:0]`` and the lanes' ``scan_out`` are
+tied to 0. The spare flops stand outside every chain. In the current build
+(``build/bfu/scan_chains.txt`` and ``build/bfu_lane/scan_chains.txt``) each
+hub chain has 1,296 flops and the lane chains 2,339 and 2,340. The lane
+chains are the longest, so one load takes 11.7 us.
 
 Scan shift opens every clock gate through its test enable, the SRAMs' gates
 included, while the SRAM controls come from shifting flops. To keep the tables
@@ -689,9 +700,11 @@ moved beside the lane pin at its end of the link, on the column's east edge.
 Spare cells
 -----------
 
-From release 1.2 both levels hold groups of spare cells, so that a late fix
-can be made in the metal layers alone. Every group holds the same 19 cells,
-all LVT so that a fix built from them alone can meet the clock.
+Both levels hold groups of spare cells, so that a late fix can be made in the
+metal layers alone. Every group holds the same 19 cells, all LVT so that a fix
+built from them alone can meet the clock. The base flow places the groups
+(``flow/spare/place.tcl``) at detailed placement, after the scan chains are
+stitched and before the clock tree.
 
 ==================  =====  ==============================================
 Cell                Count  Use
@@ -711,9 +724,10 @@ Cell                Count  Use
 
 Every spare input is tied low, the flops' clock, data, scan enable and scan
 input included, every output is left open, and the cells are marked
-don't-touch. The spare flops stand outside the scan chains until a fix uses
-them. Spare cells are named ``spare_gNN_CELL_I`` (group NN, cell I of its
-kind), so that you can find them by query.
+don't-touch. The spare flops therefore stay off the clock tree and outside
+the scan chains until a fix uses them. Spare cells are named
+``spare_gNN_CELL_I`` (group NN, cell I of its kind), so that you can find
+them by query.
 
 The groups are placed by rule, not by hand. The extent of a level's
 registers is cut into equal tiles of at most 45 um a side, and each tile
@@ -723,25 +737,10 @@ tile's control registers when the tile holds at least four of them, and at
 the mean of all its registers otherwise. Groups therefore gather at the
 scheduler, the input and result control and the table control in the lane,
 and at the register block, the dispatch and the result FIFO's control in the
-hub, rather than over the wide data words. The legalizer puts each cell on
-the nearest free sites, with every routed cell held in place.
-
-==================================  ==================  ==================
-Figure                              Lane                Hub
-==================================  ==================  ==================
-Register extent                     168.6 x 147.4 um    65.8 um wide, the
-                                                        column's height
-Tiles, groups                       4 x 4, 15 groups    2 x 9, 18 groups
-Spare cells, ties included          285                 342
-Share of the level's placed cells   0.51% of 56,189     1.03% of 33,054
-Farthest register from a group      46.1 um             41.5 um
-Farthest spare from its anchor      9.7 um              3.3 um
-==================================  ==================  ==================
-
-The distances are Manhattan, from the register's origin to the group's
-anchor. The placed cells leave out taps, fill and decaps, and the hub's
-count is the top's own cells (build ``build/bfu_lane_r12`` and
-``build/bfu_r12``, figures from the stage logs of run 63).
+hub, rather than over the wide data words. Detailed placement then puts
+each cell on the nearest free sites beside the placed cells. The figures of
+the current build (groups, spare cells and distances) are in the release
+record ``runs/release_2_0.rst``.
 
 Bus plan
 --------
@@ -1023,9 +1022,10 @@ The lane's SDC gives each feedthrough arc 220 ps, because an arc timed at
 lane level pays about 40 ps of clock pessimism that the flat link does not.
 The measured skew across both levels is 61 ps (run 3), and 5% OCV on the
 770 ps data path is about 38 ps, so the worst pairing of the two would exceed
-the 78 ps. Flat timing with extracted parasitics decides these links, and it
-has not yet been run. At the top's global route they are among the worst
-paths (run 3).
+the 78 ps. Flat timing with extracted parasitics decides these links, and
+``make check-flat-timing`` runs it on both levels in both modes. It has run
+for every release since 1.0, and the figures of the current build are in the
+README and ``runs/``.
 
 Each link signal, ``hold`` included, ends in a register beside the lane's
 west edge. The link registers (valid and data) load in every cycle without
@@ -1070,7 +1070,8 @@ then draw 32 mW, and the eight lanes' SRAMs 256 mW, about 366 mA at 0.7 V.
 The lane's sign-off run gives 54.85 mW at the workload, of which the SRAMs
 draw 35.5 mW, and a lane IR drop of 0.76% against its 1% share (run 4,
 runs/lane_signoff_1.rst). The top's IR-drop run counts that power at each
-lane's supply pins. It has not yet been run.
+lane's supply pins. It has run for every release since 1.0, and the figures
+of the current build are in the README and ``runs/``.
 
 Verification plan
 =================
@@ -1079,9 +1080,9 @@ The testbench ``tb/bfu_tb.sv`` is self-checking. It compares each result
 bit for bit with the vectors that the model writes to ``tests/cases/``, and
 also compares them with the exact function within 1e-14. Each run is chosen by
 ``+test=NAME``, prints its progress and ends with ``BENCH PASS`` or
-``BENCH FAIL``. A watchdog stops a run that hangs. From release 1.1 the
-testbench also takes ``+cases=DIR``, the folder that it reads the vectors
-from, which is ``tests/cases/`` when the plusarg is not given.
+``BENCH FAIL``. A watchdog stops a run that hangs. The testbench also takes
+``+cases=DIR``, the folder that it reads the vectors from, which is
+``tests/cases/`` when the plusarg is not given.
 
 =========================  =======  ==========================================
 Run                        Release  What it covers
@@ -1095,6 +1096,11 @@ Run                        Release  What it covers
 ``backpressure``           1.0      ``res_ready`` toggled at random, single
                                     cycles and long stretches, in sustained
                                     traffic
+``hold_phases``            1.0      ``res_ready`` low for the time of four
+                                    results and 8 cycles more, after random
+                                    waits drawn from a whole frame, so that
+                                    ``hold`` starts in every cycle of the
+                                    lanes' table reads
 ``config``                 1.0      Register writes and reads and
                                     ``LANE_ENABLE`` changes in mid-traffic,
                                     ``SWITCHOVER`` clamping
@@ -1125,17 +1131,43 @@ Run                        Release  What it covers
                                     are held. After the reset, reads of every
                                     register at its reset value, 40
                                     evaluations and a ``RESULT_COUNT`` read
+``count_clear_load``       1.3      Writes to address 3 inside bursts of
+                                    evaluations, twice in one burst and at
+                                    random points of a long run, with
+                                    ``res_ready`` toggled as in
+                                    ``backpressure``
+``count_clear_result``     1.3      Writes to address 3 right behind bursts
+                                    of 24 to 63 evaluations, whose results
+                                    still leave after the write, with
+                                    ``res_ready`` dropped for single cycles.
+                                    Fails unless a write meets a result
+                                    transfer
+``count_clear_read``       1.3      ``RESULT_COUNT`` reads right behind
+                                    writes to address 3, writes of any value,
+                                    and writes to the other registers and to
+                                    addresses that share bits with 3, which
+                                    leave the count alone
+``count_clear_reset``      1.3      ``reset`` on the ``count_clear_load``
+                                    stream, after a write to address 3 and
+                                    reads in the first cycle after reset.
+                                    After the reset, a write to address 3 in
+                                    the first cycle, reads of every register
+                                    and evaluations with clears
 =========================  =======  ==========================================
 
-The three release 1.1 runs exist only in the patched copy of the sources
-(see Release 1.1 ECO). ``make eco-bench`` runs them there, together with the
-runs of release 1.0 and the hub's own bench, and points the testbench at the
-vectors of the patched model with ``+cases``. The model counts the
+The design's own bench holds the twelve runs of releases 1.0 and 1.1, and
+the sign-off command runs it on the RTL and on the netlists. The four
+``count_clear`` runs are in the top's extra bench, with the clock gate
+checker, where they count for coverage and mutants. ``make bench-extra`` runs
+them on the RTL together with the hub's own bench (``tests/unit/hub``, with
+lane stand-ins), which alone can test a clear and a result write in the same
+cycle, since the two never meet at the ports. ``make bench-extra-bad`` runs
+both on the register file of release 1.1, which counts results but has no
+clear. There every ``count_clear`` run and the hub bench must fail on
+``RESULT_COUNT``, while ``workload`` must still pass. The model counts the
 evaluations of each stream from its start, so the testbench adds the
-evaluations that it sent in earlier streams since the last reset to every
-expected ``RESULT_COUNT``. ``make eco-bench-bad`` runs the patched testbench
-and hub bench on the 1.0 RTL, where they must fail on ``UNIT_INFO`` and
-``RESULT_COUNT``.
+evaluations that it sent in earlier streams since the last reset or write to
+address 3 to every expected ``RESULT_COUNT``.
 
 The unit has one clock, so there are no transfers between clocks to test a
 reset against.
@@ -1143,7 +1175,8 @@ reset against.
 The model's error sweep checks the accuracy of both branches at all orders
 against the exact function, and fixes SWITCH_MIN. Unit benches in
 ``tests/unit/`` test ``bfu_fma`` and range select against the model's FP64
-arithmetic. The RTL assertions are the lane's start spacing, the two checks
+arithmetic, and the lane alone from random register states (``make unit``).
+The RTL assertions are the lane's start spacing, the two checks
 on staged context entries, the spacing of a lane's result beats, the capture
 station's check of each half, the FIFO's overflow and the single valid
 capture station.
@@ -1163,211 +1196,127 @@ level. The project's own scripts cover the rest:
 * utilization, channel widths, pin sides, macro orientation, scan chains and
   routing layers against the floorplan.
 
-Release 1.1 ECO
-===============
+Release 2.0
+===========
 
-Release 1.1 adds ``RESULT_COUNT`` and version 2 of ``UNIT_INFO`` as a
-functional ECO on the routed top of release 1.0. The lanes are those of 1.0,
-and the top keeps its outline, ports, pins and clock tree and the placement
-of every routed cell. Its LEF abstract is therefore that of 1.0. ``rtl/``
-stays the RTL of release 1.0, and make still rebuilds the 1.0 databases from
-it.
+Release 2.0 has the function of release 1.3 and is implemented anew from its
+RTL. The RTL in ``rtl/`` holds ``RESULT_COUNT``, its clear by a write to
+address 3 and ``UNIT_INFO`` version 3, which releases 1.1 and 1.3 made as
+changes on routed layouts. The outline, the pins and their order, the locked
+limits and every target of this specification stay as they were at 1.3. The
+release aims at fewer placed cells and less workload power. Releases 1.0 to
+1.3 are rebuilt and signed off from commit b44b408 with ``make views`` and
+``make signoff``. Tags do not travel with every copy of the repository, so
+use the commit.
 
-Patched sources
----------------
+Where the cells and the power go
+--------------------------------
 
-The changes to the RTL, the model and the testbench are patches in ``eco/``.
-``make eco-src`` copies ``rtl/``, ``model/``, ``tb/`` and ``tests/`` into
-``build/eco/src``, applies every patch there, generates the vectors again
-from the patched model and points the copy's file lists at the copy, the
-vectors through ``+cases``. Every target of release 1.1 reads this copy. To
-change the function of 1.1, you change a patch and leave the files in
-``rtl/`` as they are. The RTL patch touches only the hub's registers and the
-connection that brings them the FIFO write of each evaluation result.
+The 1.3 databases give the baseline (``runs/release_2_0.rst``, with
+``scripts/cell_kinds.py`` and ``scripts/power_groups.py``). Layout added about
+10,100 cells to the lane's synthesized netlist and about 14,300 to the hub's.
+Hold buffers were the largest share that no function needs, 2,789 in the lane
+and 6,036 in the hub.
 
-Patch
------
+=========================================  ========  ==========
+1.3 figure                                 Lane      Top's own
+=========================================  ========  ==========
+Placed cells without taps, fill, decaps    55,904    32,712
+and spares
+Hold buffers                               2,789     6,036
+Of these, on a scan input (``SI``)         2,268     2,370
+Setup repair buffers and rebuilt logic     7,047     3,378
+Slew and capacitance repair buffers        84        3,328
+Clock tree cells                           733       827
+=========================================  ========  ==========
 
-``make eco-synth`` synthesizes the patched RTL with the script and settings
-of 1.0 into ``build/bfu_eco1/synth.v``. ``scripts/eco_patch.py`` then
-compares that netlist with the routed netlist of 1.0. Both are simulated from
-the same random port values and register states, which proposes a routed net
-for every net of the patched netlist whose values match it, and a SAT solver
-proves each match. The points that changed are the data inputs of the 32 new
-registers, the enable of their clock gate, and the data inputs of the 256
-result FIFO registers of bits 31:0 (the head register ``res_data[31:0]`` and
-entries 0 to 6), in which a read response carries the count. The script
-copies the cells of the changed cones, joined to nets that the routed design
-already has, moves the changed pins and removes the routed cells that are
-left without a load.
+The lane's 55.89 mW at the workload (TT) holds 32.0 mW that the sign-off
+configuration adds as a fixed 2 mW for each SRAM. That figure is the
+specification's full-rate load for the IR-drop analysis, not a workload
+figure. The SRAMs' own Liberty power is 3.53 mW (1.45 mW on their clock pins,
+2.06 mW of leakage). Each SRAM's clock has had its own gate since release
+1.0, so the clock pin toggles in about 2.7% of the cycles of the workload. The
+power goals of 2.0 are therefore written without the fixed addition, as
+``power_mw - 16 * 2.0`` for the lane and ``power_mw - 128 * 2.0`` for the unit,
+while the IR-drop check keeps the full load. The 1.3 design reads 23.89 mW and
+197.9 mW on these terms.
 
-=====================  =======================================================
-Change                 Count
-=====================  =======================================================
-Cells copied           363 (330 logic cells, 32 registers as scan flops
-                       ``SDFHx1``, 1 clock gate ``ICGx4_ASAP7_75t_SL``)
-Pins moved             256
-Routed cells removed   341
-=====================  =======================================================
+========================================  ========  ========
+Goal                                      1.3       2.0
+========================================  ========  ========
+Workload power at TT, lane                23.89 mW  26.0 mW
+Workload power at TT, unit                197.9 mW  215 mW
+Placed cells without spares, lane         55,904    50,300
+Placed cells without spares, top's own    32,712    29,400
+Setup at SS, each level and flat          +5.2 ps   +15 ps
+Hold at FF, each level and flat           +9.0 ps   0 ps
+========================================  ========  ========
 
-Layout
-------
+Changes
+-------
 
-``make eco-patch`` (``flow/eco/patch.tcl``) opens the routed 1.0 database
-``build/bfu/6_1_final.odb``, takes out the fill and locks every routed cell,
-so that only the new cells move. Each new cell is placed at the mean of the
-pins that it joins and then legalized beside the routed cells. The new
-gate's clock pin joins the clock net of the nearest routed gate. The clock
-tree gains this one sink and is otherwise unchanged. The 32 new registers are
-spliced into hub scan chain 3 as one run ordered by place. That chain grows
-from 1,292 to 1,324 flops, while the other hub chains keep 1,292 flops and the
-lane chains 2,339 and 2,340. Because an even number of flops joins the chain,
-it still passes a flush without inversion. The stage then routes the 1,131
-nets that lost or gained a pin again.
+The changes below are the whole of 2.0. None of them loosens a slew,
+capacitance or fanout limit, lowers an uncertainty or a derate, takes out scan
+or clock gating, or trades hold margin below the limit.
 
-``make eco-repair`` (``flow/eco/repair.tcl``) holds every routed cell and
-every net that no patch cell touches and repairs the patch alone. It adds 107
-buffers for slew, 310 for setup and 6 for hold. Hold is repaired in both
-modes, because the new chain hops are timed in ``shift``. ``make eco-final``
-runs ``flow/eco/final.tcl``, which fills the rows and writes the final
-database, DEF and netlist, and then streams the GDS with the lane of 1.0. The
-ECO adds 786 cells in all, and the router leaves no marker.
+Dead forwards removed
+  The lane scheduler's forwards of a result into operand c and of the
+  exponential into operand b were 0 under every legal input (design review,
+  row AL). Both are gone, and two assertions stop a run in which the schedule
+  would need them. Synthesis gives 95 cells fewer.
 
-Checks
-------
+Scan chains ordered by clock gate
+  Each chain still takes the flops of one strip of its level, but keeps the
+  flops of one clock gate together, each gate's flops in the order of the
+  strip walk and the gates in the order of their flops' mean place on it. A
+  scan hop inside one gate's branch has its common clock path down to the
+  gate, while a hop between two branches sees their skew and the derate of
+  both. In the 2.0 lane before this change, 1,811 of the 5,097 scan hops
+  between two branches needed hold buffers, against 147 of the 4,258 inside
+  one branch. The four lane chains now cross 13 to 87 gate boundaries and the
+  eight hub chains 7 to 29.
+  Shift timing does not change, since the hops stay short wires.
 
-The random simulation of the patch script only proposes matches. The ECO
-therefore rests on its equivalence proof. ``make eco-chain-equiv`` proves the
-patched RTL against its synthesized netlist, and that netlist against the
-ECO's routed netlist with the registers paired by name and ``scan_en`` held
-low. Given ``ECO_ROUTE_EQUIV_SOURCE=build/bfu/6_1_final.odb``, the second link
-reads the 1.0 top instead and must end not equivalent.
+Delay cells for hold
+  Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which
+  the bar on sub-x1 cells otherwise keeps out. ``HB4xp67`` gives about 35 ps
+  at FF against 14 ps for ``BUFx2``. The top's routed hold repair aims 12 ps
+  past the limit, and the cells take the 5% early derate, so an end that
+  misses hold by 30 ps needs 42 ps, two ``HB4xp67`` at about 33 ps each. Each
+  separate hold repair call lifts the bar for its own run and puts it back
+  afterwards, so setup repair and sizing never choose these cells. The lane's
+  routed repair rounds repair setup and hold in one command and keep the bar,
+  so only the hold repair calls outside them use the delay cells. Hold repair
+  in ``shift`` mode keeps the small buffers, because its setup check sees the
+  5 ns shift period and would let a delay cell onto a path that is tight in
+  ``func`` mode.
 
-The ECO has its own sign-off configuration, ``signoff/bfu_eco1.toml``. It
-takes the top's limits and the 1.0 lane views, runs the testbench of the
-patched copy, and freezes the ports, pins, pin order, outline, placement and
-clock tree against the 1.0 DEF. Only the new registers, their gate and the
-removed cells are excepted, and no routed cell may move. ``make signoff``
-runs it after both levels of 1.0, and ``make eco-checks`` then runs the
-project's own checks on the ECO's database with the lane of 1.0.
-``make eco-gate`` holds the ECO's routed slack and router markers to the open
-items.
+Spare groups in the base flow
+  The spare groups of section Spare cells are placed at detailed placement,
+  after the scan chains are stitched and before the clock tree. Their inputs
+  are tied low, the flops' clock pins too, so they stay off the tree and out
+  of the chains, and a late fix can still be made in the metal layers alone.
 
-To rebuild release 1.1, run ``make handoff-eco`` (also run by
-``make views``). It hands off 1.0 first, runs the ECO through
-``make eco-final`` and writes the views of 1.1, which the
-*Boys function unit integration notes*, section Hand-off views, describe.
+Hold at the hub's links
+-----------------------
 
-Release 1.2 spare cells
-=======================
+The hub's capture stations are clocked at the end of the trunk, later than
+the lanes' output registers. In the first 2.0 top, the links of column 0
+(lanes 0 and 4), whose results reach the hub over a short wire, missed hold by
+up to 19.9 ps at FF before repair, with 588 and 559 of the 589 capture
+endpoints of each link (``seen``, ``low[293:0]`` and ``high[293:0]``) under
+the 12 ps margin. The links of columns 1 to 3 cross one to three lanes
+and met hold by 33 ps or more. Those two links, the result port and the
+argument port took the hold buffers of the hub. The delay cells close them
+with about one cell an end. The clock plan is unchanged, because an earlier
+hub or a later column 0 would spend the 26 ps left below the 650 ps insertion
+limit or the skew limit.
 
-Release 1.2 adds the spare groups of section Spare cells to both levels as a
-base change on their routed databases, and changes no function. The lane
-starts from the routed 1.0 lane and the top from the routed 1.1 top, so the
-RTL of each level is the one that it had: the 1.0 lane RTL and the 1.1
-patched RTL.
+Insertion delay and skew
+------------------------
 
-``make spare-lane`` and ``make spare-top`` run ``flow/spare/insert.tcl`` on
-each level. The stage takes the fill out, locks every routed cell, creates
-the groups at their anchors, ties their inputs, legalizes them, frees the
-routed cells again and routes the new tie nets alone. ``flow/spare/final.tcl``
-fills the rows again and writes the final database, DEF and netlist. The
-lane's abstract and timing views are then written, each corner in a session
-of its own and from the SDC without its port drivers, and the top takes
-these views. The lane's abstract equals that of 1.0.
+Release 2.0 changes no clock gate, gate place or tree rule of 1.3. Each SRAM's
+clock pin stays behind its own ``ICGx4`` at the pin, on the register tree, so
+the SRAM pins count in the insertion delay and skew exactly as the registers
+do, and ``make check-latency`` measures them across both levels.
 
-============================  ==================  ==================
-Figure                        Lane                Top
-============================  ==================  ==================
-Start                         routed 1.0 lane     routed 1.1 top
-Spare cells added             285                 342
-Start cells moved             0                   0
-Tie nets routed               60                  72
-Router markers                0                   0
-Flow slack, setup at SS       +11.1 ps            +9.7 ps
-Flow slack, hold at FF        +10.0 ps            +8.7 ps
-============================  ==================  ==================
-
-Each level has its own sign-off configuration, ``signoff/bfu_lane_r12.toml``
-and ``signoff/bfu_r12.toml``, which includes the level's locked limits. Its
-``[frozen]`` table keeps the ports, pins, pin order, outline, placement and
-clock tree of the level's start, and lists the spare flops as exceptions,
-because the clock tree check counts every new flop even with its clock pin
-tied low. The goals are no cell moved and no more cells added than the
-groups hold. The 1.2 top takes the 1.2 lane's views and its sign-off run.
-``make spare-lane-equiv`` proves the routed 1.2 lane equal to the lane RTL,
-and ``make spare-chain-equiv`` proves the routed 1.2 top equal to the 1.1
-patched RTL through its synthesized netlist.
-
-Release 1.3 metal-only fix
-==========================
-
-Release 1.3 clears ``RESULT_COUNT`` on a write to address 3 and gives
-``UNIT_INFO`` version 3. The change is made on the routed 1.2 top in the metal
-layers alone. It uses spare cells and wiring, and no cell is added, removed,
-resized or moved, so the fill and every layer below M1 stay as they were.
-
-Patched sources
----------------
-
-The changes to the RTL, the model and the testbench are patches in
-``eco/r13/``. ``make eco13-src`` copies the 1.1 copy ``build/eco/src`` into
-``build/r13/src`` and applies them there, so each release keeps its own
-sources. The RTL patch touches only the hub's register block.
-
-Fix
----
-
-``make fix-synth`` synthesizes the 1.3 RTL with the script of 1.0, only to
-state what must change. ``scripts/spare_fix.py`` then compares that netlist
-with the routed 1.2 netlist, as ``scripts/eco_patch.py`` does, and finds 41
-changed points: the data inputs of the 32 count registers, the enable of
-their clock gate, and bit 8 of the result FIFO's seven entries and head
-register. It reads the hub's signals that the change needs as functions of
-the hub's registers, finds the routed nets that carry them with a SAT
-solver, and builds the change from spares:
-
-* the clear, from two NAND2 and one NOR2, of the taken slot, the drained
-  dispatcher, a register write and address 3,
-* the count's reset term ORed with the clear (an OR2 for the 5 pins that read
-  the reset and a NOR2 with three BUFx4 for the 27 pins that read it
-  inverted), taken from the reset register's own output, because the
-  reset's buffer tree reaches the count six stages later,
-* the count's clock gate enable ORed with the clear, on an OR2 of its own,
-  since the enable's cone shares gates with the FIFO's write data,
-* bit 8 of a read of address 2, ANDed by a NAND2 and an AND2 into the write
-  data's copy ahead of the head's refill mux, which the entries' copy follows
-  through buffers and an inverter.
-
-The script picks, for each gate, the nearest free spare of its kind to the
-cells that it joins, applies the change to its model of the routed netlist
-and proves every point equal to the 1.3 netlist before it writes the
-commands. ``make fix-route`` (``flow/fix/route.tcl``) moves the spares' pins
-from their tie nets to the fix's nets, checks that every cell keeps its
-master and place, and routes the 29 nets that lost or gained a pin. The fill
-is not touched.
-
-===========================  =============================================
-Figure                       Value
-===========================  =============================================
-Spares used                  11 (3 NAND2x1, 2 NOR2x1, 2 OR2x2, 1 AND2x2,
-                             3 BUFx4), from groups 5, 6 and 7
-Pins moved                   34
-Nets routed again            29
-Farthest load of a spare     54.2 um (the clear's NOR2 to the enable's OR2)
-Router markers               0
-Flow slack, setup at SS      +5.3 ps (+53.9 ps through the fix's cells)
-Flow slack, hold at FF       +8.7 ps
-===========================  =============================================
-
-Checks
-------
-
-``make fix-chain-equiv`` proves the 1.3 RTL against its synthesized netlist,
-and that netlist against the routed fix with the registers paired by name.
-The sign-off configuration ``signoff/bfu_r13.toml`` takes the 1.2 lane's
-views and run, and freezes the base layers, ports, pins, pin order, outline,
-placement and clock tree of the 1.2 top, with no cell added, removed, resized
-or moved. The hand-off manifest of 1.3 states whether the abstracts equal
-those of 1.2, and ``scripts/base_layers.py`` states whether the GDS's layers
-below M1 do.
