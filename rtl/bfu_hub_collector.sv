@@ -13,18 +13,29 @@ module bfu_hub_collector #(
   output logic [587:0]         write_data
 );
 
-  logic [587:0] selected [LANES+1];
+  localparam int NORTH = 4;
+
+  logic [587:0] north_word [NORTH+1];
+  logic [587:0] south_word [LANES-NORTH+1];
 
   // Write a capture station only in a cycle in which the stations advance
   assign write = ((|capture_valid) & ~hold) | read;
 
-  // Merge the stations, at most one of which is valid
-  assign selected[0] = read ? {4'd0, read_address, 512'd0, read_value} : 588'd0;
+  // Merge each row's stations, at most one of which is valid, then the two rows
+  // Lanes 0 to 3 form the north row, whose stations stand half the hub column away from the result FIFO,
+  // so that one merged word crosses the column in place of four.
+  assign north_word[0] = 588'd0;
 
-  for (genvar k = 0; k < LANES; k++) begin : g_merge
-    assign selected[k+1] = selected[k] | (capture_data[588*k +: 588] & {588{capture_valid[k]}});
+  for (genvar k = 0; k < NORTH; k++) begin : g_north
+    assign north_word[k+1] = north_word[k] | (capture_data[588*k +: 588] & {588{capture_valid[k]}});
   end
 
-  assign write_data = selected[LANES];
+  assign south_word[0] = read ? {4'd0, read_address, 512'd0, read_value} : 588'd0;
+
+  for (genvar k = NORTH; k < LANES; k++) begin : g_south
+    assign south_word[k-NORTH+1] = south_word[k-NORTH] | (capture_data[588*k +: 588] & {588{capture_valid[k]}});
+  end
+
+  assign write_data = north_word[NORTH] | south_word[LANES-NORTH];
 
 endmodule

@@ -54,3 +54,25 @@ top = "bfu_tb"
 files = ["tb/bfu_gate_check.sv", "tb/bfu_tb.sv"]
 plusargs = ["+test=backpressure", "+test=hold_phases", "+test=reset", "+test=result_count_pressure",
     "+test=count_clear_load", "+test=count_clear_result", "+test=count_clear_read", "+test=count_clear_reset"]
+
+# Release 2.0 goals
+# The unit's power takes out the fixed 2 mW that the limits add to each of the 128 SRAMs for the IR-drop load,
+# which reaches this level through the eight lanes' runs.
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 128 * 2.0"
+max = 215.0
+
+# The top's own placed cells without taps, fill, decaps and the 342 spare cells of the hub's 18 groups
+[[goal]]
+figure = "placed_cells_without_spares"
+value = "placed_cells - 342"
+max = 29400
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

@@ -97,3 +97,25 @@ top = "bfu_tb"
 files = ["rtl/bfu.sv", "rtl/bfu_hub*.sv", "tb/bfu_gate_check.sv", "tb/bfu_tb.sv"]
 defines = ["BENCH_LANES=7"]
 plusargs = ["+test=workload", "+test=random_gaps", "+test=backpressure", "+test=hold_phases"]
+
+# Release 2.0 goals
+# Power goes without the fixed 2 mW that the limits add to each of the 16 SRAMs for the IR-drop load, so that
+# the goal reads the workload and the IR drop keeps the full-rate load.
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 16 * 2.0"
+max = 26.0
+
+# Placed cells without taps, fill, decaps and the 285 spare cells of the lane's 15 groups
+[[goal]]
+figure = "placed_cells_without_spares"
+value = "placed_cells - 285"
+max = 50300
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

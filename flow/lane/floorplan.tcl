@@ -26,7 +26,7 @@ if {[llength $srams] != 16} {
     error "floorplan: expected 16 SRAMs, found [llength $srams]"
 }
 
-# Size the core: SRAM rows fix the width, utilization the height
+# Size the core: SRAM rows fix the width, and the outline frozen at RTL freeze the height
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
@@ -39,12 +39,15 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {8 * ($sram_width + $site_width) + 4 * $pair_channel + 2 * $side_margin}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+if {abs($die_width - [lindex $frozen_outline 0]) > 1e-3} {
+    error "floorplan: die width $die_width um, frozen at [lindex $frozen_outline 0] um"
+}
+set die_height [lindex $frozen_outline 1]
+set core_height [expr {$die_height - 2 * $die_margin}]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um at %.1f%%, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $die_width $die_height]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \

@@ -31,7 +31,8 @@ lappend lef_files $kit/lef/fakeram_256x64.lef
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
 
 # Floorplan
-set utilization 0.62
+# Outline fixed at RTL freeze, from the 62% starting utilization of the frozen lane
+set frozen_outline {174.366 177.930}
 set sram_master fakeram_256x64
 set site_name asap7sc7p5t
 set die_margin 1.08

@@ -320,10 +320,12 @@ proc lane_pin {column} {
     set iterm [lindex [dict get $lane_pins $column] 0]
     return [get_pins "[[$iterm getInst] getName]/clk"]
 }
+# Spare flops have their clock pins tied low, so they stay out
 set hub_sinks {}
 foreach pin [all_registers -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master ne $lane_master && ![string match ICG* $master]} {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master ne $lane_master && ![string match ICG* $master] && ![string match spare_g* [get_property $cell name]]} {
         lappend hub_sinks $pin
     }
 }
@@ -426,6 +428,19 @@ foreach branch $branches {
     dict set starts [[[lindex $branch 0] getInst] getId] [mean_arrival [lindex $branch 1]]
 }
 set latest [tcl::mathfunc::max {*}[dict values $starts]]
+
+# Clock the capture stations of the column next to the hub earlier than the rest of the hub
+# Their lanes' results reach them over a short wire, and at the common arrival they missed hold by up to
+# 19.9 ps at FF before repair (run 81), against 33 ps or more to spare on the links that cross a lane.
+set near_links [lmap iterm [dict get $lane_pins 0] { regsub {.*u_lane_} [[$iterm getInst] getName] "" }]
+proc branch_advance {inst} {
+    global near_links capture_advance
+    if {[regexp {g_link\\?\[([0-9]+)\\?\]\.u_capture_station\.} [$inst getName] -> link] && $link in $near_links} {
+        return $capture_advance
+    }
+    return 0.0
+}
+puts "clock tree: capture stations of links $near_links clocked $capture_advance ps early"
 foreach round {1 2} {
     foreach branch $branches {
         lassign $branch iterm sinks
@@ -434,7 +449,7 @@ foreach round {1 2} {
         set start [dict get $starts [$inst getId]]
         set built [expr {[dict exists $branch_chains $name] ? [dict get $branch_chains $name] : 0}]
         set stage [expr {$built ? ([mean_arrival $sinks] - $start) / $built : $clock_delay_guess}]
-        set count [expr {max(0, round(($latest - $start) / $stage))}]
+        set count [expr {max(0, round(($latest - [branch_advance $inst] - $start) / $stage))}]
         if {$count == $built} {
             continue
         }
@@ -607,7 +622,6 @@ foreach inst $legal_cells {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -58,16 +58,20 @@ set north_y [expr {$south_y + $lane_height_dbu + round($channel_width * $dbu)}]
 set north_y [expr {$north_y + (-$north_y) % 192}]
 set core_height [microns [expr {$north_y + $lane_height_dbu - round($die_margin * $dbu)}]]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-set hub_width [expr {ceil($hub_area / $hub_utilization / $core_height / $site_width) * $site_width}]
 
 # Step the lane columns by a whole number of M7 strap half-pitches, at least the narrowest channel apart
 # Every lane edge then keeps one phase against the straps, so the grid can stand well clear of all of them. At the
 # 10.8 um channel of the 174.366 um lane the edges took every phase, and the best strap kept only 0.496 um.
 set column_pitch [expr {ceil(($lane_width + $column_channel) / ($m7_pitch / 2) - 1e-6) * $m7_pitch / 2}]
 set column_gap [expr {$column_pitch - $lane_width}]
-set core_width [expr {$hub_width + 4 * $column_pitch + $east_strip}]
-set die_width [expr {$core_width + 2 * $die_margin}]
+set die_width [lindex $frozen_outline 0]
 set die_height [expr {$core_height + 2 * $die_margin}]
+if {abs($die_height - [lindex $frozen_outline 1]) > 1e-3} {
+    error "floorplan: die height $die_height um, frozen at [lindex $frozen_outline 1] um"
+}
+set core_width [expr {$die_width - 2 * $die_margin}]
+set hub_width [expr {$core_width - 4 * $column_pitch - $east_strip}]
+puts [format "floorplan: hub column at %.1f%% utilization" [expr {100 * $hub_area / ($hub_width * $core_height)}]]
 puts [format "floorplan: hub %.1f um2 in a column %.3f um wide, lane %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)" \
     $hub_area $hub_width $lane_width $lane_height $die_width $die_height [expr {$die_width / $die_height}]]
 

@@ -91,7 +91,9 @@ foreach inst [$block getInsts] {
     }
 
     # Look through the one gate ahead of a register's D pin too, such as the hold mux of a station's valid
+    set through_gate 0
     if {$pin_y eq "" && [set data [$inst findITerm D]] ne "NULL" && [$data getNet] ne "NULL"} {
+        set through_gate 1
         foreach driver [[$data getNet] getITerms] {
             if {![$driver isOutputSignal]} {
                 continue
@@ -116,7 +118,9 @@ foreach inst [$block getInsts] {
     # Bring a dispatch register's inverters and buffers on the link along
     # Left where placement put them, an inverter after a dispatch register stood mid-column and its wire took 260 ps
     # (run 31). The capture side's buffers stay: moved too, they crowded the column's east edge (run 34).
-    if {![string match *u_dispatch_station.* [$inst getName]]} {
+    # A capture register's own hold mux comes along too, since left behind it stood up to 240 um away and the
+    # valid of the farthest link missed setup by 125.5 ps through it (run 93).
+    if {![string match *u_dispatch_station.* [$inst getName]] && !$through_gate} {
         set ::link_path {}
     }
     foreach cell $::link_path {
@@ -158,10 +162,13 @@ foreach port [$block getBTerms] {
     }
 }
 
-# Keep the port buffers through timing repair, inside the hub's fence
+# Keep the port buffers through timing repair, inside the hub's fence, each still the first cell on its port's net
+# Hold repair put its delay cells between the port and its buffer, and the port buffer ECO then cost 28 ps of setup
+# on argument inputs (-12.2 ps in run 95).
 foreach inst [$block getInsts] {
     if {[string match port_buffer* [$inst getName]]} {
         $inst setDoNotTouch 1
+        [[$inst findITerm A] getNet] setDoNotTouch 1
         if {[$inst getGroup] eq "NULL"} {
             [$block findGroup hub] addInst $inst
         }

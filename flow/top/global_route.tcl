@@ -18,7 +18,6 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -allo
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -allow_congestion -congestion_iterations 100 -verbose

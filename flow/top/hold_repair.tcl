@@ -69,7 +69,9 @@ set_propagated_clock [all_clocks]
 # chains' hops are timed
 # Sign-off read -91 ps of hold in shift mode on run 23, which the flow had timed in func mode only.
 repair_timing -setup -setup_margin $route_repair_setup_margin
-repair_timing -hold -hold_margin $route_repair_hold_margin
+# Hold is repaired here alone, on extracted wires after the route repair has balanced the lanes against the hub
+# Cells added on earlier estimates came out two to five to an end at column 0's capture stations (run 85).
+repair_hold $route_repair_hold_margin
 # Drop the func mode's exceptions first, since read_sdc adds to them
 # The func mode's false path from scan_in stayed in force here and hid -130 ps of shift hold at the scan inputs (run 28).
 unset_path_exceptions -from [get_ports scan_in*]
@@ -77,6 +79,8 @@ unset_path_exceptions -to [get_ports scan_out*]
 set sdc_mode shift
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+# Shift mode keeps the small buffers, since its setup check sees the 5 ns shift period and would let a delay
+# cell onto a path that is tight in func mode (-119.7 ps on res_ready in run 87).
 repair_timing -hold -hold_margin $route_repair_hold_margin
 set sdc_mode func
 read_sdc $sdc_file

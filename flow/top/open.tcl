@@ -35,3 +35,15 @@ source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 set_dont_use $dont_use_cells
+
+# Repair hold with the kit's delay cells alone, and bar them again afterwards
+# A delay cell gives two or three times a small buffer's delay, so an end that misses takes one cell, not a chain.
+proc repair_hold {margin} {
+    global dont_use_cells hold_cells
+    set_dont_use [get_lib_cells BUF*]
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use [get_lib_cells BUF*]
+    set_dont_use [get_lib_cells $hold_cells]
+    set_dont_use $dont_use_cells
+}

@@ -53,8 +53,9 @@ proc hub_arrivals {} {
     global lane_master
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {$master ne $lane_master && ![string match ICG* $master]} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {$master ne $lane_master && ![string match ICG* $master] && ![string match spare_g* [get_property $cell name]]} {
             lappend arrivals [arrival $pin]
         }
     }

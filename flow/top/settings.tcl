@@ -39,8 +39,9 @@ set column_channel 9.0
 set east_strip 10.8
 set lane_row_halo 0.216
 set lane_row_halo_y 0.6
+# Outline fixed at RTL freeze, from the hub column at 16% utilization
 # At 20% the hub's column overflowed 1,208 global-route edges along its east edge with the two-beat links (run 31).
-set hub_utilization 0.16
+set frozen_outline {813.132 369.090}
 set link_columns 8
 set pin_layers {M4 M6}
 set south_pin_layer M5
@@ -94,6 +95,7 @@ set clock_gate_span 70.0
 # The gates are the kit's ICGx4 in SLVT: the clock pin load of ICGx1, and 27 ps into 11.5 fF at SS against ICGx1's 59 ps
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_gate_pull 0.25
+set capture_advance 30.0
 set clock_tap_cell BUFx12f_ASAP7_75t_SL
 set clock_tap_inverter INVx11_ASAP7_75t_SL
 set clock_root_cell BUFx16f_ASAP7_75t_SL
@@ -104,7 +106,6 @@ set clock_delay_cell BUFx4_ASAP7_75t_SL
 set clock_delay_guess 20.0
 set lane_pin_margin 10.0
 set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-set repair_hold_margin 5
 
 # Placement
 set place_density 0.30
@@ -114,6 +115,9 @@ set repair_setup_margin 10
 set route_time_limit 1800
 set route_repair_setup_margin 20
 set route_repair_hold_margin 12
+# Delay cells for hold repair, which the sub-x1 bar keeps out of every other step
+# HB4xp67 gives 35 ps at FF against 14 ps for BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set repair_slew_margin 20
 set repair_cap_margin 10
 # Each threshold has its own implant, so every flavour gets fillers of its own.
