@@ -18,7 +18,8 @@ corrected pin tracks, and rows X to Z by the top's first whole sign-off run
 (run 28). Rows AA to AD were found by the review of the result link in two
 beats, and the cases of that review that passed are listed after the table.
 Rows AE to AI were found by runs 28 to 34, rows AJ and AK by runs 41
-to 48, and row AL by the review of release 1.1.
+to 48, and row AL by the review of release 1.1. Rows AM to AP were found by
+the review of the release 2.0 plan, and rows AQ and AR by the 2.0 runs.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +531,68 @@ to 48, and row AL by the review of release 1.1.
        stays frozen through releases 1.1 to 1.3, whose changes are made on the
        routed layout, so the logic stays there until then. The mutant draw
        plays no part in this decision.
-     - ``make review-dead-logic`` (run 63).
+     - ``make review-dead-logic`` at commit b44b408 (run 63). Release 2.0
+       removes both forwards, and its synthesis gives 95 cells fewer (run 74).
+   * - AM
+     - The 2.0 plan set the lane's goal at 50,300 placed cells with no change
+       that could reach it. Removing every one of the 1.3 lane's 2,789 hold
+       buffers and the 95 dead cells leaves 53,020. The scan order removes
+       most hold buffers, and setup repair (7,047 cells) is untouched.
+     - Serious
+     - Three further attempts on the lane were run and recorded: timing-
+       driven placement that leaves the netlist alone, synthesis with less
+       added uncertainty, and setup repair without rebuilt logic. None
+       gained, so the goal stands open with its best figure and cause.
+     - Runs 75, 77, 78 and 89, ``make cell-kinds``, ``signoff/pending``.
+   * - AN
+     - The power goals of 26.0 mW a lane and 215 mW for the unit allow more
+       than 1.3 draws on the same terms (23.89 mW and 197.9 mW), and the
+       SRAM share left in them is the typical-only Liberty figure.
+     - Minor
+     - The goals stay as set for the release. The record compares 2.0 with
+       1.3 on the same terms and marks the SRAM share as an estimate. The
+       IR-drop check keeps the fixed 2 mW for each SRAM.
+     - ``make power-groups``, release record.
+   * - AO
+     - The plan's delay-cell example left out the 12 ps routed hold margin
+       and the 5% early derate. An end that misses by 30 ps needs 42 ps, two
+       ``HB4xp67`` cells at 33 ps each. The lane's routed repair command
+       repairs setup and hold together and kept the bar on delay cells.
+     - Minor
+     - The specification gives the margin and the derate. The lane's own
+       hold repair after the routed rounds uses the delay cells, and the
+       routed rounds keep the bar because they also repair setup.
+     - Cell counts by kind of runs 88 and 92.
+   * - AP
+     - The hub's chains are grouped by clock gate after global placement,
+       but the clock tree stage later copies the gates of the capture
+       stations and FIFO entries, so that about 160 hops of the hub chains
+       join two copies' branches.
+     - Minor
+     - No change. The hub's scan inputs took 36 hold cells in run 92
+       against 2,370 in 1.3, so the hops between copies cost little.
+     - Cell counts by kind of run 92.
+   * - AQ
+     - Hold repair in shift mode times setup against the 5 ns shift period.
+       With delay cells allowed it put two ``HB4xp67`` cells (220 ps at SS)
+       on the path from ``res_ready`` to the FIFO count, which then missed
+       setup in func mode by 119.7 ps.
+     - Serious
+     - Shift-mode hold repair keeps the small buffers. Only func-mode
+       repair, which times setup at 900 ps, may use delay cells.
+     - Run 87, then run 92 with +29.4 ps on those paths.
+   * - AR
+     - The capture stations of column 0 (links 0 and 4) are clocked with
+       the rest of the hub, at the end of the trunk. On extracted wires at FF
+       under 5% OCV the lane's output reaches them 67 ps inside the hold
+       window, so each of their 589 inputs took two to five hold cells
+       (run 85).
+     - Serious
+     - The clock tree stage clocks those stations 30 ps earlier at SS, and
+       hold is repaired only on routed wires, after the clock stage has
+       balanced the lanes against the hub, so that cells are not added on
+       estimates that the balancing then moves.
+     - Runs 85 and 92, ``make check-latency`` for the skew.
 
 The review of the two-beat link also worked these cases and found no fault.
 

@@ -1255,7 +1255,8 @@ Hold at FF, each level and flat           +9.0 ps   0 ps
 Changes
 -------
 
-The changes below are the whole of 2.0. None of them loosens a slew,
+The changes below, with the collector and clock changes of the next two
+sections, are the whole of 2.0. None of them loosens a slew,
 capacitance or fanout limit, lowers an uncertainty or a derate, takes out scan
 or clock gating, or trades hold margin below the limit.
 
@@ -1297,26 +1298,61 @@ Spare groups in the base flow
   are tied low, the flops' clock pins too, so they stay off the tree and out
   of the chains, and a late fix can still be made in the metal layers alone.
 
+Lane setup margin
+  The lane's repairs aim at +20 ps of setup in place of +10 ps. The first 2.0
+  lane signed off at +8.9 ps on its link input ports (run 80), against the
+  release's goal of +15 ps.
+
+Outline held by the floorplan
+  Both floorplans now take the outline frozen at RTL freeze from their
+  settings, where they derived it from the synthesized area before. With the
+  2.0 netlist that derivation gave a lane one row shorter (177.660 um) and a
+  top 813.294 x 368.820 um. The lane then starts at 61.8% utilization and the
+  hub column at 16.0%.
+
 Hold at the hub's links
 -----------------------
 
-The hub's capture stations are clocked at the end of the trunk, later than
-the lanes' output registers. In the first 2.0 top, the links of column 0
+The hub's capture stations are clocked at the end of the trunk, with the
+lanes' output registers. In the first 2.0 top (run 81) the links of column 0
 (lanes 0 and 4), whose results reach the hub over a short wire, missed hold by
-up to 19.9 ps at FF before repair, with 588 and 559 of the 589 capture
-endpoints of each link (``seen``, ``low[293:0]`` and ``high[293:0]``) under
-the 12 ps margin. The links of columns 1 to 3 cross one to three lanes
-and met hold by 33 ps or more. Those two links, the result port and the
-argument port took the hold buffers of the hub. The delay cells close them
-with about one cell an end. The clock plan is unchanged, because an earlier
-hub or a later column 0 would spend the 26 ps left below the 650 ps insertion
-limit or the skew limit.
+up to 19.9 ps at FF on placement estimates, with 588 and 559 of the 589
+capture endpoints of each link (``seen``, ``low[293:0]`` and ``high[293:0]``)
+under the 12 ps margin. On extracted wires, and with 5% OCV on the hub's tree
+and inside the lane's timing view, the miss grew to about 67 ps. The links of
+columns 1 to 3 cross one to three lanes and met hold by 33 ps or more.
+
+Three changes close these links with fewer cells:
+
+* The clock tree stage gives the branches of column 0's capture stations
+  30 ps less delay chain at SS (``capture_advance``), so those stations are
+  clocked earlier than the rest of the hub. A larger advance would cost skew,
+  which the check across both levels holds to 120 ps.
+* Hold is repaired only on extracted wires, after the route repair has
+  balanced the lanes against the hub. In run 85, cells added on placement and
+  global-route estimates came out two to five to an end once the balancing
+  moved the clocks.
+* The repair uses the delay cells, as above.
+
+Collector by rows
+-----------------
+
+The north row's four capture stations stand over the north half of the hub
+column, and the result FIFO's write data spreads over the whole column. With
+the eight stations merged in one chain, their 4 x 588 bits crossed the column
+on about 3,400 slew repair buffers (run 81). The collector now merges the
+north row's stations, then the south row's stations and a register read, and
+then the two rows, so one word crosses. The function is unchanged, and the
+placement moves each capture register's own hold mux with the register beside
+its lane pin, because a mux left behind stood 240 um away and the farthest
+link's valid missed setup through it by 125.5 ps (run 93).
 
 Insertion delay and skew
 ------------------------
 
-Release 2.0 changes no clock gate, gate place or tree rule of 1.3. Each SRAM's
-clock pin stays behind its own ``ICGx4`` at the pin, on the register tree, so
-the SRAM pins count in the insertion delay and skew exactly as the registers
-do, and ``make check-latency`` measures them across both levels.
+Release 2.0 adds no clock gate and keeps every gate at its registers. Each
+SRAM's clock pin stays behind its own ``ICGx4`` at the pin, on the register
+tree, so the SRAM pins count in the insertion delay and skew exactly as the
+registers do, and ``make check-latency`` measures them across both levels.
+The earlier column 0 stations lower the insertion delay and widen the skew.
 

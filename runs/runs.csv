@@ -72,3 +72,23 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 71,bfu_r13,ca7cafe,signoff,5.4,0.0,9.0,n/a,0,6770,33054,release_1_3.rst
 72,bfu_r13,b8a2a89,release,5.4,0.0,9.0,n/a,0,6770,33054,release_1_3.rst
 73,all,b44b408,signoff,5.4,0.0,9.0,n/a,0,6770,33054,release_1_3.rst
+74,bfu_lane,1bc0ca8,route_repair,10.8,0.0,9.4,n/a,0,n/a,54408,release_2_0.rst
+75,bfu_lane,1bc0ca8+trial,route_repair,10.7,0.0,10.9,n/a,0,20423,54741,release_2_0.rst
+76,bfu_lane,1bc0ca8+trial,route_repair,10.3,0.0,9.9,n/a,0,20169,52571,release_2_0.rst
+77,bfu_lane,1bc0ca8+trial,route_repair,-14.2,-0.077,9.9,n/a,0,20280,53746,release_2_0.rst
+78,bfu_lane,1bc0ca8+trial,route_repair,-13.6,-0.015,n/a,n/a,0,20328,53727,release_2_0.rst
+79,bfu_lane,f7f8966,route_repair,7.2,0.0,9.5,n/a,0,n/a,52425,release_2_0.rst
+80,bfu_lane,f7f8966,signoff,8.9,0.0,9.4,n/a,0,8913,52694,release_2_0.rst
+81,bfu,f7f8966,final,17.1,0.0,10.3,n/a,0,n/a,33106,release_2_0.rst
+82,bfu,f7f8966+trial,final,-5.0,-0.005,2.4,n/a,0,n/a,31406,release_2_0.rst
+83,bfu,f7f8966+trial,eco,n/a,n/a,n/a,n/a,0,n/a,31062,release_2_0.rst
+84,bfu,f7f8966+trial,eco,n/a,n/a,n/a,n/a,0,n/a,31100,release_2_0.rst
+85,bfu,f7f8966+trial,eco,n/a,n/a,n/a,n/a,0,n/a,30717,release_2_0.rst
+86,bfu,f7f8966+trial,eco,n/a,n/a,n/a,n/a,0,n/a,31079,release_2_0.rst
+87,bfu,f7f8966+trial,final,-119.7,-1.395,-17.6,n/a,0,n/a,28984,release_2_0.rst
+88,bfu_lane,ea7a122,route_repair,17.4,0.0,9.9,n/a,0,20192,52281,release_2_0.rst
+89,bfu_lane,ea7a122+trial,route_repair,-22.6,-0.248,n/a,n/a,0,20287,52889,release_2_0.rst
+91,bfu,ea7a122+trial,final,-103.6,-0.660,-21.4,n/a,0,n/a,39559,release_2_0.rst
+92,bfu,ea7a122+trial,final,-106.6,-0.107,1.4,n/a,0,n/a,29767,release_2_0.rst
+93,bfu,ea7a122+trial,final,-125.5,-0.252,1.8,n/a,0,n/a,29680,release_2_0.rst
+94,bfu,ea7a122+trial,final,7.0,0.0,11.0,n/a,0,n/a,30332,release_2_0.rst
