@@ -112,8 +112,9 @@ top-route-equiv:
 	@# Write both netlists and take their scan outputs off
 	$(call equiv_netlist,top_route,$(BUILD)/bfu,$(TOP_EQUIV_SOURCE),placed)
 	$(call equiv_netlist,top_route,$(BUILD)/bfu,$(TOP_ROUTE_EQUIV_SOURCE),routed)
-	@$(EQUIV_JOB) strip $(TOP_ROUTE_DIR)/placed.v $(TOP_ROUTE_DIR)/in/placed.v --top bfu --port scan_out
-	@$(EQUIV_JOB) strip $(TOP_ROUTE_DIR)/routed.v $(TOP_ROUTE_DIR)/in/routed.v --top bfu --port scan_out
+	@# Drop the spare groups from both, since their tied clock pins count as clocks of their own
+	@$(EQUIV_JOB) strip $(TOP_ROUTE_DIR)/placed.v $(TOP_ROUTE_DIR)/in/placed.v --top bfu --port scan_out --drop-prefix spare_g
+	@$(EQUIV_JOB) strip $(TOP_ROUTE_DIR)/routed.v $(TOP_ROUTE_DIR)/in/routed.v --top bfu --port scan_out --drop-prefix spare_g
 
 	@# Take the lane's box from the RTL, as the placed netlist's check does
 	@$(SYNTH) ref --top bfu --blackbox bfu_lane $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \

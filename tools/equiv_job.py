@@ -75,8 +75,13 @@ def strip(args):
         if count != 1:
             print(f"equiv: no output declaration of {port}", file=sys.stderr)
             return 1
+    # Drop the spare cells, whose clock pins are tied low and whose outputs are open
+    dropped = 0
+    for prefix in args.drop_prefix:
+        body, count = re.subn(rf"^\s*\S+\s+\\?{re.escape(prefix)}\S*\s*\(.*?\);[ \t]*\n", "", body, flags=re.M | re.S)
+        dropped += count
     Path(args.out).write_text(text[:start.end()] + head + body + text[body_end:])
-    print(f"equiv: removed {' '.join(args.port)} from {args.top}")
+    print(f"equiv: removed {' '.join(args.port)} from {args.top}" + (f", and {dropped} spare cells" if args.drop_prefix else ""))
     return 0
 
 
@@ -126,6 +131,7 @@ def main():
     command.add_argument("out")
     command.add_argument("--top", required=True)
     command.add_argument("--port", action="append", required=True)
+    command.add_argument("--drop-prefix", action="append", default=[])
     command.set_defaults(run=strip)
 
     command = commands.add_parser("job")
