@@ -569,9 +569,9 @@ the review of the release 2.0 plan, and rows AQ and AR by the 2.0 runs.
        stations and FIFO entries, so that about 160 hops of the hub chains
        join two copies' branches.
      - Minor
-     - No change. The hub's scan inputs took 36 hold cells in run 92
+     - No change. Hold cells drove 217 of the hub's scan inputs in run 96,
        against 2,370 in 1.3, so the hops between copies cost little.
-     - Cell counts by kind of run 92.
+     - Hold-cell loads of run 96.
    * - AQ
      - Hold repair in shift mode times setup against the 5 ns shift period.
        With delay cells allowed it put two ``HB4xp67`` cells (220 ps at SS)

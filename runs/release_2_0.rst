@@ -152,3 +152,136 @@ kind fails the count (``tests/cases/cell_kinds``)::
 
     cell kinds: unclassified: 1 cells (12.50%), such as net_buffer12 (BUFx4f_ASAP7_75t_R)
     cell kinds: FAIL 12.50% of placed cells are unclassified, more than 0.5%
+
+Lane runs
+---------
+
+Runs 74 to 89 take the lane from the 2.0 RTL to routing with eight threads,
+each in a build folder of its own. Run 74 is the 2.0 RTL on the flow of 1.3.
+Synthesis gives 45,719 cells, 95 fewer than the 1.0 lane, which is the dead
+logic of review row AL.
+
+Hold buffers were the first target. In run 74, 2,403 hold buffers remained,
+and a session on its routed database traced each scan input back to the flop
+that drives it. Of the 5,097 scan hops between two clock gates' branches,
+1,811 carried hold buffers, against 147 of the 4,258 hops inside one branch.
+The chains were stitched by place alone, so they crossed between branches at
+random. Run 76 keeps each gate's flops together on the chain and took the hold
+buffers from 2,403 to 315.
+
+Three further attempts on the cell count gained nothing and were dropped:
+
+=====  ===============================================  ======  ============  ====================
+Run    Change                                           Cells   Setup (flow)  Outcome
+=====  ===============================================  ======  ============  ====================
+74     2.0 RTL, flow of 1.3                             54,408  +10.8 ps      base
+75     Timing-driven placement leaves the netlist       54,741  +10.7 ps      dropped: slew repair
+       alone                                                                  put back 2,009
+76     Scan chains ordered by clock gate                52,571  +10.3 ps      kept
+77     Synthesis with 100 ps of added uncertainty       53,746  -14.2 ps      dropped
+78     Synthesis with 60 ps of added uncertainty        53,727  -13.6 ps      dropped
+88     Repairs aim at +20 ps, delay cells for hold      52,281  +17.4 ps      kept
+89     Setup repair without rebuilt logic               52,889  -22.6 ps      dropped
+=====  ===============================================  ======  ============  ====================
+
+The setup repair's buffers and rebuilt logic (7,708 cells in the signed-off
+lane) are the lane's largest added class. Run 75 shows that about 4,300 of
+them mend slew and capacitance on the netlist's wide fan-outs (880 slew and
+251 capacitance misses after placement), whichever step inserts them.
+
+Run 79 placed the spare groups at detailed placement and signed off as run
+80 at +8.9 ps of setup, on the link input ports, which repair had aimed at
++10 ps. Run 88 aims at +20 ps. The floorplan had meanwhile derived the lane's
+height from the smaller 2.0 netlist, one row short of the frozen outline, so
+run 96 holds the outline from the settings. It placed 53,041 cells without
+spares, 760 more than run 88 on the shorter die.
+
+Top runs
+--------
+
+The first 2.0 top (run 81) placed 33,106 of its own cells, more than 1.3's
+32,712, with 5,122 hold buffers. Most of them stood on the results of the
+column-0 lanes (links 0 and 4), whose short wires missed hold by up to 19.9 ps
+at FF on placement estimates, and by about 67 ps on extracted wires once the
+hub's tree and the lane's view took their 5% early derate. Another 3,407 slew
+buffers stood on the capture stations' outputs, where four north-row words
+crossed the hub column to the result FIFO.
+
+=====  ================================================  ======  ===========  ============  ==========
+Run    Change                                            Cells   Hold cells   Setup (flow)  Hold (flow)
+=====  ================================================  ======  ===========  ============  ==========
+81     First 2.0 top                                     33,106  5,122        +17.1 ps      +10.3 ps
+82     Delay cells allowed in hold repair                31,406  3,430        -5.0 ps       +2.4 ps
+85     ``HB4xp67`` alone, column 0 stations 30 ps early  30,717  3,037        n/a           n/a
+87     Collector by rows                                 28,984  n/a          -119.7 ps     -17.6 ps
+92     Hold repaired on extracted wires alone            29,767  2,819        -106.6 ps     +1.4 ps
+93     Setup repair without rebuilt logic                29,680  2,620        -125.5 ps     +1.8 ps
+94     Run 92 with the collector of 1.3                  30,332  2,725        +7.0 ps       +11.0 ps
+96     Hold mux moved with its register, ports' buffers  29,138  2,271        +4.1 ps       +11.5 ps
+       kept first, frozen outline
+=====  ================================================  ======  ===========  ============  ==========
+
+Run 82 lets hold repair use the kit's delay cells. In run 85 each column-0
+result wire still took two to five of them, because hold was repaired on
+placement and global-route estimates that the route repair's clock balancing
+then moved. Run 87 merged the collector by rows and fell to 28,984 cells, but
+its shift-mode hold repair, which times setup against the 5 ns shift period,
+put two ``HB4xp67`` cells (220 ps at SS) on the path from ``res_ready`` to
+the FIFO count. Shift mode now keeps the small buffers. In run 92 a capture
+register's hold mux stood 240 um from its register, and the farthest link's
+valid missed setup through it (run 93, -125.5 ps). Run 96 moves the mux with
+the register and keeps each port buffer first on its port's net, where hold
+repair had put its cells ahead of it and the port buffer ECO then cost 28 ps.
+Run 91 repaired hold with delay cells before routing and left 12,847 slew
+buffers. It was dropped.
+
+The hub's clock
+---------------
+
+Every 2.0 top routed the hub's clock later than 1.3 did. The route repair
+stage read the hub's latest register at 624.8 ps in 1.3 and at 652.9 to
+697.2 ps in runs 83 to 96 (660.8 ps in run 96). On the sign-off's netlists
+run 96 reaches 677.2 ps at ``u_hub.u_result_fifo.count[1]``, with a skew of
+133.2 ps across both levels::
+
+    hub                    10368      0    558.0    677.2   119.3
+    clock latency: latest 677.2 ps at u_hub.u_result_fifo.count[1]$_DFF_P_/CLK
+    CLOCK LATENCY FAIL: insertion delay 677.2 ps over 650; skew 133.2 ps over 120
+
+The path to that register shows the cause. A branch's delay chain cell
+stands 106 um from the gate that it drives, and its stage takes 80.5 ps where
+the chain was sized for about 20::
+
+    1   24.3   80.5 1370.9 ^ clock_delay_branch_7938_0/Y (BUFx4_ASAP7_75t_SL)
+    1    3.9   55.1 1426.0 ^ u_hub.u_result_fifo.u_control_gate.u_cell/GCLK (ICGx4_ASAP7_75t_SL)
+
+66 of the 295 branch chain cells stand more than 30 um from their loads, most
+at the hub column's east edge, where the legalizer put them. Runs 99 to 107
+tried the remedies:
+
+=====  =================================================  ==================================
+Run    Change                                             Outcome
+=====  =================================================  ==================================
+99     Scan chains grouped by gate in bands of 64 flops   latest 664.9 ps, no gain
+100    Gate copies every 100 registers and 50 um          latest 680.2 ps
+101    Gate copies every 75 registers and 40 um           latest 660.2 ps
+102    No spare groups (a trial)                          latest 648.0 ps
+103    Top flow of commit f7f8966                         latest 691.1 ps
+104    Chain cells joined to their loads' groups          40,191 global-route overflows
+105    Chain cells joined to the hub's group              15,785 global-route overflows
+106    Chain cells moved beside their loads before the    latest 645.3 ps, but branches
+       final legalization                                 sized for far chains came early:
+                                                          -16.8 ps on ``arg_valid`` and
+                                                          -11.4 ps of hold at the result port
+107    Run 106 with a second hold pass on small buffers   unchanged
+=====  =================================================  ==================================
+
+Run 108 rebuilt run 96 from the committed flow, to the same final DEF
+(a08050730cc27ffc...).
+
+The spare-free trial read 648.0 ps, so the spare
+groups at the control registers' centres, where the gates and chains also
+stand, take part of the space that pushed the chains out. The fix that
+remains is to size the chains after they are legalized, so that a chain is
+measured where it stands. It was not done in this release, and the release
+records run 96's top.

@@ -92,3 +92,18 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 92,bfu,ea7a122+trial,final,-106.6,-0.107,1.4,n/a,0,n/a,29767,release_2_0.rst
 93,bfu,ea7a122+trial,final,-125.5,-0.252,1.8,n/a,0,n/a,29680,release_2_0.rst
 94,bfu,ea7a122+trial,final,7.0,0.0,11.0,n/a,0,n/a,30332,release_2_0.rst
+95,bfu,e4fe24f+trial,final,-12.2,-0.019,11.7,n/a,0,n/a,29208,release_2_0.rst
+96,bfu_lane,e4fe24f,route_repair,18.8,0.0,10.0,n/a,0,n/a,53057,release_2_0.rst
+96,bfu,e4fe24f,final,4.1,0.0,11.5,123,0,n/a,29138,release_2_0.rst
+97,bfu_lane,e4fe24f,signoff,21.7,0.0,9.7,n/a,0,8947,53326,release_2_0.rst
+98,bfu,e4fe24f,signoff,-7.1,-0.016,8.4,n/a,0,6218,29480,release_2_0.rst
+99,bfu,e4fe24f+trial,route_repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release_2_0.rst
+100,bfu,e4fe24f+trial,route_repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release_2_0.rst
+101,bfu,e4fe24f+trial,route_repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release_2_0.rst
+102,bfu,e4fe24f+trial,route_repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release_2_0.rst
+103,bfu,f7f8966+trial,route_repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release_2_0.rst
+104,bfu,e4fe24f+trial,detail_route,n/a,n/a,n/a,40191,27364,n/a,n/a,release_2_0.rst
+105,bfu,e4fe24f+trial,global_route,n/a,n/a,n/a,15785,n/a,n/a,n/a,release_2_0.rst
+106,bfu,e4fe24f+trial,final,-16.8,-0.028,-11.4,102,0,n/a,29526,release_2_0.rst
+107,bfu,e4fe24f+trial,final,-16.3,-0.027,-11.1,n/a,0,n/a,29530,release_2_0.rst
+108,bfu,6013938,final,4.1,0.0,11.5,123,0,n/a,29138,release_2_0.rst
