@@ -61,8 +61,17 @@ that commit.
 Sign-off state
 --------------
 
-The figures of 2.0 are not final yet. The README's targets table and the
-release record ``runs/release_2_0.rst`` give those of the current build.
+Release 2.0 is not signed off. The lane passes every check of its sign-off
+but its cell goal, at 53,041 placed cells against 50,300 (run 97). The top
+meets its own cell goal with 29,138 cells against 29,400 and cuts its hold
+buffers from 6,036 to 2,271, but it misses setup by 7.1 ps on the path from
+``res_ready`` to a result FIFO entry's clock gate and port skew on four FIFO
+control registers (run 109). Across both levels the clock insertion delay is
+677.2 ps against 650 ps and the skew 133.2 ps against 120 ps. The hand-off's
+LEF views of both levels are identical to those of 1.3. ``signoff/pending``
+lists every miss with its cause, the README's targets table gives the
+figures, and ``runs/release_2_0.rst`` gives the runs. No clean-checkout
+``make signoff`` was run for 2.0 and no ``v2.0`` tag exists.
 
 Release 1.3
 ===========
