@@ -621,6 +621,148 @@ foreach inst $legal_cells {
     }
 }
 estimate_parasitics -placement
+
+# Trim the hub's branch chains where the legalizer put them
+# The legalizer finds room for a chain cell up to 106 um from the gate that it drives, where its stage takes 40 to 80 ps
+# in place of the 20 that it was sized for, and those branches held the hub's latest registers (run 96: 677.2 ps at
+# sign-off). Measured where they stand, a chained branch later than the latest branch without a chain loses its slowest
+# cells, each while the branch stays later than the target by more than half the cell's stage.
+proc branch_rows {} {
+    global root_net
+    set rows {}
+    set front [list $root_net]
+    set starts {}
+    while {[llength $front]} {
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match clock_delay_branch_* [$inst getName]]} {
+                    lappend starts $iterm
+                } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                    set output [$inst findITerm Y]
+                    if {[$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                } else {
+                    lappend starts $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    foreach iterm $starts {
+        set cells {}
+        while {[string match clock_delay_branch_* [[$iterm getInst] getName]]} {
+            lappend cells [$iterm getInst]
+            set load NULL
+            foreach candidate [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+                if {[$candidate isInputSignal]} {
+                    set load $candidate
+                }
+            }
+            set iterm $load
+        }
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            set sinks [expr {$gated eq "NULL" ? {} : [clock_loads $gated]}]
+        } else {
+            set sinks [list $iterm]
+        }
+        if {[llength $sinks]} {
+            lappend rows [list $cells $iterm $sinks]
+        }
+    }
+    return $rows
+}
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [arrival [iterm_pin $iterm]]
+        }
+    }
+    error "clock tree: net [$net getName] has no driver"
+}
+proc remove_chain_cell {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set kept [$in_net isDoNotTouch]
+    $in_net setDoNotTouch 0
+    $out_net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set load_kept {}
+    foreach iterm $loads {
+        lappend load_kept [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    foreach iterm $loads kept_load $load_kept {
+        $iterm connect $in_net
+        [$iterm getInst] setDoNotTouch $kept_load
+    }
+    $in_net setDoNotTouch $kept
+}
+set trimmed_cells 0
+foreach round {1 2 3} {
+    set rows [branch_rows]
+    set unchained {}
+    foreach row $rows {
+        lassign $row cells load sinks
+        if {[llength $cells] == 0} {
+            lappend unchained [expr {[mean_arrival $sinks] + [branch_advance [$load getInst]]}]
+        }
+    }
+    set branch_target [tcl::mathfunc::max {*}$unchained]
+    set removals {}
+    foreach row $rows {
+        lassign $row cells load sinks
+        if {[llength $cells] == 0} {
+            continue
+        }
+        set excess [expr {[mean_arrival $sinks] + [branch_advance [$load getInst]] - $branch_target}]
+        set stages {}
+        foreach cell $cells {
+            set output [[$cell findITerm Y] getNet]
+            set next_arrival [tcl::mathfunc::max {*}[lmap iterm [$output getITerms] {
+                expr {[$iterm isInputSignal] ? [arrival [iterm_pin $iterm]] : 0.0}
+            }]]
+            lappend stages [list [expr {$next_arrival - [driver_arrival [[$cell findITerm A] getNet]]}] $cell]
+        }
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            lassign $stage delay cell
+            if {$excess > $delay / 2} {
+                lappend removals $cell
+                set excess [expr {$excess - $delay}]
+            }
+        }
+    }
+    puts [format "clock tree: trim round %d, latest branch without a chain %.1f ps, %d chain cells removed" \
+        $round $branch_target [llength $removals]]
+    if {[llength $removals] == 0} {
+        break
+    }
+    foreach cell $removals {
+        remove_chain_cell $cell
+    }
+    incr trimmed_cells [llength $removals]
+    estimate_parasitics -placement
+}
+set means [lmap row [branch_rows] { expr {[mean_arrival [lindex $row 2]] + [branch_advance [[lindex $row 1] getInst]]} }]
+puts [format "clock tree: %d chain cells trimmed after legalization, branch means %.1f to %.1f ps" \
+    $trimmed_cells [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 check_placement -verbose
