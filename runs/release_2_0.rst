@@ -281,7 +281,167 @@ Run 108 rebuilt run 96 from the committed flow, to the same final DEF
 
 The spare-free trial read 648.0 ps, so the spare
 groups at the control registers' centres, where the gates and chains also
-stand, take part of the space that pushed the chains out. The fix that
-remains is to size the chains after they are legalized, so that a chain is
-measured where it stands. It was not done in this release, and the release
-records run 96's top.
+stand, take part of the space that pushed the chains out.
+
+Chains trimmed where they stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 111 rebuilt both levels from commit 4dfe911 on a new machine with eight
+threads, to the same final DEFs as run 96 (top a08050730cc27ffc...). A
+session on its route repair database lists the hub's branches by their
+latest register on extracted wires. The latest three were one-cell chains
+whose cell stood far from its gate::
+
+    BR  678.7 mean  678.4 start  513.0 sinks    4 chain 1 u_hub.u_result_fifo.u_control_gate.u_cell 106um/57ps
+    BR  674.3 mean  673.1 start  513.0 sinks   98 chain 1 u_hub.u_result_fifo.g_entry\[3\].u_entry_gate.u_cell_region_3 78um/56ps
+    BR  667.1 mean  665.5 start  505.8 sinks   98 chain 1 u_hub.u_result_fifo.g_entry\[1\].u_entry_gate.u_cell_region_4 84um/51ps
+
+The same listing on the clock tree database shows the cause before any
+routing: after the final legalization, chained branches reached 677.3 ps
+where the latest branch without a chain stood some 40 ps earlier. The route
+repair stage trims chains only after routing, and rerouting the trimmed nets
+put the latest register back from 660.8 to 678.7 ps.
+
+Commit 5592eb0 measures the chains in the clock tree stage once they are
+legalized. Each chained branch later than the latest branch without a chain
+loses its slowest cells, each while the branch stays later by more than half
+that cell's stage. Three rounds removed 95, 20 and 1 cells (run 113):
+
+=======================================  ==============  ==============
+Figure                                   Run 111 (= 96)  Run 113
+=======================================  ==============  ==============
+Hub registers at route repair, balanced  558.2-678.7 ps  535.9-616.8 ps
+Spread of all registers, route repair    160.7 ps        99.4 ps
+Flow setup / hold at SS / FF             +4.1 / +11.5    +16.3 / +11.2
+Top's own cells without spares           29,138          28,551
+Clock tree cells                         933             837
+Hold buffers                             2,271           2,084
+Setup repair buffers and logic           3,438           3,210
+Insertion delay, both levels             677.2 ps        621.4 ps
+Skew, both levels                        133.2 ps        81.0 ps
+Sign-off setup at SS                     -7.1 ps         +21.5 ps
+Port skew                                64.6 ps         passed
+Flat setup / hold                        -7.1 / +8.4     +22.4 / +7.9
+=======================================  ==============  ==============
+
+The insertion delay, skew and flat figures are ``make check-latency`` and
+``make check-flat-timing`` on the sign-off's netlists and SPEF of run 114
+(run 109 for the left column). The latest register is now a hub register,
+``u_hub.u_registers.switchover[57]``, and the earliest is
+``u_hub.u_result_fifo.res_valid``::
+
+    hub                    10368      0    540.4    621.4    81.0
+    clock latency: latest 621.4 ps at u_hub.u_registers.switchover[57]$_DFF_P_/CLK
+    clock latency: earliest 540.4 ps at u_hub.u_result_fifo.res_valid$_SDFF_PP0_/CLK
+    CLOCK LATENCY PASS: insertion 621.4 ps (limit 650), skew 81.0 ps (limit 120)
+    FLAT TIMING PASS: worst setup 22.4 ps, worst hold 7.9 ps
+
+Trimming only removes cells, so a branch whose far chain is cut comes
+early rather than late. The earliest hub register (540.4 ps) is 3.5 ps
+earlier than the earliest lane register, and every hold miss that this
+opens is repaired in the routed stages as before.
+
+2.0 against 1.3
+---------------
+
+The 2.0 column is the lane of run 111 (signed off as run 112) and the top of
+run 113 (signed off as run 115), both from commit 5592eb0, counted by
+``make cell-kinds`` and ``make power-groups``.
+
+Cells by kind
+~~~~~~~~~~~~~
+
+===================================================  ======  ======  =========  =========
+Kind                                                 Lane    Lane    Top's own  Top's own
+                                                     1.3     2.0     1.3        2.0
+===================================================  ======  ======  =========  =========
+Synthesized logic                                    33,184  32,137  7,660      7,819
+Scan flops                                           9,359   9,359   10,368     10,368
+Clock gates                                          122     122     113        119
+Feedthrough buffers                                  2,256   2,256   0          0
+Clock tree                                           733     713     827        837
+Setup repair buffers and logic                       7,047   7,708   3,378      3,210
+Slew and capacitance repair buffers                  84      96      3,328      3,446
+Hold buffers                                         2,789   321     6,036      2,084
+Port buffers                                         86      86      89         84
+Tie cells                                            244     243     583        583
+ECO cells                                            0       0       330        1
+Spares                                               285     285     342        342
+Placed cells                                         56,189  53,326  33,054     28,893
+Placed cells without taps, fill, decaps and spares   55,904  53,041  32,712     28,551
+===================================================  ======  ======  =========  =========
+
+The unit places 455,501 cells (452,879 without taps, fill, decaps and
+spares), against 482,566 (479,944) at 1.3. Hold buffers fell from 28,348 to
+4,652. The lane's setup repair grew by 661 cells, and is the class that
+holds its count above the goal.
+
+Power by group
+~~~~~~~~~~~~~~
+
+Workload power at TT. The top's figures are its own cells; the unit adds
+eight lanes.
+
+==============================================  ======  ======  =========  =========  =======  =======
+Group (mW)                                      Lane    Lane    Top's own  Top's own  Unit     Unit
+                                                1.3     2.0     1.3        2.0        1.3      2.0
+==============================================  ======  ======  =========  =========  =======  =======
+Clock                                           3.441   3.436   2.796      2.691      30.321   30.179
+Sequential                                      7.915   7.849   1.513      1.442      64.831   64.234
+Combinational                                   9.000   8.650   2.479      2.137      74.476   71.337
+Macro (SRAMs with the fixed addition)           35.532  35.533  0.000      0.000      284.257  284.264
+Total                                           55.887  55.469  6.789      6.270      453.885  450.020
+Workload power without the fixed SRAM addition  23.887  23.469  6.789      6.270      197.885  194.020
+==============================================  ======  ======  =========  =========  =======  =======
+
+Both power goals are met (lane 23.47 mW against 26.0, unit 194.0 mW against
+215). The gain is small because each SRAM's clock was already gated at 1.3:
+the 1.3 record above shows that the SRAMs' own Liberty power is 3.53 mW of
+the lane's 55.89, and the rest of the macro group is the fixed addition that
+the limits make for the IR-drop load. The goals take that addition out.
+
+Sign-off
+--------
+
+=====  ============  ===================================================================
+Run    Level         Verdict
+=====  ============  ===================================================================
+112    Lane          SIGNOFF OPEN, 27 passed, open: goals (the cell goal, 53,041)
+114    Top           SIGNOFF FAIL: every check passed, but four rows of
+                     ``signoff/pending`` had nothing left to fail; removed
+115    Top           SIGNOFF OPEN, 28 passed, open: levels (the lane's run is OPEN)
+=====  ============  ===================================================================
+
+::
+
+    SIGNOFF OPEN bfu_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN bfu (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst paths of the signed-off layouts:
+
+==========  =========  ========  =============================================================
+Level       Check      Slack     Path
+==========  =========  ========  =============================================================
+Lane        setup, SS  +21.7 ps  ``rst_n`` to ``u_input.hold_l``
+Lane        hold, FF   +9.7 ps   ``u_result.g_group[4].output_word[30]`` to ``output_word[36]``
+Top         setup, SS  +21.5 ps  ``rst_n`` to ``u_hub.u_input.u_control_gate``
+Top         hold, FF   +7.9 ps   ``u_hub.u_result_fifo.g_entry[3].entry[32]`` to ``entry[7]``
+==========  =========  ========  =============================================================
+
+The top's port skew is 37.6 ps against 45, its IR drop 1.47% and the lane's
+0.58%, and the two levels drop 2.045% together (``make check-ir-share``).
+``make -k checks`` passed every project check on run 115's outputs: SLVT
+19.60%, transport 4 and 3 stages, insertion 621.4 ps and skew 81.0 ps, flat
+setup +22.4 ps and hold +7.9 ps, reset X, and scan shift over 40 chains.
+``make lane-equiv`` and ``make top-chain-equiv`` proved the routed lane of
+run 111 and the routed top of run 113 equal to the RTL, with ``scan_en`` held
+at 0 and the spare groups left out of both netlists of the top.
+
+What was not run or stays unchecked: no clean-checkout ``make signoff`` and
+no ``signoff run --release`` of the top in this release; the lane's release
+run (run 110) reported FAIL on its cell goal alone, before that goal was
+listed in ``signoff/pending``, on the same lane layout. The SRAM has a typical
+view only, so its timing at SS and FF, its power and its contents' DRC and
+LVS rest on estimates, as at 1.3.
+
+The routed top is pictured in ``doc/images/bfu_routed.png`` (run 113).

@@ -107,3 +107,11 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 106,bfu,e4fe24f+trial,final,-16.8,-0.028,-11.4,102,0,n/a,29526,release_2_0.rst
 107,bfu,e4fe24f+trial,final,-16.3,-0.027,-11.1,n/a,0,n/a,29530,release_2_0.rst
 108,bfu,6013938,final,4.1,0.0,11.5,123,0,n/a,29138,release_2_0.rst
+109,bfu,6013938,signoff,-7.1,-0.016,8.4,n/a,0,6218,29480,release_2_0.rst
+110,bfu_lane,6013938,release,21.7,0.0,9.7,n/a,0,8947,53326,release_2_0.rst
+111,bfu_lane,4dfe911,route_repair,18.8,0.0,10.0,n/a,0,n/a,53057,release_2_0.rst
+111,bfu,4dfe911,final,4.1,0.0,11.5,n/a,0,n/a,29138,release_2_0.rst
+112,bfu_lane,4dfe911,signoff,21.7,0.0,9.7,n/a,0,8947,53326,release_2_0.rst
+113,bfu,5592eb0,final,16.3,0.0,11.2,n/a,0,n/a,28551,release_2_0.rst
+114,bfu,5592eb0,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
+115,bfu,5592eb0,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst

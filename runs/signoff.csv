@@ -1,18 +1,20 @@
 name,figure,value
 bfu,bench_cycles,10376
 bfu,bench_cycles_per_result,4
-bfu,cell_area_um2,6676.44
+bfu,cell_area_um2,6158.72
 bfu,core_area_um2,297570
 bfu,die_area_um2,300119
 bfu,excepted_endpoints,80
 bfu,exceptions,3
-bfu,hold_slack_ns,0.009806
+bfu,hold_slack_ns,0.007877
 bfu,period_ns,0.9
-bfu,power_mw,453.797
-bfu,setup_slack_ns,0.027835
-bfu,synth_cells,18373
-bfu,timed_endpoints,44084
-bfu,wire_length_um,1.0547e+06
+bfu,placed_cells_without_spares,28551
+bfu,power_mw,450.02
+bfu,setup_slack_ns,0.0215
+bfu,synth_cells,18396
+bfu,timed_endpoints,44226
+bfu,wire_length_um,1.11045e+06
+bfu,workload_power_mw,194.02
 bfu_eco1,bench_cycles,10376
 bfu_eco1,bench_cycles_per_result,4
 bfu_eco1,cell_area_um2,6733.79
@@ -29,18 +31,20 @@ bfu_eco1,timed_endpoints,44214
 bfu_eco1,wire_length_um,1.06824e+06
 bfu_lane,bench_cycles,10376
 bfu_lane,bench_cycles_per_result,4
-bfu_lane,cell_area_um2,9152.14
+bfu_lane,cell_area_um2,8946.91
 bfu_lane,core_area_um2,30268.6
 bfu_lane,die_area_um2,31024.9
 bfu_lane,excepted_endpoints,0
 bfu_lane,exceptions,1
-bfu_lane,hold_slack_ns,0.009755
+bfu_lane,hold_slack_ns,0.009731
 bfu_lane,period_ns,0.9
-bfu_lane,power_mw,55.8862
-bfu_lane,setup_slack_ns,0.020787
-bfu_lane,synth_cells,45798
+bfu_lane,placed_cells_without_spares,53041
+bfu_lane,power_mw,55.4688
+bfu_lane,setup_slack_ns,0.021745
+bfu_lane,synth_cells,45703
 bfu_lane,timed_endpoints,42386
-bfu_lane,wire_length_um,899717
+bfu_lane,wire_length_um,895957
+bfu_lane,workload_power_mw,23.4688
 bfu_lane_r12,bench_cycles,10376
 bfu_lane_r12,bench_cycles_per_result,4
 bfu_lane_r12,cell_area_um2,9182.54
