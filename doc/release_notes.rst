@@ -62,16 +62,21 @@ Sign-off state
 --------------
 
 Release 2.0 is not signed off. The lane passes every check of its sign-off
-but its cell goal, at 53,041 placed cells against 50,300 (run 97). The top
-meets its own cell goal with 29,138 cells against 29,400 and cuts its hold
-buffers from 6,036 to 2,271, but it misses setup by 7.1 ps on the path from
-``res_ready`` to a result FIFO entry's clock gate and port skew on four FIFO
-control registers (run 109). Across both levels the clock insertion delay is
-677.2 ps against 650 ps and the skew 133.2 ps against 120 ps. The hand-off's
-LEF views of both levels are identical to those of 1.3. ``signoff/pending``
-lists every miss with its cause, the README's targets table gives the
-figures, and ``runs/release_2_0.rst`` gives the runs. No clean-checkout
-``make signoff`` was run for 2.0 and no ``v2.0`` tag exists.
+but its cell goal, at 53,041 placed cells against 50,300 (run 112, SIGNOFF
+OPEN). The top passes every check of its own sign-off and meets its goals:
+setup +21.5 ps at SS, hold +7.9 ps at FF, 28,551 own cells against 29,400
+and 194.0 mW of workload power for the unit against 215 mW (run 115). Its
+verdict is OPEN only because the lane's run is. Across both levels the clock
+insertion delay is 621.4 ps and the skew 81.0 ps, and flat timing passes
+with +22.4 ps of setup and +7.9 ps of hold (run 115). The top holds 2,084
+hold buffers, against 6,036 at 1.3. The manifest's comparison found both
+LEF views of the run 108 hand-off identical to those of 1.3. Run 111 rebuilt
+the same lane layout, and the top's LEF view of commit 5592eb0 has the
+SHA-256 12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c,
+that of 1.0 and 1.1; it was not compared with 1.3's files again. ``signoff/pending`` lists the open item with its
+cause, the README's targets table gives the figures, and
+``runs/release_2_0.rst`` gives the runs. No clean-checkout ``make signoff``
+was run for 2.0 and no ``v2.0`` tag exists.
 
 Release 1.3
 ===========

@@ -1356,13 +1356,13 @@ tree, so the SRAM pins count in the insertion delay and skew exactly as the
 registers do, and ``make check-latency`` measures them across both levels.
 The earlier column 0 stations lower the insertion delay and widen the skew.
 
-The 2.0 top misses both limits. Its hub routes later than that of 1.3, and the
-check reads 677.2 ps of insertion delay and 133.2 ps of skew on the sign-off's
-netlists (run 109). The latest registers sit behind branch delay chains that
-the legalizer placed up to 106 um from their gates, where a chain stage takes
-80 ps in place of the 20 ps that it was sized for. Moving the chains beside
-their gates reached 645.3 ps in the flow (run 106), but the chains were sized
-where they had stood, so their branches came early and the ports' enable and
-hold paths failed. The remaining fix is to size each chain after it is
-legalized. It stands open in ``signoff/pending``.
+The hub's latest registers sat behind branch delay chains that the legalizer
+placed up to 106 um from their gates, where a chain stage took 40 to 80 ps in
+place of the 20 ps that it was sized for, and the first 2.0 top read 677.2 ps
+of insertion delay and 133.2 ps of skew (run 109). The clock tree stage now
+measures each chain where the legalizer put it and removes the slowest cells
+of every chained branch that ends later than the latest branch without a
+chain. The check then reads 621.4 ps of insertion delay, at a hub register,
+and 81.0 ps of skew across both levels, with every lane register and SRAM pin at 543.9 to
+604.6 ps (runs 113 and 114).
 

@@ -20,15 +20,15 @@ Release 2.0). Releases 1.0 to 1.3 are built and signed off from commit
 b44b408 with `make views` and `make signoff`, as run 73 did. Tags do not
 travel with every copy of the repository, so use the commit.
 
-**Status: not signed off.** The figures below come from commit 6013938
-(runs 96 to 109), whose flow rebuilds the run 96 layouts exactly (run 108).
-The lane passes every check of its sign-off but the cell goal (run 97). The
-top fails setup by 7.1 ps on the path from `res_ready` to a result FIFO entry's
-clock gate, and port skew on four FIFO control registers, and the project's
-clock check measures 677.2 ps of insertion delay against 650 ps and 133.2 ps of
-skew against 120 ps (runs 108, 109). Each miss stands in `signoff/pending`
-with its figure and cause. No clean-checkout `make signoff` was run for 2.0,
-and no `v2.0` tag was made.
+**Status: not signed off.** The figures below come from commit 5592eb0 (lane
+runs 111 and 112, top runs 113 to 115). The lane passes every check of its
+sign-off but the cell goal: 53,041 placed cells against 50,300 (run 112,
+SIGNOFF OPEN). The top passes every check of its own, with setup +21.5 ps,
+and meets its goals, but stays OPEN because the lane's run is OPEN (run 115).
+Across both levels the clock insertion delay is 621.4 ps and the skew 81.0 ps,
+and flat timing passes in both modes. The open items stand in
+`signoff/pending`. No clean-checkout `make signoff` was run for 2.0, and no
+`v2.0` tag was made.
 
 ## Targets and results
 
@@ -37,28 +37,28 @@ column is the 1.3 top (run 71) on the 1.2 lane (run 64).
 
 | Target | Limit or goal | 1.3 | 2.0 |
 |---|---|---|---|
-| Setup at SS, lane | 0 ps, goal +15 ps | +20.7 ps, run 64 | +21.7 ps (FF +78.9), run 97 |
-| Hold at FF, lane | 0 ps | +9.8 ps | +9.7 ps, run 97 |
-| Setup at SS, top | 0 ps, goal +15 ps | +5.4 ps, run 71 | **-7.1 ps**, run 109 |
-| Hold at FF, top | 0 ps | +9.0 ps | +8.4 ps, run 109 |
-| Flat timing across both levels | 0 ps, goal +15 ps | +5.2 / +9.0 ps | **-7.1** / +8.4 ps, check-flat-timing on run 109 |
-| Port skew at the top's port registers | at most 45 ps | passed | **64.6 ps** (`u_hub.u_result_fifo.count[1]`), run 109 |
+| Setup at SS, lane | 0 ps, goal +15 ps | +20.7 ps, run 64 | +21.7 ps (FF +78.9), run 112 |
+| Hold at FF, lane | 0 ps | +9.8 ps | +9.7 ps, run 112 |
+| Setup at SS, top | 0 ps, goal +15 ps | +5.4 ps, run 71 | +21.5 ps, run 115 |
+| Hold at FF, top | 0 ps | +9.0 ps | +7.9 ps, run 115 |
+| Flat timing across both levels | 0 ps, goal +15 ps | +5.2 / +9.0 ps | +22.4 / +7.9 ps, check-flat-timing on run 115 |
+| Port skew at the top's port registers | at most 45 ps | passed | passed, run 115 |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC | the same SDC |
-| Argument / result transport | at most 4 cycles | 4 / 3 stages | 4 / 3 stages, check-transport |
-| Clock insertion, corner port to any flop or SRAM | at most 650 ps | 623.9 ps | **677.2 ps**, check-latency on run 109 |
-| Skew across both levels | at most 120 ps | 83.0 ps | **133.2 ps**, check-latency on run 109 |
-| SLVT share | at most 35% | 17.44% | 19.56% of the unit, check-slvt on run 96 |
-| Static IR drop per rail | 1% lane, 2% top | lane 0.66%, top 1.48% | lane 0.58% (run 97), top in run 109 |
+| Argument / result transport | at most 4 cycles | 4 / 3 stages | 4 / 3 stages, check-transport on run 113 |
+| Clock insertion, corner port to any flop or SRAM | at most 650 ps | 623.9 ps | 621.4 ps, check-latency on run 115 |
+| Skew across both levels | at most 120 ps | 83.0 ps | 81.0 ps, check-latency on run 115 |
+| SLVT share | at most 35% | 17.44% | 19.60% of the unit, check-slvt on run 113 |
+| Static IR drop per rail | 1% lane, 2% top | lane 0.66%, top 1.48% | lane 0.58% (run 112), top 1.47% (run 115) |
 | Accuracy against the exact function | 1e-14 | 6.84e-15 | unchanged, model/error_sweep.py |
-| Throughput | at most 32/`LANES` cycles per result | 4.000 | 4.000, runs 97 and 109 |
-| Lane starting utilization | 62% | 61.9% | 61.8% on the frozen outline, run 96 |
-| Outline, lane | frozen 174.366 x 177.930 um | frozen | the same, run 96 |
-| Outline, top | frozen 813.132 x 369.090 um | frozen | the same, run 96 |
-| Workload power at TT without the fixed 2 mW per SRAM, lane | goal at most 26.0 mW | 23.89 mW | 23.47 mW, run 97 |
-| The same, unit | goal at most 215 mW | 197.9 mW | in run 109 |
-| Placed cells without taps, fill, decaps and spares, lane | goal at most 50,300 | 55,904 | **53,041**, run 97 |
-| The same, top's own | goal at most 29,400 | 32,712 | 29,138, run 96 |
-| Hold buffers, lane / top's own | none | 2,789 / 6,036 | 321 / 2,271, run 96 |
+| Throughput | at most 32/`LANES` cycles per result | 4.000 | 4.000, runs 112 and 115 |
+| Lane starting utilization | 62% | 61.9% | 61.8% on the frozen outline, run 111 |
+| Outline, lane | frozen 174.366 x 177.930 um | frozen | the same, run 111 |
+| Outline, top | frozen 813.132 x 369.090 um | frozen | the same, run 113 |
+| Workload power at TT without the fixed 2 mW per SRAM, lane | goal at most 26.0 mW | 23.89 mW | 23.47 mW, run 112 |
+| The same, unit | goal at most 215 mW | 197.9 mW | 194.0 mW, run 115 |
+| Placed cells without taps, fill, decaps and spares, lane | goal at most 50,300 | 55,904 | **53,041**, run 112 |
+| The same, top's own | goal at most 29,400 | 32,712 | 28,551, run 115 |
+| Hold buffers, lane / top's own | none | 2,789 / 6,036 | 321 / 2,084, runs 111 and 113 |
 
 Power and IR drop rest on a typical-only SRAM view and are estimates. The
 power goals take out the 2 mW for each SRAM that the limits add for the
@@ -75,28 +75,30 @@ Closed:
   `doc/design_review.rst`.
 - The 1.3 baseline of cells by kind and power by group (`runs/release_2_0.rst`,
   `make cell-kinds`, `make power-groups`).
-- The lane: every sign-off check passes but the cell goal (run 97), with
+- The lane: every sign-off check passes but the cell goal (run 112), with
   setup +21.7 ps, 23.47 mW and 321 hold buffers against 2,789.
+- The top: every check of its sign-off passes, with setup +21.5 ps, hold
+  +7.9 ps, 194.0 mW for the unit and 28,551 own cells against the goal of
+  29,400 (run 115). Its verdict is OPEN only through the lane's run.
+- Clock insertion delay 621.4 ps and skew 81.0 ps across both levels, and
+  flat timing +22.4 / +7.9 ps (`make check-latency`, `make check-flat-timing`
+  on run 115). The hub's branch chains are trimmed where the legalizer put
+  them (`runs/release_2_0.rst`, section Chains trimmed where they stand).
+- Every project check of `make -k checks` passes on the outputs of runs 112
+  and 115.
 - Scan chains ordered by clock gate, hold repair with delay cells, spare
   groups placed by the base flow before the clock tree, the collector merged
   by rows, and both outlines held frozen.
-- The top's own cells: 29,138 against the goal of 29,400 (run 96).
 - Equivalence of the routed lane and of the routed top with the RTL
-  (`make lane-equiv`, `make top-chain-equiv`).
+  (`make lane-equiv`, `make top-chain-equiv` on runs 111 and 113).
 
-Open (each in `signoff/pending`):
+Open (each in `signoff/pending`, or stated here):
 
-- The top's setup: -7.1 ps from `res_ready` to a result FIFO entry's clock
-  gate enable, and port skew of 64.6 ps on the FIFO's count and valid
-  registers.
-- Clock insertion delay 677.2 ps and skew 133.2 ps across both levels. The
-  hub's branch delay chains are legalized up to 106 um from their gates, and
-  the last fix tried (runs 99 to 107) moved the chains but left the branches
-  sized for far chains. The chains must be sized where they stand.
-- The lane's cell goal: 53,041 against 50,300, after four attempts.
-- The setup goals of +15 ps at the top and flat.
+- The lane's cell goal: 53,041 against 50,300, after four attempts (runs 75,
+  77, 78 and 89). The top's sign-off is OPEN through it (`levels`).
 - No clean-checkout `make signoff` of 2.0, no `v2.0` tag, and no release run
-  of the top. The lane's release run is recorded in `runs/release_2_0.rst`.
+  of the top. The lane's release run (run 110, on the layout that runs 111
+  and 112 rebuilt) is recorded in `runs/release_2_0.rst`.
 - The mutant bar at a release counts the design's own bench alone, which
   caught 25 of 30 at 1.3.
 
