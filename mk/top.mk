@@ -134,3 +134,13 @@ top-check: $(TOP_DIR)/3_3_detail_place.odb
 # Check constraints and taps before routing
 top-early: $(TOP_DIR)/3_3_detail_place.odb
 	signoff run signoff/bfu.toml --early $(TOP_DIR)/3_3_detail_place.def --out $(BUILD)/signoff-early-top
+
+# List the hub's clock branches by their latest register, on the clock tree stage's estimates and on routed wires
+.PHONY: top-branches
+top-branches: $(TOP_DIR)/4_1_clock_tree.odb $(TOP_DIR)/5_3_route_repair.odb
+	$(TOP_ENV) TOP_INPUT=$(abspath $(TOP_DIR))/4_1_clock_tree.odb BRANCH_WIRES=estimated BRANCH_ROWS=40 \
+		$(call layout_step,$(TOP_FLOW)/branch_report.tcl) > $(TOP_DIR)/logs/branches_4_1.log 2>&1
+	$(TOP_ENV) TOP_INPUT=$(abspath $(TOP_DIR))/5_3_route_repair.odb BRANCH_WIRES=extracted BRANCH_ROWS=40 \
+		$(call layout_step,$(TOP_FLOW)/branch_report.tcl) > $(TOP_DIR)/logs/branches_5_3.log 2>&1
+	grep "^branches\|^BR" $(TOP_DIR)/logs/branches_4_1.log | head -6
+	grep "^branches\|^BR" $(TOP_DIR)/logs/branches_5_3.log | head -6
