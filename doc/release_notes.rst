@@ -75,8 +75,10 @@ the same lane layout, and the top's LEF view of commit 5592eb0 has the
 SHA-256 12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c,
 that of 1.0 and 1.1; it was not compared with 1.3's files again. ``signoff/pending`` lists the open item with its
 cause, the README's targets table gives the figures, and
-``runs/release_2_0.rst`` gives the runs. No clean-checkout ``make signoff``
-was run for 2.0 and no ``v2.0`` tag exists.
+``runs/release_2_0.rst`` gives the runs. The top's release run (run 116)
+failed the mutant bar, 25 of 30 mutants caught by the design's own bench
+against 85%, as at 1.3, and ``levels`` through the lane's open run. No
+clean-checkout ``make signoff`` was run for 2.0 and no ``v2.0`` tag exists.
 
 Release 1.3
 ===========

@@ -189,6 +189,16 @@ lane) are the lane's largest added class. Run 75 shows that about 4,300 of
 them mend slew and capacitance on the netlist's wide fan-outs (880 slew and
 251 capacitance misses after placement), whichever step inserts them.
 
+A session on the lane of run 111 traced each of the setup repair's 5,409
+buffers and inverters (the ``rebuffer`` cells; the other 2,299 are rebuilt
+gates) back to the first driver that the repair did not add. 485 of them
+stand on the tree of ``scan_en``'s port buffer, which the repair builds with
+small cells (``INVx1`` to ``BUFx5``) to the scan flops' enable pins. The
+other 4,924 spread over 1,995 drivers, at most 43 on any one (an ``OR5x1``
+of the synthesized logic). No single net holds the 2,741 cells that the goal
+asks for, so the goal stays open with its best figure. A scan enable tree of
+larger cells would save some of the 485 and was not tried.
+
 Run 79 placed the spare groups at detailed placement and signed off as run
 80 at +8.9 ps of setup, on the link input ports, which repair had aimed at
 +10 ps. Run 88 aims at +20 ps. The floorplan had meanwhile derived the lane's
@@ -287,10 +297,12 @@ Chains trimmed where they stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 111 rebuilt both levels from commit 4dfe911 on a new machine with eight
-threads, to the same final DEFs as run 96 (top a08050730cc27ffc...). A
-session on its route repair database lists the hub's branches by their
-latest register on extracted wires. The latest three were one-cell chains
-whose cell stood far from its gate::
+threads, to the same final DEFs as run 96 (top a08050730cc27ffc...).
+``make top-branches`` (``flow/top/branch_report.tcl``) lists the hub's
+branches by their latest register, with each chain cell's distance from its
+load and its stage. On the route repair database of run 111, on extracted
+wires, the latest three were one-cell chains whose cell stood far from its
+gate::
 
     BR  678.7 mean  678.4 start  513.0 sinks    4 chain 1 u_hub.u_result_fifo.u_control_gate.u_cell 106um/57ps
     BR  674.3 mean  673.1 start  513.0 sinks   98 chain 1 u_hub.u_result_fifo.g_entry\[3\].u_entry_gate.u_cell_region_3 78um/56ps
@@ -335,6 +347,14 @@ The insertion delay, skew and flat figures are ``make check-latency`` and
     clock latency: earliest 540.4 ps at u_hub.u_result_fifo.res_valid$_SDFF_PP0_/CLK
     CLOCK LATENCY PASS: insertion 621.4 ps (limit 650), skew 81.0 ps (limit 120)
     FLAT TIMING PASS: worst setup 22.4 ps, worst hold 7.9 ps
+
+On run 113 the same listing puts a branch without a chain first, and the
+far cells that remain stand on branches that are no longer the latest::
+
+    branches: extracted wires of 5_3_route_repair.odb
+    BR  616.8 mean  614.1 start  483.6 sinks   13 chain 0 u_hub.u_registers.u_switch_gate.u_cell
+    BR  613.8 mean  613.8 start  498.9 sinks    1 chain 4 u_hub.u_control.hold_q\[4\]$_DFF_P_ 16um/29ps 17um/27ps 32um/25ps 33um/31ps
+    BR  609.6 mean  609.6 start  501.1 sinks    1 chain 1 u_hub.g_link\[0\].u_dispatch_station.u_valid_gate.u_cell 67um/52ps
 
 Trimming only removes cells, so a branch whose far chain is cut comes
 early rather than late. The earliest hub register (540.4 ps) is 3.5 ps
@@ -437,10 +457,33 @@ setup +22.4 ps and hold +7.9 ps, reset X, and scan shift over 40 chains.
 run 111 and the routed top of run 113 equal to the RTL, with ``scan_en`` held
 at 0 and the spare groups left out of both netlists of the top.
 
-What was not run or stays unchecked: no clean-checkout ``make signoff`` and
-no ``signoff run --release`` of the top in this release; the lane's release
-run (run 110) reported FAIL on its cell goal alone, before that goal was
-listed in ``signoff/pending``, on the same lane layout. The SRAM has a typical
+Release runs: the lane's (run 110) reported FAIL on its cell goal alone,
+before that goal was listed in ``signoff/pending``, on the layout that run 111
+rebuilt. The top's (run 116, ``signoff run signoff/bfu.toml --release`` on
+run 113's layout) failed the release's mutant bar, 25 of 30 mutants caught
+by the design's own bench (83.3% against 85%), as at 1.0 and 1.3, and
+failed ``levels`` through the lane's open run; every other check passed. Its survivors are a
+rounding flag of the third range step stuck at 1, a constant bit of operand
+c's scaling for exponents of 1 or less, a capture station's reset term of a
+dispatch station's valid enable, a lane clock gate's enable stuck at 1, a
+context entry bit of operand c stuck at 0, and a status gate's hold term.
+The vectors reach neither operand c's tiny exponents nor that context bit,
+so new vector cases are the next step; no test was added in this release.
+At a release a pending row does not hold, so the lane's open run fails the
+top's ``levels``::
+
+    FAIL  mutants      1 of 2 items passed, 1017 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL bfu (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+
+A CI dry run of commit 65571ca on a clean clone with an empty ``HOME``
+passed 24 of 24 steps in 23 minutes, and its flow rebuilt both final DEFs to
+the SHA-256 of runs 111 and 113 (lane f0636de3a7f22df0..., top
+432457f7ad6183e1...).
+
+What was not run or stays unchecked: no clean-checkout ``make signoff`` of
+2.0, and no ``v2.0`` tag. The SRAM has a typical
 view only, so its timing at SS and FF, its power and its contents' DRC and
 LVS rest on estimates, as at 1.3.
 

@@ -115,3 +115,4 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 113,bfu,5592eb0,final,16.3,0.0,11.2,n/a,0,n/a,28551,release_2_0.rst
 114,bfu,5592eb0,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
 115,bfu,5592eb0,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
+116,bfu,65571ca,release,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst

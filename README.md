@@ -21,7 +21,7 @@ b44b408 with `make views` and `make signoff`, as run 73 did. Tags do not
 travel with every copy of the repository, so use the commit.
 
 **Status: not signed off.** The figures below come from commit 5592eb0 (lane
-runs 111 and 112, top runs 113 to 115). The lane passes every check of its
+runs 111 and 112, top runs 113 to 116). The lane passes every check of its
 sign-off but the cell goal: 53,041 placed cells against 50,300 (run 112,
 SIGNOFF OPEN). The top passes every check of its own, with setup +21.5 ps,
 and meets its goals, but stays OPEN because the lane's run is OPEN (run 115).
@@ -96,11 +96,12 @@ Open (each in `signoff/pending`, or stated here):
 
 - The lane's cell goal: 53,041 against 50,300, after four attempts (runs 75,
   77, 78 and 89). The top's sign-off is OPEN through it (`levels`).
-- No clean-checkout `make signoff` of 2.0, no `v2.0` tag, and no release run
-  of the top. The lane's release run (run 110, on the layout that runs 111
-  and 112 rebuilt) is recorded in `runs/release_2_0.rst`.
-- The mutant bar at a release counts the design's own bench alone, which
-  caught 25 of 30 at 1.3.
+- No clean-checkout `make signoff` of 2.0 and no `v2.0` tag.
+- The release runs: the lane's (run 110) fails on its cell goal alone, and
+  the top's (run 116) on the mutant bar, where the design's own bench
+  catches 25 of 30 mutants against 85% as at 1.3, and on `levels` through
+  the lane. Two survivors need vector cases that reach operand c's tiny
+  exponents and one context entry bit (`runs/release_2_0.rst`).
 
 Known limits, which hold whatever the sign-off state:
 
