@@ -87,3 +87,49 @@ bench-extra-bad:
 	fi; \
 	echo "bench extra bad: $$wrong of $(words $(BENCH_EXTRA_TESTS) hub workload) runs went the wrong way"; \
 	test $$wrong -eq 0
+
+# Operand selection check: the design's bench runs, each with a monitor bound into every lane's scheduler
+# that fails an edge at which more than one context matches the plan slot (tests/monitors/bfu_select_check.sv)
+SELECT_CHECK_DIR := $(BUILD)/select_check
+SELECT_CHECK_TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SELECT_CHECK_MONITOR := tests/monitors/bfu_select_check.sv
+
+.PHONY: select-check select-check-bad
+
+# $(call select_check_list,OUT,SCHEDULER): the bench's file list with the monitor, SCHEDULER in place of the lane's
+define select_check_list
+	$(call bench_extra_list,$(1),tb/bench.f,rtl/bfu_hub_registers.sv)
+	sed -i 's#^$(CURDIR)/rtl/bfu_lane_scheduler.sv$$#$(abspath $(2))#' $(1)
+	echo $(abspath $(SELECT_CHECK_MONITOR)) >> $(1)
+endef
+
+select-check:
+	@mkdir -p $(SELECT_CHECK_DIR)
+	$(call select_check_list,$(SELECT_CHECK_DIR)/bench.f,rtl/bfu_lane_scheduler.sv)
+	@failed=0; \
+	for test in $(SELECT_CHECK_TESTS); do \
+		log=$(SELECT_CHECK_DIR)/$$test.log; \
+		if $(call bench_extra_run,$(SELECT_CHECK_DIR)/bench.f,bfu_tb,+test=$$test,$$log,BENCH PASS) && \
+				grep -qx "SELECT CHECK PASS" $$log; then \
+			echo "select check: $$test pass, `grep -m1 'edges with one' $$log | cut -d: -f2`"; \
+		else \
+			echo "select check: $$test FAIL, log $$log"; grep -m3 "select check\|BENCH FAIL\|%Error" $$log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "select check: $$failed of $(words $(SELECT_CHECK_TESTS)) runs failed"; \
+	test $$failed -eq 0
+
+# The same monitor on a scheduler whose plan ignores the contexts' frames, which must fail it
+select-check-bad:
+	@mkdir -p $(SELECT_CHECK_DIR)/bad
+	sed 's/ & (context_frame\[n\] == slot_frame)//' rtl/bfu_lane_scheduler.sv > $(SELECT_CHECK_DIR)/bad/bfu_lane_scheduler.sv
+	! cmp -s rtl/bfu_lane_scheduler.sv $(SELECT_CHECK_DIR)/bad/bfu_lane_scheduler.sv
+	$(call select_check_list,$(SELECT_CHECK_DIR)/bad/bench.f,$(SELECT_CHECK_DIR)/bad/bfu_lane_scheduler.sv)
+	@log=$(SELECT_CHECK_DIR)/bad/workload.log; \
+	$(call sim_run,$(SELECT_CHECK_DIR)/bad/bench.f,bfu_tb,$(BENCH_EXTRA_SEED)) +test=workload > $$log 2>&1; \
+	if grep -m1 "selects more than one context" $$log && grep -qx "SELECT CHECK FAIL" $$log; then \
+		echo "select check bad: fails as it must"; \
+	else \
+		echo "select check bad: the monitor missed the frame-blind plan, log $$log"; exit 1; \
+	fi

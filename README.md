@@ -120,7 +120,10 @@ and reports each step's outcome with its log in `build/ci/`:
   design, bench, mutant and coverage groups of the top, and the extra benches
   (`make bench-extra`, with `make bench-extra-bad` to show that they fail on
   the 1.1 register file).
-- The same groups of the lane.
+- The same groups of the lane, and a monitor of the lane's operand
+  selection on every run of the design's bench (`make select-check`, with
+  `make select-check-bad` to show that it fails on a plan that ignores the
+  contexts' frames).
 - The lane's flow through routing and GDS with its gate on slack and router
   markers, the top's flow through routing with its gate, the early sign-off
   checks and floorplan checks of both levels, the SLVT, transport and reset
