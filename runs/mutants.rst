@@ -270,3 +270,60 @@ unmutated bench passes all nine runs, with 4.000 cycles per result. The
 command's prover did not decide either mutant on a design of this size, so
 both stay survivors and the release bar of 26 stays missed by one at both
 levels.
+
+Top draw of release 2.0
+-----------------------
+
+The top's sign-off of run 115 catches 27 of 30 mutants over all modules and
+19 of 20 in control logic, with the gate checker's extra bench; the
+design's own bench alone, which binds at a release, catches 25 of 30
+(83.3% against 85%) and 17 of 20 (85%). The release run 116 gives the same
+draw and the same count. The five survivors of the design's own bench are:
+
+=====  ==================================================  =========================================
+Draw   Mutant                                              Analysis
+=====  ==================================================  =========================================
+1      ``low_zero_q`` stuck at 1 in the third range        "Top mutants 1 and 4" above: the same
+       step's tie flag, lane 0                             line, and no output changes
+4      bit 55 of operand c's flush constant for an         "Top mutants 1 and 4" above: reached only
+       exponent field of 1 or below, lane 2                for T above 2^1021, where e^-T is +0
+11     a capture station's reset term stuck at 1 in        gate checker: caught (reloads the zero
+       dispatch station 6's valid enable                   that the station holds)
+15     lane 1's range select gate enable stuck at 1        gate checker: caught (recomputes from a
+                                                           frozen input register)
+27     bit 17 of the accumulated entry, pin A of one       below: no output changes while at most
+       of the OR terms of operand c's entry read, stuck    one context matches the plan slot
+       at 0, lane 4
+=====  ==================================================  =========================================
+
+Mutant 27 sits on pin A of one of the ORs that ``entry_value`` is built
+from: the OR of the entries that earlier pairs of context and entry number
+selected. The entry number decodes to one entry, so pin A is 0 whenever the
+mutated term's own pair is selected, unless a second context matches the
+plan slot in the same cycle; when the pair is not selected, the term's
+output is not taken. The mutant can change an operand only if
+``plan_match`` has two bits set. Each context takes one evaluation, counts
+the frames since it was allocated, and retires before that count wraps at
+eight, and a lane allocates at most one context a frame, because the hub
+starts evaluations only in their time slots; so no two active contexts share
+a frame number, and the plan slot names one frame.
+
+``make select-check`` binds a monitor of that property into every lane's
+scheduler and runs all twelve runs of the design's bench with it. None of
+the twelve fails, and each run selects one context on 1,200 (``min_reset``)
+to 97,530 (``directed``) edges, with no edge of two. ``make
+select-check-bad`` runs the monitor on a scheduler whose plan ignores the
+frames, and it fails there, first in lane 1 at 3,738 ns with plan match
+``000011``. A scratch copy of the RTL that clears bit 17 of the accumulated
+value in every OR term of every operand read of every lane passed all twelve
+runs of the simulator on the design's bench. The same copy with bit 17
+cleared in the entry words themselves, pin B of the same ORs, failed the
+workload run (result 1, F0 ``3fcd59bc426b3eb9`` against
+``3fcd59bc427aceaa``) and the directed run, so the bench sees that bit of an
+operand.
+
+The design's own bench cannot catch any of the five: mutants 1, 4 and 27
+change no output under any legal input sequence, and 11 and 15 change only
+when a clock gate opens, which the gate checker of an extra bench sees. At a
+release only the design's own bench counts, so the top's release bar of 85%
+stays missed at 25 of 30. The design and the draw stay as they are.

@@ -467,8 +467,11 @@ rounding flag of the third range step stuck at 1, a constant bit of operand
 c's scaling for exponents of 1 or less, a capture station's reset term of a
 dispatch station's valid enable, a lane clock gate's enable stuck at 1, a
 context entry bit of operand c stuck at 0, and a status gate's hold term.
-The vectors reach neither operand c's tiny exponents nor that context bit,
-so new vector cases are the next step; no test was added in this release.
+None of them changes an output that the design's own bench can see: the
+first, second and fifth change no output under any legal input sequence,
+and the third, fourth and sixth (a control mutant; that bar passes at 17 of
+20) only open a clock gate, which the gate checker of an extra bench catches (``runs/mutants.rst``, "Top draw of release 2.0",
+with ``make select-check`` for the fifth).
 At a release a pending row does not hold, so the lane's open run fails the
 top's ``levels``::
 

@@ -100,8 +100,10 @@ Open (each in `signoff/pending`, or stated here):
 - The release runs: the lane's (run 110) fails on its cell goal alone, and
   the top's (run 116) on the mutant bar, where the design's own bench
   catches 25 of 30 mutants against 85% as at 1.3, and on `levels` through
-  the lane. Two survivors need vector cases that reach operand c's tiny
-  exponents and one context entry bit (`runs/release_2_0.rst`).
+  the lane. None of the five survivors changes an output that the design's
+  own bench can see: three change no output under any legal input, and two
+  only open a clock gate, which the gate checker of an extra bench catches
+  (`runs/mutants.rst`, "Top draw of release 2.0").
 
 Known limits, which hold whatever the sign-off state:
 
