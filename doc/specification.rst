@@ -1179,7 +1179,11 @@ arithmetic, and the lane alone from random register states (``make unit``).
 The RTL assertions are the lane's start spacing, the two checks
 on staged context entries, the spacing of a lane's result beats, the capture
 station's check of each half, the FIFO's overflow and the single valid
-capture station.
+capture station. A monitor outside the RTL (``make select-check``) runs
+every run of the design's own bench and fails an edge at which more than one
+of a lane's contexts matches the plan slot, since the operand stage reads
+the OR of the selected contexts' entries; ``make select-check-bad`` shows it
+failing on a plan that ignores the contexts' frames.
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, timing in both modes at the
