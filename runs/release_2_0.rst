@@ -199,6 +199,20 @@ of the synthesized logic). No single net holds the 2,741 cells that the goal
 asks for, so the goal stays open with its best figure. A scan enable tree of
 larger cells would save some of the 485 and was not tried.
 
+The synthesized netlist holds another class that layout does not add.
+``scripts/register_inverters.py`` counts the inverters of the lane's
+synthesized netlist (``build/bfu_lane/synth.v`` of run 111, 45,719 cells) by
+what they join. The kit's scan flops have only an inverted output, and
+synthesis keeps every register's polarity, which the equivalence proofs
+need, so 3,351 of its 6,064 inverters have a register at one end: 1,366 from
+a register to logic, 743 from logic to a register, 712 between two
+registers, 294 from a register to an output port (``res_data`` and
+``res_valid``) and 236 to both. The 712 stand mostly in the range select's
+64-bit delay registers (``t_2`` to ``t_4``, ``step_q`` to ``step_4``, 64 each
+stage). Storing alternate stages inverted in the RTL would take out up to
+about 1,000 of them, short of the 2,741 that the goal asks for, and is not
+done in this release.
+
 Run 79 placed the spare groups at detailed placement and signed off as run
 80 at +8.9 ps of setup, on the link input ports, which repair had aimed at
 +10 ps. Run 88 aims at +20 ps. The floorplan had meanwhile derived the lane's
