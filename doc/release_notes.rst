@@ -41,6 +41,10 @@ What changed
   four ``count_clear`` runs are in the top's extra bench, ``make
   bench-extra`` runs them with the hub's own bench, and ``make
   bench-extra-bad`` shows that they fail on the register file of 1.1.
+* ``make select-check`` runs every run of the design's own bench with a
+  monitor that fails an edge at which two of a lane's contexts match the
+  plan slot, and ``make select-check-bad`` shows it failing on a plan that
+  ignores the contexts' frames.
 * The configurations, ``eco/`` patches and make targets of releases 1.1 to
   1.3 are gone, and ``make views`` writes the hand-off views into
   ``build/handoff/`` alone.
@@ -61,24 +65,35 @@ that commit.
 Sign-off state
 --------------
 
-Release 2.0 is not signed off. The lane passes every check of its sign-off
-but its cell goal, at 53,041 placed cells against 50,300 (run 112, SIGNOFF
-OPEN). The top passes every check of its own sign-off and meets its goals:
-setup +21.5 ps at SS, hold +7.9 ps at FF, 28,551 own cells against 29,400
-and 194.0 mW of workload power for the unit against 215 mW (run 115). Its
-verdict is OPEN only because the lane's run is. Across both levels the clock
-insertion delay is 621.4 ps and the skew 81.0 ps, and flat timing passes
-with +22.4 ps of setup and +7.9 ps of hold (run 115). The top holds 2,084
-hold buffers, against 6,036 at 1.3. The manifest's comparison found both
-LEF views of the run 108 hand-off identical to those of 1.3. Run 111 rebuilt
-the same lane layout, and the top's LEF view of commit 5592eb0 has the
-SHA-256 12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c,
-that of 1.0 and 1.1; it was not compared with 1.3's files again. ``signoff/pending`` lists the open item with its
-cause, the README's targets table gives the figures, and
-``runs/release_2_0.rst`` gives the runs. The top's release run (run 116)
-failed the mutant bar, 25 of 30 mutants caught by the design's own bench
-against 85%, as at 1.3, and ``levels`` through the lane's open run. No
-clean-checkout ``make signoff`` was run for 2.0 and no ``v2.0`` tag exists.
+Release 2.0 is not signed off: both levels end SIGNOFF OPEN, on the items
+of ``signoff/pending``. Tag ``v2.0`` marks commit b9f8a63, where run 117,
+``make signoff`` from a clean checkout, ran to its end with exit status 0
+and rebuilt the final DEFs of runs 111 and 113. The lane passes every check
+of its sign-off but its cell goal, at 53,041 placed cells against 50,300
+(runs 112 and 117, SIGNOFF OPEN). The top passes every check of its own
+sign-off and meets its goals: setup +21.5 ps at SS, hold +7.9 ps at FF,
+28,551 own cells against 29,400 and 194.0 mW of workload power for the unit
+against 215 mW (runs 115 and 117). Its verdict is OPEN only because the
+lane's run is. Across both levels the clock insertion delay is 621.4 ps and
+the skew 81.0 ps, and flat timing passes with +22.4 ps of setup and +7.9 ps
+of hold. The top holds 2,084 hold buffers, against 6,036 at 1.3.
+
+The top's LEF abstract of run 117 has the SHA-256
+12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c, that of
+1.0 and 1.1, which the 1.2 and 1.3 manifests found unchanged, so its pins
+and pin order are those of 1.3; the manifest's own comparison with 1.3's
+files was made on the run 108 hand-off, which found both LEF views
+identical. ``signoff/pending`` lists the open item with its cause, the
+README's targets table gives the figures, and ``runs/release_2_0.rst`` gives
+the runs.
+
+The release runs fail. The lane's (run 110) fails on its cell goal. The
+top's (run 116) fails the mutant bar, 25 of 30 mutants caught by the
+design's own bench against 85%, as at 1.3, and ``levels`` through the lane.
+None of the top's five survivors changes an output that the design's own
+bench can see (``runs/mutants.rst``, "Top draw of release 2.0"), so no test
+that the design's own bench may hold can raise that figure while the draw
+stays as it is.
 
 Release 1.3
 ===========

@@ -444,6 +444,8 @@ Run    Level         Verdict
 114    Top           SIGNOFF FAIL: every check passed, but four rows of
                      ``signoff/pending`` had nothing left to fail; removed
 115    Top           SIGNOFF OPEN, 28 passed, open: levels (the lane's run is OPEN)
+117    Lane and top  clean checkout of b9f8a63: SIGNOFF OPEN at both levels, 28 and 29
+                     passed, open on the same items (below)
 =====  ============  ===================================================================
 
 ::
@@ -476,15 +478,16 @@ before that goal was listed in ``signoff/pending``, on the layout that run 111
 rebuilt. The top's (run 116, ``signoff run signoff/bfu.toml --release`` on
 run 113's layout) failed the release's mutant bar, 25 of 30 mutants caught
 by the design's own bench (83.3% against 85%), as at 1.0 and 1.3, and
-failed ``levels`` through the lane's open run; every other check passed. Its survivors are a
-rounding flag of the third range step stuck at 1, a constant bit of operand
-c's scaling for exponents of 1 or less, a capture station's reset term of a
-dispatch station's valid enable, a lane clock gate's enable stuck at 1, a
-context entry bit of operand c stuck at 0, and a status gate's hold term.
-None of them changes an output that the design's own bench can see: the
-first, second and fifth change no output under any legal input sequence,
-and the third, fourth and sixth (a control mutant; that bar passes at 17 of
-20) only open a clock gate, which the gate checker of an extra bench catches (``runs/mutants.rst``, "Top draw of release 2.0",
+failed ``levels`` through the lane's open run; every other check passed.
+Its survivors are a rounding flag of the third range step stuck at 1, a
+constant bit of operand c's scaling for exponents of 1 or less, a capture
+station's reset term of a dispatch station's valid enable, a lane clock
+gate's enable stuck at 1, a context entry bit of operand c stuck at 0, and a
+status gate's hold term. None of them changes an output that the design's
+own bench can see: the first, second and fifth change no output under any
+legal input sequence, and the third, fourth and sixth (a control mutant;
+that bar passes at 17 of 20) only open a clock gate, which the gate checker
+of an extra bench catches (``runs/mutants.rst``, "Top draw of release 2.0",
 with ``make select-check`` for the fifth).
 At a release a pending row does not hold, so the lane's open run fails the
 top's ``levels``::
@@ -499,9 +502,43 @@ passed 24 of 24 steps in 23 minutes, and its flow rebuilt both final DEFs to
 the SHA-256 of runs 111 and 113 (lane f0636de3a7f22df0..., top
 432457f7ad6183e1...).
 
-What was not run or stays unchecked: no clean-checkout ``make signoff`` of
-2.0, and no ``v2.0`` tag. The SRAM has a typical
-view only, so its timing at SS and FF, its power and its contents' DRC and
-LVS rest on estimates, as at 1.3.
+Clean-checkout sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 117 is ``make signoff`` from a clean checkout of commit b9f8a63, with
+``build/`` empty, in a folder beside the project's, so that the lock group
+compared the locked files (runs 112 and 115 ran in the working folder, whose
+lock also compared). It started at 01:40 UTC and ended at 04:10 UTC with exit
+status 0. At eight threads the lane's flow and views took 6 minutes and the
+top's flow 8, and the hand-off views were written 16 minutes in. At ``-j 12``
+the lane's sign-off took 57 minutes and the top's 71, nearly all of it in
+``drc`` (4,239 s, beside the other groups). ``make -k checks`` took the last
+6 minutes. Its final DEFs have the SHA-256 of runs 111 and 113 (lane
+f0636de3a7f22df0..., top 432457f7ad6183e1...), so the release runs 110 and
+116 judged the same layouts. The verdicts are::
+
+    SIGNOFF OPEN bfu_lane (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bfu (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Each level passed one check more than runs 112 and 115: ``record``, which
+compared every figure with ``runs/signoff.csv`` and found them equal. The lane
+stays open on its cell goal alone (53,041 against 50,300) and the top on
+``levels`` alone, through the lane. Every project check of ``make -k
+checks`` passed with the figures of run 115: SLVT 19.60%, transport 4 and 3
+stages, insertion 621.4 ps and skew 81.0 ps, flat setup +22.4 ps and hold
++7.9 ps, IR drop 2.045% over both levels, reset X, and scan shift over 40
+chains (85,240 flops, 276 spare flops outside them). The hand-off manifest
+has the SHA-256 861e4ad646c01f3bf74d1deb7f369dee2ee1fa0f885007b71b9cc5e9b2505147,
+and the top's LEF abstract the SHA-256
+12d99761958f44000d2a8b9615a2970f85456f8fd7373664d5a6618cbbcd7c0c. That is
+the abstract of 1.0 and 1.1 (``runs/top_eco1.rst``), which the 1.2 and 1.3
+manifests found unchanged, so the top's pins and pin order equal 1.3's. The
+manifest of this run makes no comparison of its own, because 1.3's files are
+built only at b44b408. Commit b9f8a63 is tagged ``v2.0``.
+
+What was not run or stays unchecked: the release runs were not repeated on
+run 117's outputs, since its layouts equal those of runs 110 and 116. The
+SRAM has a typical view only, so its timing at SS and FF, its power and its
+contents' DRC and LVS rest on estimates, as at 1.3.
 
 The routed top is pictured in ``doc/images/bfu_routed.png`` (run 113).

@@ -116,3 +116,5 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 114,bfu,5592eb0,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
 115,bfu,5592eb0,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
 116,bfu,65571ca,release,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
+117,bfu_lane,b9f8a63,signoff,21.7,0.0,9.7,n/a,0,8947,53326,release_2_0.rst
+117,bfu,b9f8a63,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst

@@ -20,15 +20,18 @@ Release 2.0). Releases 1.0 to 1.3 are built and signed off from commit
 b44b408 with `make views` and `make signoff`, as run 73 did. Tags do not
 travel with every copy of the repository, so use the commit.
 
-**Status: not signed off.** The figures below come from commit 5592eb0 (lane
-runs 111 and 112, top runs 113 to 116). The lane passes every check of its
-sign-off but the cell goal: 53,041 placed cells against 50,300 (run 112,
-SIGNOFF OPEN). The top passes every check of its own, with setup +21.5 ps,
-and meets its goals, but stays OPEN because the lane's run is OPEN (run 115).
-Across both levels the clock insertion delay is 621.4 ps and the skew 81.0 ps,
-and flat timing passes in both modes. The open items stand in
-`signoff/pending`. No clean-checkout `make signoff` was run for 2.0, and no
-`v2.0` tag was made.
+**Status: not signed off (SIGNOFF OPEN at both levels).** Tag `v2.0` marks
+commit b9f8a63, where run 117, `make signoff` from a clean checkout, ran to
+its end with exit status 0. The figures below come from the layouts of commit
+5592eb0 (lane runs 111 and 112, top runs 113 to 116), which run 117 rebuilt
+at b9f8a63 to the same final DEFs and judged with the same figures. The lane
+passes every check of its sign-off but the cell goal: 53,041 placed cells
+against 50,300 (SIGNOFF OPEN). The top passes every check of its own, with
+setup +21.5 ps, and meets its goals, but stays OPEN because the lane's run is
+OPEN. Across both levels the clock insertion delay is 621.4 ps and the skew
+81.0 ps, and flat timing passes in both modes. The open items stand in
+`signoff/pending`; the release runs fail (below). Commits after b9f8a63
+change only records.
 
 ## Targets and results
 
@@ -85,7 +88,10 @@ Closed:
   on run 115). The hub's branch chains are trimmed where the legalizer put
   them (`runs/release_2_0.rst`, section Chains trimmed where they stand).
 - Every project check of `make -k checks` passes on the outputs of runs 112
-  and 115.
+  and 115, and again in run 117.
+- Run 117: `make signoff` from a clean checkout of b9f8a63 ran to its end
+  (2.5 hours, exit status 0), with SIGNOFF OPEN at both levels on the open
+  items below and every project check passed; tagged `v2.0`.
 - Scan chains ordered by clock gate, hold repair with delay cells, spare
   groups placed by the base flow before the clock tree, the collector merged
   by rows, and both outlines held frozen.
@@ -95,8 +101,11 @@ Closed:
 Open (each in `signoff/pending`, or stated here):
 
 - The lane's cell goal: 53,041 against 50,300, after four attempts (runs 75,
-  77, 78 and 89). The top's sign-off is OPEN through it (`levels`).
-- No clean-checkout `make signoff` of 2.0 and no `v2.0` tag.
+  77, 78 and 89). The top's sign-off is OPEN through it (`levels`). Of the
+  synthesized lane's 6,064 inverters, 3,351 stand at a register, because the
+  kit's scan flops have only an inverted output
+  (`scripts/register_inverters.py`); storing alternate delay stages inverted
+  would take out at most about 1,000, and was not tried.
 - The release runs: the lane's (run 110) fails on its cell goal alone, and
   the top's (run 116) on the mutant bar, where the design's own bench
   catches 25 of 30 mutants against 85% as at 1.3, and on `levels` through
