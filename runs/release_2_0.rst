@@ -502,6 +502,10 @@ passed 24 of 24 steps in 23 minutes, and its flow rebuilt both final DEFs to
 the SHA-256 of runs 111 and 113 (lane f0636de3a7f22df0..., top
 432457f7ad6183e1...).
 
+A CI dry run of commit b9f8a63, which adds ``select-check`` and
+``select-check-bad`` to the lane's stream, passed 26 of 26 steps in 27
+minutes (1,670 s), beside the end of run 117.
+
 Clean-checkout sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
