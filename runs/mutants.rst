@@ -327,3 +327,9 @@ change no output under any legal input sequence, and 11 and 15 change only
 when a clock gate opens, which the gate checker of an extra bench sees. At a
 release only the design's own bench counts, so the top's release bar of 85%
 stays missed at 25 of 30. The design and the draw stay as they are.
+
+A trial of the top's mutant group with ``patience = 10`` in a scratch copy of
+the configuration (``signoff run signoff/bfu.toml --only mutants``, eight
+cores, 612 s) gave the same survivors: the prover still ran each mutant under
+a limit of 20 s of CPU time and noted that the design is too large for it. The
+setting was not kept.
