@@ -167,15 +167,18 @@ module bfu_hub #(
   // Start checking after the first reset, since a random start state breaks every invariant
   bit checking = 1'b0;
 
+  // A scan shift loads every register, so stop checking while scan_en is high, until the reset that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset) begin
       checking <= 1'b1;
     end
   end
 
   // Check that results never meet in the collector
   always_ff @(posedge clk) begin
-    if (checking && !reset) begin
+    if (checking && !scan_en && !reset) begin
       assert ($onehot0(capture_valid))
         else $error("more than one capture station is valid");
       assert (!(register_read && (capture_valid != '0)))

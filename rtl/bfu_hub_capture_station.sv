@@ -82,8 +82,11 @@ module bfu_hub_capture_station (
   bit checking = 1'b0;
   logic [293:0] offered;
 
+  // A scan shift loads every register, so stop checking while scan_en is high, until the reset that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset) begin
       checking <= 1'b1;
     end
   end
@@ -95,11 +98,11 @@ module bfu_hub_capture_station (
   end
 
   always_ff @(posedge clk) begin
-    if (checking && seen && !hold && !reset) begin
+    if (checking && !scan_en && seen && !hold && !reset) begin
       assert (link_res_data == offered)
         else $error("a lane result's low half changed before its capture station loaded it");
     end
-    if (checking && valid && !hold && !reset) begin
+    if (checking && !scan_en && valid && !hold && !reset) begin
       assert (link_res_data == high)
         else $error("a lane result's high half was not steady on the link when its capture station loaded it");
     end

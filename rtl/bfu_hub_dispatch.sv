@@ -104,15 +104,18 @@ module bfu_hub_dispatch #(
   // Start checking after the first reset, since a random start state breaks every invariant
   bit checking = 1'b0;
 
+  // A scan shift loads every register, so stop checking while scan_en is high, until the reset that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset) begin
       checking <= 1'b1;
     end
   end
 
   // Check the in-flight count
   always_ff @(posedge clk) begin
-    if (checking && !reset) begin
+    if (checking && !scan_en && !reset) begin
       assert (!(count_up && !count_down && in_flight == 8'hFF))
         else $error("in-flight count overflows");
       assert (!(count_down && !count_up && in_flight == 8'd0))

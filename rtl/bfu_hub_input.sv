@@ -13,6 +13,7 @@ module bfu_hub_input (
   output logic [77:0] packet
 );
 
+  logic        ready_q;
   logic        spare_valid;
   logic [77:0] spare;
   logic        accept;
@@ -33,11 +34,13 @@ module bfu_hub_input (
   assign packet_valid_next = ~reset & (~head_free | spare_valid | accept);
   assign spare_valid_next = ~reset & ~head_free & (spare_valid | accept);
 
-  // The spare lets arg_ready come from a register and still take one argument per cycle
+  // The spare lets the ready bit come from a register and still take one argument per cycle.
+  // The port also needs open now, so that no packet is taken on the edge that ends the first cycle with rst_n low.
   assign arg_ready_next = open & ~spare_valid_next;
+  assign arg_ready = ready_q & open;
 
   // Gate the control bits
-  assign control_enable = accept | take | ~arg_ready | ~open | reset;
+  assign control_enable = accept | take | ~ready_q | ~open | reset;
 
   bfu_clock_gate u_control_gate (
     .clk       (clk),
@@ -49,7 +52,7 @@ module bfu_hub_input (
   always_ff @(posedge control_clock) begin
     packet_valid <= packet_valid_next;
     spare_valid <= spare_valid_next;
-    arg_ready <= arg_ready_next;
+    ready_q <= arg_ready_next;
   end
 
   // Load the input register

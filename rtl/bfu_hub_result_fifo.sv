@@ -116,15 +116,18 @@ module bfu_hub_result_fifo (
   // Start checking after the first reset, since a random start state breaks every invariant
   bit checking = 1'b0;
 
+  // A scan shift loads every register, so stop checking while scan_en is high, until the reset that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset) begin
       checking <= 1'b1;
     end
   end
 
   // Check that hold is raised early enough
   always_ff @(posedge clk) begin
-    if (checking && !reset && open) begin
+    if (checking && !scan_en && !reset && open) begin
       assert (!(write && !res_ready && occupancy == 4'd8))
         else $error("result FIFO overflows");
     end

@@ -134,15 +134,18 @@ module bfu_lane_result #(
   // Start checking after the first reset, since a random start state breaks every invariant
   bit checking = 1'b0;
 
+  // A scan shift loads every register, so stop checking while scan_en is high, until the reset that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset) begin
       checking <= 1'b1;
     end
   end
 
   // Check that a result leaves only after both beats of the previous one
   always_ff @(posedge clk) begin
-    if (checking && !reset && !hold_l && leaving) begin
+    if (checking && !scan_en && !reset && !hold_l && leaving) begin
       assert (!res_valid && !second_beat)
         else $error("a result starts %0d lane cycles after the previous one", res_valid ? 1 : 2);
     end

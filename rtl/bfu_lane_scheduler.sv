@@ -240,19 +240,22 @@ module bfu_lane_scheduler #(
   // tripped the context check before it.
   bit checking = 1'b0;
 
+  // A scan shift loads every register, so stop checking while scan_en is high, until the reset that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset) begin
       checking <= 1'b1;
     end
   end
 
   // Check the modulo schedule of the starts
   always_ff @(posedge clk) begin
-    if (checking && !reset && !hold_l && evaluate && started) begin
+    if (checking && !scan_en && !reset && !hold_l && evaluate && started) begin
       assert (phase == 5'd0)
         else $error("evaluation starts %0d lane cycles off the 32-cycle frame", phase);
     end
-    if (checking && !reset && !hold_l && evaluate) begin
+    if (checking && !scan_en && !reset && !hold_l && evaluate) begin
       assert (!context_active[allocate_index])
         else $error("evaluation allocates a busy context");
     end
@@ -622,7 +625,7 @@ module bfu_lane_scheduler #(
   // while every op of a context plans later than both.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (checking && !reset && !hold_l && plan_valid) begin
+    if (checking && !scan_en && !reset && !hold_l && plan_valid) begin
       assert (!plan_capture)
         else $error("op %0d plans in the capture cycle of its context", slot_op);
       assert (!(plan_save_write

@@ -132,14 +132,17 @@ module bfu_lane_table (
   // Check that the drain rule keeps table writes away from lookups, from the first reset on
   bit checking = 1'b0;
 
+  // A scan shift loads every register, so stop checking while scan_en is high, until the reset that follows it
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      checking <= 1'b0;
+    end else if (reset) begin
       checking <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (checking && !reset && !hold_l) begin
+    if (checking && !scan_en && !reset && !hold_l) begin
       assert ((write_access & (window_access | exp_access)) == 16'd0)
         else $error("table write meets a lookup in the same SRAM");
     end

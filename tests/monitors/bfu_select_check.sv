@@ -15,14 +15,23 @@ module bfu_select_check #(
   parameter int CONTEXTS = 6
 ) (
   input logic                clk,
+  input logic                scan_en,
   input logic                reset,
   input logic [CONTEXTS-1:0] plan_match
 );
   import bfu_select_check_pkg::*;
 
+  // Judge from the first reset on, and nothing from a scan shift until the reset that follows it
+  bit checking = 1'b0;
+
   always @(posedge clk) begin
-    if (reset !== 1'b0) begin
-      // Judge nothing before reset has acted
+    if (scan_en !== 1'b0) checking <= 1'b0;
+    else if (reset === 1'b1) checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!checking || scan_en !== 1'b0 || reset !== 1'b0) begin
+      // Judge nothing here
     end else if ($isunknown(plan_match)) begin
       unknown++;
       if (unknown == 1) $display("select check: unknown plan match %b at %m, time %0t", plan_match, $time);
@@ -48,5 +57,5 @@ module bfu_select_summary;
 endmodule
 
 bind bfu_lane_scheduler bfu_select_check #(.CONTEXTS(CONTEXTS)) u_select_check (
-  .clk(clk), .reset(reset), .plan_match(plan_match));
+  .clk(clk), .scan_en(scan_en), .reset(reset), .plan_match(plan_match));
 bind bfu_tb bfu_select_summary u_select_summary ();
