@@ -19,8 +19,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Scan enable is tied low for functional timing and high while the chains shift.
-set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+# Scan enable is tied low for functional timing. In shift mode it stays free, so that its network through
+# the hub and every lane is timed against the shift clock with the shift port budget.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port groups
 set argument_inputs [get_ports {arg_valid arg_data[*] res_ready}]

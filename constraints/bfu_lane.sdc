@@ -28,8 +28,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# Scan enable is held low in the functional mode and high while the chains shift.
-set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+# Scan enable is held low in the functional mode. In shift mode it stays free, so that its network is
+# timed against the shift clock: its fall before a capture edge and its rise before the next shift edge.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Group the ports
 set own_inputs [get_ports {rst_n hold arg_valid arg_data[*]}]

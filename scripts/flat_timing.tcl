@@ -80,8 +80,9 @@ proc row {name pins} {
     puts "flat timing: $name setup $setup hold $hold"
 }
 
-# Time the whole design
+# Time the whole design, and the scan enable network from its port, which only the shift mode leaves free
 row all *
+row "scan enable" [get_ports scan_en]
 
 # Time each lane's own link both ways
 foreach lane $lanes {

@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Leave scan_en free, so that the view carries its arcs for the top's shift mode
+# The top's func mode holds the pin at 0, which turns those arcs off there.
+unset_case_analysis [get_ports scan_en]
+
 # Time the routed wires of this corner alone
 # With several corners loaded, every view would get the slow corner's clock-to-output.
 source [file join $hook_dir extract.tcl]

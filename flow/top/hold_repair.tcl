@@ -76,6 +76,8 @@ repair_hold $route_repair_hold_margin
 # The func mode's false path from scan_in stayed in force here and hid -130 ps of shift hold at the scan inputs (run 28).
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
+# The shift mode leaves scan_en free, so the func mode's case analysis is lifted too, and its network gets hold repair.
+unset_case_analysis [get_ports scan_en]
 set sdc_mode shift
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -16,7 +16,8 @@ if {[regexp {^[4-9]_} [file tail $design_input]]} {
 # The top routes over the lanes only on M7, so no channel through a lane is offered.
 write_abstract_lef -bloat_occupied_layers $view_dir/bfu_lane.lef
 
-# Write the timing view of this corner from placed wires
+# Write the timing view of this corner from placed wires, with scan_en free for the top's shift mode
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name bfu_lane_$view_corner -cell_name bfu_lane $view_dir/bfu_lane_$view_corner.lib
 report_worst_slack -max -digits 1

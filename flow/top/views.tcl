@@ -64,7 +64,9 @@ if {[info exists ::env(VIEW_MODE)]} {
 
     # Write the top's timing model, and its abstract and netlist once
     # The abstract blocks every used layer over the unit, so the chip reaches the pins from the edges.
+    # The model leaves scan_en free, so that it carries the scan enable's arcs; the chip's func mode holds it at 0.
     if {$level eq "bfu"} {
+        unset_case_analysis [get_ports scan_en]
         write_timing_model -library_name bfu_$tag -cell_name bfu $out_dir/bfu_$tag.lib
         if {$view_corner eq "slow"} {
             write_abstract_lef -bloat_occupied_layers $out_dir/bfu.lef
