@@ -7,7 +7,9 @@ a valid/ready result port. A packet is an evaluation, a table write, a
 register write or a register read. Each evaluation and each register read
 gives one result, and results leave in the order their packets were
 accepted. A transfer takes place on a rising edge of ``clk`` at which valid
-and ready are both high.
+and ready are both high. Before the transfer, ``arg_valid`` may fall and
+``arg_data`` may change in any cycle, and only a transferred packet has an
+effect.
 
 Ports of ``bfu``
 ================
@@ -64,9 +66,11 @@ Type   Packet            Effect
                          ``tag``
 =====  ================  ===============================================
 
-All orders (0 to 15) and word addresses (0 to 255) of a table write is
+All orders (0 to 15) and word addresses (0 to 255) of a table write are
 valid. The layout of the tables is given in the *Boys function unit
-specification*, section Tables.
+specification*, section Tables. A register read ignores its order and value,
+and a register write its order. ``arg_data`` is ignored while ``arg_valid`` is
+low.
 
 Results
 =======
@@ -181,6 +185,22 @@ packet that arrives in the cycle in which the register fills.
 Which lane takes an evaluation is not visible at the ports except through
 timing.
 
+A packet accepted into an empty input stage is in the input register in the
+next cycle, and a packet in the spare entry moves there in the cycle after the
+one ahead of it is taken. The dispatcher takes the packet from the input
+register in the first cycle with ``hold_d`` low (see ``res_ready`` low under
+Requests that meet) in which, for an evaluation, the dispatcher's 32-cycle
+frame is at an enabled lane's slot, and, for any other packet, no evaluation
+is in flight. The slots are given in the *Boys function unit specification*,
+section Hub. An
+evaluation is in flight from the cycle after its take to the end of the cycle
+in which its result enters the result FIFO.
+
+A register read's response enters the result FIFO at the end of the cycle in
+which the dispatcher takes the read, so the response itself never waits under
+hold. In an idle unit it is on ``res_data`` 2 cycles after the read is
+accepted.
+
 Requests that meet
 ==================
 
@@ -227,10 +247,12 @@ Requests that meet
      - On the ports, a write can be accepted in the same cycle in which a
        result leaves on the result port. That result belongs to an earlier
        evaluation and is not counted. Inside the hub, a clear and a result
-       entering the FIFO never fall in one cycle, because the hub takes the
-       write at the earliest in the cycle after the last earlier result has
-       entered the FIFO. The register gives the clear priority, so the count
-       would be 0 after such a cycle and that result would not be counted.
+       entering the FIFO never fall in one cycle, because no evaluation is in
+       flight when the hub takes the write. A write that waits in the input
+       register is taken in the cycle after the last earlier result has
+       entered the FIFO, or later under hold. The register gives the clear
+       priority, so the count would be 0 after such a cycle and that result
+       would not be counted.
    * - Two writes to address 3 with no evaluation between them
      - The count is 0 after either.
    * - A write to address 3 while ``res_ready`` is low or the unit is held
@@ -247,10 +269,13 @@ Requests that meet
      - Clamped or ignored as given under Registers. All lanes then use the
        stored value.
    * - ``res_ready`` low for any number of cycles
-     - Results wait in the 8-entry FIFO. When it nears full the hub holds
-       the lanes, its stations and its dispatcher, so no result is lost or
-       reordered. The input stage is not held. If the dispatcher's hold
-       (``hold_d``) rises in cycle c while ``arg_valid`` is high and the
+     - Results wait in the 8-entry FIFO, whose level counts the result on
+       ``res_data``. The hub's hold (``hold_q``) is high in the cycle after
+       one in which the FIFO holds 5 or more results, and the dispatcher's
+       hold (``hold_d``) one cycle after ``hold_q``. The lanes, the hub's
+       stations and its dispatcher are held, so no result is lost or
+       reordered. The input stage is not held. If ``hold_d`` rises in cycle
+       c while ``arg_valid`` is high and the
        input stage is empty, packets are still accepted at the end of cycle
        c (into the input register) and of cycle c + 1 (into the spare
        entry), and ``arg_ready`` is low from cycle c + 2. No further packet
@@ -267,9 +292,9 @@ Requests that meet
        the next cycle. The packet or the result is lost.
    * - A table write and a reset, with r the first cycle with ``rst_n``
        low
-     - A table write that the dispatcher takes in cycle r - 1 or earlier is
-       written. One taken in cycle r or later is lost, because the lanes are
-       in reset from cycle r + 2. A write that was accepted earlier but
+     - A table write accepted in cycle r - 2 or earlier, with the input
+       stage empty, no evaluation in flight and no hold, is written. One
+       accepted later is lost. A write that was accepted earlier but
        still waits behind an evaluation under the drain rule (up to about
        198 cycles, longer under hold) is lost as well. The outcome of a
        table write accepted less than its drain time before cycle r is
@@ -309,6 +334,7 @@ First cycle with ``rst_n`` low                     r
 ``arg_ready`` and ``res_valid`` low                r + 1 onward
 Last cycle with ``rst_n`` low, at the earliest     r + 3
 First cycle with ``rst_n`` high                    h
+Frame cycle 0, the slot of lane 0                  h + 2
 ``arg_ready`` high, ``res_valid`` can rise         h + 3
 =================================================  ==========================
 

@@ -57,6 +57,12 @@ sign-off figure is ``bench_cycles_per_result``, the cycles for each result
 from the first to the last result of the ``workload`` run, so that the
 pipeline fill is not counted. The testbench prints it as
 ``FIGURE cycles_per_result``. The goal is at most 32/``LANES`` = 4.0.
+Below eight lanes the dispatch slots are uneven (frame cycles 0, 6, 12, 19
+and 25 with ``LANES`` = 5), so the unit delivers ``LANES`` results in every
+whole frame of 32 cycles, and a span from the first to the last result that
+does not cover whole frames can read slightly above 32/``LANES``. At five
+lanes the 1,500 results of the ``workload`` run can span 299 frames and four
+gaps of 6, 7, 6 and 7 cycles, 9,594 cycles in all, which reads 6.4003.
 
 Results leave in dispatch order. The latency of an evaluation is made up as
 follows, with no ``hold`` in between:
@@ -73,15 +79,15 @@ Lane output register to ``res_data``           4, or 5 when the FIFO holds
 =============================================  ==============================
 
 An argument that finds its lane's slot and an empty FIFO is therefore on
-``res_data`` 198 cycles after it is accepted. The result transport limit is 4
+``res_data`` 198 cycles after it is accepted, counted from the cycle in which
+``arg_valid`` and ``arg_ready`` are both high to the first cycle with
+``res_valid`` high. The result transport limit is 4
 cycles from a lane's output register to ``res_data``. A result crosses two
 register stages on the way (a capture station register and the FIFO head) and
 is on ``res_data`` 4 cycles after the lane's output register first holds it.
 Only when ``res_ready`` has left earlier results in the FIFO does it pass a
 third stage, a FIFO entry, and wait there. With every lane enabled, an
-argument waits at most ceil(32/``LANES``) cycles for the next slot. Below
-eight lanes the slots are not evenly spaced. With ``LANES`` = 5 they are frame
-cycles 0, 6, 12, 19 and 25, so the wait can be 7 cycles.
+argument waits at most ceil(32/``LANES``) cycles for the next slot.
 
 The packets, registers and the outcome of each special case are given in the
 *Boys function unit interface*. In short, the argument port carries
@@ -130,7 +136,10 @@ Evaluations are dispatched by time slot. A 32-cycle frame counter, frozen by
 floor(32k/``LANES``), which is cycle 4k for eight lanes. An evaluation goes to
 the next slot whose lane is enabled. Lanes are thus taken in round-robin order,
 and each lane starts its evaluations a multiple of 32 cycles apart, as its
-modulo schedule requires. The slot of a disabled lane stays empty.
+modulo schedule requires. The slot of a disabled lane stays empty. A reset
+clears the counter, and frame cycle 0 is cycle h + 2, with h the first cycle
+with ``rst_n`` high. An evaluation accepted in cycle h + 3 therefore waits for
+lane 1's slot at eight lanes and has a latency of 200 cycles.
 
 A table write, register write or register read waits in the hub until no
 evaluation is in flight. An evaluation is in flight from its dispatch until
@@ -510,14 +519,15 @@ rises is therefore captured whole after it falls. The input stage is not
 frozen. It goes on accepting packets into its register and spare entry, and
 only the dispatcher's taking from it stops.
 
-The FIFO has 8 entries. The hub raises ``hold`` when the FIFO holds 5 or more
-entries, with 3 free. At most two results can arrive after that level is
-reached, one while ``hold_q`` loads and one while ``hold_d`` follows, so one
-entry is spare. A credit scheme was not used because its FIFO would have
-to cover the round trip of 3 + 191 + 4 = 198 cycles, about 50 entries of 588
-bits at one result every 4 cycles (eight lanes of six contexts keep 48
-evaluations in flight). The hub asserts that the FIFO never overflows and
-that at most one capture station is valid in any cycle.
+The FIFO has 8 entries, and its level counts the result on ``res_data``.
+``hold_q`` is high in the cycle after one in which the FIFO holds 5 or more
+results, with 3 free, and ``hold_d`` one cycle after ``hold_q``. At most two
+results can arrive after that level is reached, one while ``hold_q`` loads and
+one while ``hold_d`` follows, so one entry is spare. A credit scheme was not
+used because its FIFO would have to cover the round trip of 3 + 191 + 4 = 198
+cycles, about 50 entries of 588 bits at one result every 4 cycles (eight lanes
+of six contexts keep 48 evaluations in flight). The hub asserts that the FIFO
+never overflows and that at most one capture station is valid in any cycle.
 
 Clocking
 ========
