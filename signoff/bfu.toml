@@ -55,6 +55,12 @@ files = ["tb/bfu_gate_check.sv", "tb/bfu_tb.sv"]
 plusargs = ["+test=backpressure", "+test=hold_phases", "+test=reset", "+test=result_count_pressure",
     "+test=count_clear_load", "+test=count_clear_result", "+test=count_clear_read", "+test=count_clear_reset"]
 
+# Reset and scan edges: a packet offered in the first cycle of a reset, and a shift with evaluations in flight
+[[extra_bench]]
+top = "bfu_edge_tb"
+files = ["tb/bfu_edge_tb.sv"]
+plusargs = ["+test=reset_evaluate", "+test=reset_read", "+test=scan"]
+
 # Release 2.0 goals
 # The unit's power takes out the fixed 2 mW that the limits add to each of the 128 SRAMs for the IR-drop load,
 # which reaches this level through the eight lanes' runs.
