@@ -75,7 +75,7 @@ ci-checks:
 
 # Three streams side by side, each quoted list in order: the top's function groups and the extra benches,
 # the lane's function groups, and the flow
-CI_STEPS := "model-check unit ci-function-top ci-coverage-top bench-extra bench-extra-bad" \
+CI_STEPS := "model-check unit ci-function-top ci-coverage-top bench-extra bench-extra-bad bench-edge bench-edge-bad" \
 	"ci-function-lane ci-mutants-lane ci-coverage-lane select-check select-check-bad" \
 	"lane-place lane-check lane-early lane-final lane-gate lane-gds lane-views \
 	top-place top-check top-early top-final top-gate ci-checks lane-equiv top-chain-equiv"

@@ -11,7 +11,8 @@ if {$sdc_mode ni {func shift}} {
 }
 
 # Core clock
-create_clock -name core_clk -period [dict get {func 900 shift 5000} $sdc_mode] [get_ports clk]
+set period [dict get {func 900 shift 5000} $sdc_mode]
+create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -47,6 +48,22 @@ set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Take the port budgets' reference latency, which the timer counts into the input delay even with -ignore_clock_latency
+set through_late 0.0
+set through_early 0.0
+if {[lindex $outside 2] eq "-reference_pin"} {
+    set reference [lindex $outside 3]
+    set through_late [expr {max([get_property $reference arrival_max_rise], [get_property $reference arrival_max_fall])}]
+    set through_early [expr {min([get_property $reference arrival_min_rise], [get_property $reference arrival_min_fall])}]
+}
+
+# Budget the flow-through from rst_n to arg_ready at the cycle less both port budgets and the setup uncertainty.
+# The clock check would take the reference register's late latency at one end and its early latency at the other
+# (about 100 ps at SS), which leaves no delay that meets setup at SS and hold at FF.
+set_max_delay -ignore_clock_latency [expr {$period - 27 + $through_late}] -from [get_ports rst_n] -to [get_ports arg_ready]
+# Hold the same flow-through to the hold uncertainty, for the same reason
+set_min_delay -ignore_clock_latency [expr {8 + $through_early}] -from [get_ports rst_n] -to [get_ports arg_ready]
 
 # In func mode scan_en is 0 and scan_out carries only the last scan flop's functional state, which the specification
 # says no receiver samples. The chains are timed in shift mode against the shift budget.

@@ -28,42 +28,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Repair slew on the scan enable's tree, which the timer does not propagate while the mode holds it constant
-# Sign-off read 2.25 ns on scan enable pins in the hub (run 23).
-# Every other net is held for this repair, since with the case analysis lifted it also put weak buffers on hub paths
-# (a BUFx2 pair of 280 ps between a capture station and the result FIFO, -37.0 ps in run 34).
-set scan_nets [dict create]
-set front [list [[$block findBTerm scan_en] getNet]]
-while {[llength $front]} {
-    set next {}
-    foreach net $front {
-        dict set scan_nets [$net getId] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL" && ![dict exists $scan_nets [[$output getNet] getId]]} {
-                    lappend next [$output getNet]
-                }
-            }
-        }
-    }
-    set front $next
-}
-set held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $scan_nets [$net getId]]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-puts "hold repair: slew repair on [dict size $scan_nets] scan enable nets, [llength $held] others held"
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-foreach net $held {
-    $net setDoNotTouch 0
-}
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# Repair slew and shift-mode setup on the scan enable's tree, which the func mode holds constant
+# Sign-off read 2.25 ns of slew on scan enable pins in the hub (run 23).
+repair_scan_enable $route_repair_setup_margin
 
 # Repair setup on extracted wires, then hold at both corners in func mode and in shift mode, where the scan
 # chains' hops are timed

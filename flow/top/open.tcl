@@ -47,3 +47,54 @@ proc repair_hold {margin} {
     set_dont_use [get_lib_cells $hold_cells]
     set_dont_use $dont_use_cells
 }
+
+# Repair the scan enable's network with every other net held, in shift mode, where scan_en is timed
+# The func mode holds scan_en at 0, so no other step times the network, and with the case analysis lifted a free repair
+# also put weak buffers on hub paths (a BUFx2 pair of 280 ps between a capture station and the result FIFO, run 34).
+# Slew comes first, then setup against the shift clock. The session returns to func mode.
+proc repair_scan_enable {setup_margin} {
+    global sdc_file sdc_mode repair_slew_margin repair_cap_margin
+    set block [ord::get_db_block]
+    set scan_nets [dict create]
+    set front [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            dict set scan_nets [$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                    set output [[$iterm getInst] findITerm Y]
+                    if {[$output getNet] ne "NULL" && ![dict exists $scan_nets [[$output getNet] getId]]} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $scan_nets [$net getId]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "scan enable repair: [dict size $scan_nets] scan enable nets, [llength $held] others held"
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    set sdc_mode shift
+    read_sdc $sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    report_checks -from [get_ports scan_en] -path_delay max -format end
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set sdc_mode func
+    read_sdc $sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
