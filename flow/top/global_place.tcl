@@ -176,8 +176,5 @@ foreach inst [$block getInsts] {
 }
 puts "global place: $port_buffers input ports buffered"
 
-# Buffer the scan enable's network for the shift clock
-repair_scan_enable $scan_enable_place_margin
-
 write_db $build_dir/3_1_global_place.odb
 write_def $build_dir/3_1_global_place.def

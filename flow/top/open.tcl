@@ -79,7 +79,22 @@ proc repair_scan_enable {setup_margin} {
             lappend held $net
         }
     }
-    puts "scan enable repair: [dict size $scan_nets] scan enable nets, [llength $held] others held"
+
+    # Hold every cell but the network's own buffers too, since setup repair otherwise resizes cells all over the top
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        set free 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $scan_nets [[$iterm getNet] getId]]} {
+                set free 1
+            }
+        }
+        if {!$free && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    puts "scan enable repair: [dict size $scan_nets] scan enable nets, [llength $held] other nets and [llength $held_cells] cells held"
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     set sdc_mode shift
@@ -91,6 +106,9 @@ proc repair_scan_enable {setup_margin} {
     report_checks -from [get_ports scan_en] -path_delay max -format end
     foreach net $held {
         $net setDoNotTouch 0
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
     }
     set sdc_mode func
     read_sdc $sdc_file

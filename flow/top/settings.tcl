@@ -110,9 +110,6 @@ set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL B
 # Placement
 set place_density 0.30
 set repair_setup_margin 10
-# The built tree reaches the lanes' clock pins about 290 ps before the reference register of the port budgets,
-# so the scan enable's shift-mode repair on ideal clocks keeps that much in hand.
-set scan_enable_place_margin 300
 
 # Routing and fill
 set route_time_limit 1800
