@@ -133,6 +133,28 @@ foreach inst [$block getInsts] {
 }
 puts "global place: $moved link registers moved beside their lane pins, with $path_cells cells on their links"
 
+# Give the lanes' scan enable pins a branch of their own, driven beside the port
+# Shift mode times each lane's pin against its view, whose own enable network takes about 2.4 ns at SS, so the top has
+# about 700 ps. On the tree that also serves the hub's flops, lane 7 was 1.1 ns from the port after repair (run 119).
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set lane_enable_net [odb::dbNet_create $block scan_enable_lanes]
+set lane_enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_branch_cell] scan_enable_branch]
+[$lane_enable_buffer findITerm A] connect $scan_enable_net
+[$lane_enable_buffer findITerm Y] connect $lane_enable_net
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bfu_lane"} {
+        set pin [$inst findITerm scan_en]
+        $pin disconnect
+        $pin connect $lane_enable_net
+    }
+}
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
+set margin [expr {round(($die_margin + 1.0) * $dbu)}]
+$lane_enable_buffer setLocation [expr {max($pin_x, $margin)}] [expr {max($pin_y, $margin)}]
+$lane_enable_buffer setPlacementStatus PLACED
+[$block findGroup hub] addInst $lane_enable_buffer
+puts "global place: [llength [$lane_enable_net getITerms]] pins on the lanes' scan enable branch"
+
 # Buffer long and heavy nets; scan_en is held by case analysis, so it needs -case_ports
 estimate_parasitics -placement
 repair_design -case_ports

@@ -51,6 +51,7 @@ set tap_distance 25
 set tie_master TIELOx1_ASAP7_75t_R
 set tie_fanout 4
 set port_buffer_cell BUFx4f_ASAP7_75t_R
+set scan_branch_cell BUFx12f_ASAP7_75t_SL
 
 # Routing layers
 set signal_layers M2-M7
