@@ -19,7 +19,8 @@ def read_rows(path):
             if len(fields) != 3:
                 raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
             name, setup, hold = fields
-            rows[name] = tuple(None if value == "none" else float(value) for value in (setup, hold))
+            rows[name] = tuple(None if value == "none" else value if value == "held" else float(value)
+                               for value in (setup, hold))
     if "all" not in rows:
         raise ValueError(f"{path} has no row for the whole design")
     return rows
@@ -179,6 +180,8 @@ def main():
     # Tabulate slack in ps, a column pair for each session
     names = [f"{mode}_{corner}" for mode, corner in sessions]
     segments = list(results[names[0]])
+    for name in names[1:]:
+        segments += [segment for segment in results[name] if segment not in segments]
     header = f"{'segment':<34}" + "".join(f" {name + ' setup':>14} {name + ' hold':>13}" for name in names)
     lines = [header]
     misses = []
@@ -190,6 +193,8 @@ def main():
                 if value is None:
                     line += f" {'none':>{width}}"
                     misses.append(f"{name} {segment}: no {kind} path")
+                elif value == "held":
+                    line += f" {'held':>{width}}"
                 else:
                     line += f" {value:>{width}.1f}"
                     if value < 0:

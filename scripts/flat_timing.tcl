@@ -80,9 +80,18 @@ proc row {name pins} {
     puts "flat timing: $name setup $setup hold $hold"
 }
 
-# Time the whole design, and the scan enable network from its port, which only the shift mode leaves free
+# Time the whole design
 row all *
-row "scan enable" [get_ports scan_en]
+
+# Time the scan enable network from its port, which only the shift mode leaves free
+# In func mode a row with no path says held; a path found there is timed like any other.
+set enable_paths [concat [worst_end max [get_ports scan_en]] [worst_end min [get_ports scan_en]]]
+if {$::env(FLAT_MODE) ne "shift" && [llength $enable_paths] == 0} {
+    puts $out "scan enable\theld\theld"
+    lappend rows [list "scan enable" held held]
+} else {
+    row "scan enable" [get_ports scan_en]
+}
 
 # Time each lane's own link both ways
 foreach lane $lanes {
@@ -221,7 +230,7 @@ if {[info exists ::env(FLAT_REPORTS)]} {
     foreach entry $rows {
         lassign $entry name setup hold
         puts $summary [format "%-40s %10s %10s" $name \
-            [expr {$setup eq "none" ? "none" : [format %.1f $setup]}] [expr {$hold eq "none" ? "none" : [format %.1f $hold]}]]
+            [expr {$setup in {none held} ? $setup : [format %.1f $setup]}] [expr {$hold in {none held} ? $hold : [format %.1f $hold]}]]
     }
     close $summary
 
