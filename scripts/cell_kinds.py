@@ -37,7 +37,7 @@ NAME_RULES = [
     ("timing", re.compile(r"rebuffer|split|remap|clone|max_length|wire")),
     ("slew", re.compile(r"load_slew")),
     ("hold", re.compile(r"hold")),
-    ("port", re.compile(r"port_buffer|input|output|scan_out_")),
+    ("port", re.compile(r"port_buffer|input|output|scan_out_|scan_enable_branch")),
     ("eco", re.compile(r"eco")),
 ]
 MASTER_RULES = [
