@@ -106,9 +106,12 @@ count from the mean clock arrival at its port registers, and its Liberty
 models carry its clock tree delay.
 
 ``rst_n`` is synchronous and active low. You must hold it low for at least
-4 clock cycles while ``clk`` runs. ``arg_ready`` and ``res_valid`` fall in the
-cycle after the first cycle with ``rst_n`` low and rise 3 cycles after
-``rst_n`` returns high, so a transfer on the first edge of the reset is lost.
+4 clock cycles while ``clk`` runs. ``arg_ready`` falls in the first cycle
+with ``rst_n`` low, so no packet is taken once the reset has begun, and
+``res_valid`` falls in the next cycle, so a result can still be taken on the
+first edge of the reset. Both rise 3 cycles after ``rst_n`` returns high.
+The path from ``rst_n`` through the unit to ``arg_ready`` is timed within the
+port budgets below.
 The SRAM tables survive a reset, so they need loading only after power-up or
 a scan test.
 
@@ -222,6 +225,13 @@ uses a spare flop must add it to a chain and state the chain's new length.
 block their chip and write enables while ``scan_en`` is high, so a shift
 keeps the tables, but a capture cycle can write them. After a scan test you
 must reset the unit and load the tables again.
+
+``scan_en`` is timed in ``shift`` mode like any other input, against the 5 ns
+clock with the 1,500 ps input budget, so that its rise reaches every scan
+flop and clock gate before the first shift edge and its fall reaches them
+before the capture edge. The settling time that a tester must allow around
+a change of ``scan_en`` is given in the *Boys function unit interface*,
+section Ports of ``bfu``.
 
 Hand-off views
 ==============

@@ -22,7 +22,7 @@ Port              Dir    Width          Use
 ``rst_n``         in     1              Synchronous reset, active low
 ``arg_valid``     in     1              A packet is offered
 ``arg_ready``     out    1              The unit accepts a packet, from a
-                                        register
+                                        register and ``rst_n``
 ``arg_data``      in     78             Argument packet
 ``res_valid``     out    1              A result is offered, from a register
 ``res_ready``     in     1              The receiver accepts a result
@@ -35,8 +35,23 @@ Port              Dir    Width          Use
 
 The input delay of ``arg_valid``, ``arg_data`` and ``res_ready`` is 315 ps and
 the output delay of ``arg_ready``, ``res_valid`` and ``res_data`` is 405 ps,
-both against the mean clock arrival at the port registers. ``res_valid`` stays
-high and ``res_data`` stays unchanged until the result is taken.
+both against the mean clock arrival at the port registers. ``rst_n`` has the
+same input delay, and it also closes ``arg_ready`` in the same cycle, so the
+path from ``rst_n`` to ``arg_ready`` gets the rest of the cycle (180 ps in
+``func``). ``res_valid`` stays high and ``res_data`` stays unchanged until the
+result is taken.
+
+In ``shift`` mode every input and output has a budget of 1.5 ns against the
+5 ns clock, ``scan_en`` included. ``scan_en`` is the scan enable of every
+scan flop and the test enable of every clock gate, and it blocks the SRAMs'
+enables, so a change of it must settle before the rising edge that is to
+see the new value. Change it at least 3.3 ns before that edge, and at most
+1.5 ns after the edge before it, with the clock at the 5 ns shift period.
+This holds for the rise before the first shift edge and for the fall before
+a capture edge. ``scan_en`` may change right after a rising edge. At SS the
+slowest path, from the port to the scan flops of a lane, leaves 0.21 ns of
+the cycle when ``scan_en`` changes 1.5 ns after the edge (the top's
+sign-off, run 122).
 
 Packets
 =======
@@ -179,9 +194,11 @@ The unit accepts one evaluation every 32/``LANES`` cycles on average, 4
 cycles with eight lanes, and can accept table writes in every cycle.
 The hub's input stage holds a register and one spare entry. ``arg_ready``
 falls when both are taken, which happens when packets wait for their lane's
-slot, for the drain below or while the unit is held. It is also low during
-reset. Because ``arg_ready`` comes from a register, the spare entry takes the
-packet that arrives in the cycle in which the register fills.
+slot, for the drain below or while the unit is held. It is also low in every
+cycle with ``rst_n`` low and until every lane is out of reset. Because
+``arg_ready`` comes from a register, which only ``rst_n`` gates on its way to
+the port, the spare entry takes the packet that arrives in the cycle in which
+the register fills.
 Which lane takes an evaluation is not visible at the ports except through
 timing.
 
@@ -281,15 +298,20 @@ Requests that meet
        entry), and ``arg_ready`` is low from cycle c + 2. No further packet
        is accepted until the hold ends.
    * - ``rst_n`` low in mid-traffic
-     - The evaluations in flight, the results in the FIFO (the one on
-       ``res_data`` included) and the packets waiting in the hub's input
-       stage are lost.
+     - The evaluations in flight, the results in the FIFO and the packets
+       waiting in the hub's input stage are lost, and so is the result on
+       ``res_data`` unless it is taken on the edge at the end of the first
+       cycle with ``rst_n`` low.
        ``SWITCHOVER``, ``LANE_ENABLE`` and ``RESULT_COUNT`` return to their
        reset values. The table words written before the reset are kept.
-   * - A transfer on the edge at the end of the first cycle with ``rst_n``
-       low
-     - It takes place, because ``arg_ready`` and ``res_valid`` fall only in
-       the next cycle. The packet or the result is lost.
+   * - A packet offered in the first cycle with ``rst_n`` low
+     - It is not accepted, because ``arg_ready`` is low in every cycle with
+       ``rst_n`` low. If you keep offering it, it is accepted 3 cycles after
+       ``rst_n`` rises and processed with the tables from before the reset.
+   * - A result on ``res_data`` in the first cycle with ``rst_n`` low
+     - ``res_valid`` falls only in the next cycle, so with ``res_ready`` high
+       the result is taken on the edge at the end of that cycle. It is whole
+       and the next result in order.
    * - A table write and a reset, with r the first cycle with ``rst_n``
        low
      - A table write accepted in cycle r - 2 or earlier, with the input
@@ -319,7 +341,11 @@ Requests that meet
      - All registers are lost. The tables are kept through the shift,
        because the SRAMs' chip and write enables are blocked while
        ``scan_en`` is high, but a capture cycle can write them. After a scan
-       test you must reset the unit and load the tables again.
+       test you must reset the unit and load the tables again. A result
+       taken on the edge at the end of the first cycle with ``scan_en``
+       high is valid, but a packet taken there is lost with the registers.
+       After that edge and until the reset, the port outputs carry shifted
+       state, and a packet offered has no defined effect.
 
 Reset
 =====
@@ -331,16 +357,17 @@ be reset for at least 4 cycles of ``clk``.
 Event                                              Cycle
 =================================================  ==========================
 First cycle with ``rst_n`` low                     r
-``arg_ready`` and ``res_valid`` low                r + 1 onward
+``arg_ready`` low                                  r onward
+``res_valid`` low                                  r + 1 onward
 Last cycle with ``rst_n`` low, at the earliest     r + 3
 First cycle with ``rst_n`` high                    h
 Frame cycle 0, the slot of lane 0                  h + 2
 ``arg_ready`` high, ``res_valid`` can rise         h + 3
 =================================================  ==========================
 
-A transfer on the edge at the end of cycle r still takes place, and its
-packet or result is lost. After that no port accepts a transfer until every
-lane is out of reset. The SRAM tables are not cleared, so after a reset you
+No packet is accepted from cycle r on. A result can still be taken on the edge
+at the end of cycle r, and it is valid. After that no port accepts a transfer
+until every lane is out of reset. The SRAM tables are not cleared, so after a reset you
 can go on evaluating without a new table load.
 
 Ports of ``bfu_lane``

@@ -29,8 +29,8 @@ Lane partition                 ``bfu_lane``, one master, instances
                                ``g_lane_5.u_lane_5`` to
                                ``g_lane_7.u_lane_7``
 Clock port and SDC clock       ``clk``, ``core_clk``
-Modes                          ``func`` (900 ps), ``shift`` (``scan_en`` = 1,
-                               5 ns)
+Modes                          ``func`` (900 ps, ``scan_en`` = 0), ``shift``
+                               (5 ns, ``scan_en`` timed)
 Reset                          ``rst_n``, synchronous, active low
 Sizing parameter               ``LANES`` on ``bfu``, 5 to 8, planned 8
 SRAM macro and wrapper         ``fakeram_256x64`` behind ``bfu_sram``
@@ -492,10 +492,14 @@ delivered), the result beats on the links, the input stage, the result FIFO,
 ``hold``, the frame counter, ``SWITCHOVER`` (in the hub and all lanes),
 ``LANE_ENABLE`` and ``RESULT_COUNT``. It does not clear the SRAM tables.
 
-``arg_ready`` and ``res_valid`` fall in the cycle after the first cycle with
-``rst_n`` low, and rise 3 cycles after ``rst_n`` returns high, when every lane
-is out of reset. A transfer on the edge at the end of the first cycle with
-``rst_n`` low still takes place, and its packet or result is lost.
+``arg_ready`` is the input stage's ready register gated by ``open``
+(``rst_n``, ``rst_q`` and ``rst_d`` all high), so it falls in the first cycle
+with ``rst_n`` low, and no packet is taken on the edge that ends it. Its
+source keeps the packet and offers it again after the reset. ``res_valid``
+comes from a register and falls in the next cycle, so a result on
+``res_data`` in the first cycle with ``rst_n`` low can still be taken, and it
+is valid. Both rise 3 cycles after ``rst_n`` returns high, when every lane is
+out of reset.
 
 The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low. The hub
 needs two of them and the lane two more. The hub registers ``rst_n``
@@ -1179,6 +1183,21 @@ evaluations of each stream from its start, so the testbench adds the
 evaluations that it sent in earlier streams since the last reset or write to
 address 3 to every expected ``RESULT_COUNT``.
 
+A second extra bench of the top (``tb/bfu_edge_tb.sv``) tests the edges of a
+reset and of a scan shift. Its ``reset_evaluate`` and ``reset_read`` runs
+offer an evaluation or a ``RESULT_COUNT`` read in the first cycle with
+``rst_n`` low, with no result waiting and with a result on ``res_data`` and
+``res_ready`` high or low. They check that ``arg_ready`` is low in every
+cycle with ``rst_n`` low, that the packet is taken in cycle h + 3 and
+executed with the tables from before the reset, and that a result taken on
+the first edge of the reset is the next one in order. Its ``scan`` run
+raises ``scan_en`` while evaluations are in flight, resets the unit and then
+evaluates on the kept tables, with the RTL assertions on. ``make bench-edge``
+runs all of them with a ``plain`` run at eight and five lanes, and ``make
+bench-edge-bad`` shows the reset runs failing on the input stage that took a
+packet on the first edge of the reset and the ``scan`` run failing on
+assertions that kept checking through a shift.
+
 The unit has one clock, so there are no transfers between clocks to test a
 reset against.
 
@@ -1189,7 +1208,9 @@ arithmetic, and the lane alone from random register states (``make unit``).
 The RTL assertions are the lane's start spacing, the two checks
 on staged context entries, the spacing of a lane's result beats, the capture
 station's check of each half, the FIFO's overflow and the single valid
-capture station. A monitor outside the RTL (``make select-check``) runs
+capture station. Each checks from the first reset on, stops while
+``scan_en`` is high and starts again at the next reset. A monitor outside
+the RTL (``make select-check``) runs
 every run of the design's own bench and fails an edge at which more than one
 of a lane's contexts matches the plan slot, since the operand stage reads
 the OR of the selected contexts' entries; ``make select-check-bad`` shows it
