@@ -2,6 +2,52 @@
 Boys function unit release notes
 =================================
 
+Release 2.1
+===========
+
+Release 2.1 mends three faults of release 2.0. The lane's netlist and
+layout are those of 2.0, and the top is laid out again.
+
+What changed
+------------
+
+* ``arg_ready`` falls in the first cycle with ``rst_n`` low, so a packet
+  offered there is no longer taken and lost. The source offers it again,
+  and it is taken 3 cycles after ``rst_n`` rises. A result on ``res_data``
+  in that cycle can still be taken, and it is valid. ``arg_ready`` now
+  follows ``rst_n`` through logic, and the top's constraints bound that path
+  at the cycle less both port budgets.
+* The RTL assertions, and the operand selection monitor, stop checking
+  while ``scan_en`` is high and start again at the next reset, so a scan
+  shift with evaluations in flight no longer stops a simulation.
+* ``scan_en`` is timed in ``shift`` mode at both levels and in flat timing,
+  and the Liberty models of both levels carry its arcs. The top gives the
+  eight lanes' ``scan_en`` pins a branch of their own from beside the port.
+  The *Boys function unit interface*, section Ports of ``bfu``, gives the
+  settling time around a change of ``scan_en``.
+* A second extra bench of the top (``tb/bfu_edge_tb.sv``) tests a packet
+  offered in the first cycle of a reset and a shift in traffic. ``make
+  bench-edge`` runs it at eight and five lanes, and ``make bench-edge-bad``
+  shows it failing on the 2.0 files.
+
+Test patterns from the 2.0 netlists must be generated again, since the top's
+scan chains are stitched anew.
+
+Sign-off state
+--------------
+
+Release 2.1 is not signed off: both levels end SIGNOFF OPEN, on the items of
+``signoff/pending``. The lane's sign-off (run 121) passes every check but its
+cell goal, at 53,041 placed cells against 50,300, as in 2.0. The top's
+sign-off (run 122) passes every check of its own and meets its goals: setup
++28.1 ps at SS, hold +7.6 ps at FF, setup +210.0 ps in ``shift`` mode with
+``scan_en`` timed, 28,935 own cells against 29,400 and 194.1 mW of workload
+power for the unit against 215 mW. Its verdict is OPEN only because the
+lane's run is. Across both levels the clock insertion delay is 635.4 ps and
+the skew 64.7 ps, and flat timing passes with +28.1 ps of setup and +7.6 ps
+of hold. Both runs judged the build of commit c248b0e, and ``make signoff``
+was not repeated from a clean checkout. The release bars were not run.
+
 Release 2.0
 ===========
 

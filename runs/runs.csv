@@ -118,3 +118,10 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 116,bfu,65571ca,release,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
 117,bfu_lane,b9f8a63,signoff,21.7,0.0,9.7,n/a,0,8947,53326,release_2_0.rst
 117,bfu,b9f8a63,signoff,21.5,0.0,7.9,n/a,0,6159,28893,release_2_0.rst
+118,bfu_lane,8192188,final,18.8,0.0,10.0,n/a,0,n/a,n/a,release_2_1.rst
+118,bfu,8192188,final,-224.9,-0.2,12.1,n/a,0,n/a,n/a,release_2_1.rst
+118,bfu,67da496,detail_route,n/a,n/a,n/a,n/a,19906,n/a,n/a,release_2_1.rst
+119,bfu,7fa363a,final,8.9,0.0,9.7,n/a,0,n/a,n/a,release_2_1.rst
+120,bfu,c248b0e,final,18.5,0.0,12.0,n/a,0,n/a,29277,release_2_1.rst
+121,bfu_lane,8192188,signoff,21.7,0.0,9.7,n/a,0,8947,53326,release_2_1.rst
+122,bfu,c248b0e,signoff,28.1,0.0,7.6,n/a,0,6300,29277,release_2_1.rst

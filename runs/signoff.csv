@@ -1,20 +1,21 @@
 name,figure,value
 bfu,bench_cycles,10376
 bfu,bench_cycles_per_result,4
-bfu,cell_area_um2,6158.72
+bfu,cell_area_um2,6299.55
 bfu,core_area_um2,297570
 bfu,die_area_um2,300119
-bfu,excepted_endpoints,80
-bfu,exceptions,3
-bfu,hold_slack_ns,0.007877
+bfu,excepted_endpoints,84
+bfu,exceptions,5
+bfu,hold_slack_ns,0.007584
+bfu,max_delays_ns,10.0216
 bfu,period_ns,0.9
-bfu,placed_cells_without_spares,28551
-bfu,power_mw,450.02
-bfu,setup_slack_ns,0.0215
-bfu,synth_cells,18396
-bfu,timed_endpoints,44226
-bfu,wire_length_um,1.11045e+06
-bfu,workload_power_mw,194.02
+bfu,placed_cells_without_spares,28935
+bfu,power_mw,450.096
+bfu,setup_slack_ns,0.028149
+bfu,synth_cells,18279
+bfu,timed_endpoints,54706
+bfu,wire_length_um,1.15443e+06
+bfu,workload_power_mw,194.096
 bfu_eco1,bench_cycles,10376
 bfu_eco1,bench_cycles_per_result,4
 bfu_eco1,cell_area_um2,6733.79
@@ -42,7 +43,7 @@ bfu_lane,placed_cells_without_spares,53041
 bfu_lane,power_mw,55.4688
 bfu_lane,setup_slack_ns,0.021745
 bfu_lane,synth_cells,45703
-bfu_lane,timed_endpoints,42386
+bfu_lane,timed_endpoints,51899
 bfu_lane,wire_length_um,895957
 bfu_lane,workload_power_mw,23.4688
 bfu_lane_r12,bench_cycles,10376

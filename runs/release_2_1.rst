@@ -1,0 +1,133 @@
+Release 2.1
+===========
+
+Release 2.1 mends three faults of release 2.0 and lays out the top again. The
+lane's layout is unchanged.
+
+* A packet offered in the first cycle with ``rst_n`` low was taken on the
+  edge that ends it and never executed. ``arg_ready`` is now the input
+  stage's ready register gated by ``open``, so it falls with ``rst_n``.
+* Every RTL assertion block armed itself at the first reset and never
+  looked at ``scan_en``, so a legal shift with evaluations in flight stopped
+  the simulation. The blocks, and the operand selection monitor, now stop
+  while ``scan_en`` is high and start again at the next reset.
+* Both SDCs held ``scan_en`` by case analysis in both modes, so no run timed
+  its network. It is now free in ``shift`` mode at both levels and flat.
+
+Lane
+----
+
+Run 118 rebuilt the lane from the mended RTL. Synthesis gave the same
+netlist, and the final DEF equals that of runs 111 and 117
+(f0636de3a7f22df0...). Its views now leave ``scan_en`` free, so that the top's
+``shift`` mode sees its arcs. The lane's view at SS asks for ``scan_en``
+2,414 ps before the lane's clock pin (setup) and 122 to 161 ps after it
+(hold): the lane's enable network, repaired for slew alone, takes about 2.4 ns
+to reach its last flop. The lane's sign-off (run 121) reads +743.3 ps of setup in ``shift`` mode at
+SS with the lane's 1,650 ps budget.
+
+Top
+---
+
+Run 118's first top flow (commit 8192188) ended at -224.9 ps of setup at SS
+on the new path from ``rst_n`` to ``arg_ready``::
+
+    315.0  926.2 v input external delay
+     39.0  967.4 v port_buffer7409/Y (BUFx4f_ASAP7_75t_R)
+     30.4  997.9 v remap8840/Y (AND2x4_ASAP7_75t_SL)
+    ...    six BUFx2 hold buffers, 170 ps
+          1201.5   data arrival time
+    900.0 + 508.6 - 27.0 - 405.0 = 976.6   data required time
+
+The port budgets count from one reference register, whose late latency
+(611.2 ps at SS) starts the path and whose early latency (508.6 ps) ends it.
+Between two ports that spread is about 100 ps at SS and 86 ps at FF, so the
+path had to be shorter than 50 ps at SS for setup and longer than 94 ps at FF
+for hold, and hold repair won. The SDC now bounds the flow-through by
+``set_max_delay`` and ``set_min_delay`` at the cycle less both port budgets
+and the setup uncertainty (153 ps in ``func``), and at the hold uncertainty.
+The timer counts the reference's latency into the input delay even with
+``-ignore_clock_latency``, so both bounds add it back.
+
+In ``shift`` mode the same run reached lane 7's ``scan_en`` pin 1,549 ps
+after the port, through 24 small buffers that the slew repair had strung
+along the south edge, against about 700 ps that the lane's 2.4 ns leave
+(-762.6 ps). Three flows followed:
+
+=====  ========  ===============================================  ==============  ==============
+Run    Commit    Scan enable network                              Setup at SS     Lane 7 shift
+=====  ========  ===============================================  ==============  ==============
+118    8192188   slew repair only                                 -224.9 ps       -762.6 ps
+118    67da496   shift-mode repair at placement, other nets held  stopped         n/a
+119    7fa363a   shift-mode repair on routed wires, cells held    +8.9 ps         -325.8 ps
+120    c248b0e   own branch to the eight lane pins                +18.5 ps        +206.2 ps
+=====  ========  ===============================================  ==============  ==============
+
+The repair at placement held only the other nets, so it resized 14,825 cells
+all over the top and put 1,178 buffers by the south edge. Global routing
+then crowded the scan ports, and detailed routing still had 19,906
+violations after four passes, so the run was stopped. On routed wires, with
+every other cell held, the repair took lane 7 from -701 to -336 ps and
+stopped, because the lanes hung at the end of the tree that serves the hub's
+10,000 scan enables. Run 120 gives the eight lane pins a BUFx12f of their own
+beside the port. Repair then buffers one net of eight loads, and every lane
+pin is 460 to 560 ps from the port.
+
+Slacks in the table are the flow's own reports, SS setup in ``func`` and
+lane 7's setup in ``shift``.
+
+Sign-off
+--------
+
+Run 121 is the lane's sign-off (``signoff run signoff/bfu_lane.toml -j 7
+--record``) on the build of commit 8192188, whose lane inputs are unchanged
+up to c248b0e. Run 122 is the top's (``-j 12 --record``) on the build of
+c248b0e. Neither was a clean checkout, and the release bars were not run.
+
+::
+
+    SIGNOFF OPEN bfu_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bfu (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  exceptions   3 of 3 items passed, 430 s
+    PASS  constrained  19 of 19 items passed, 430 s
+    PASS  sdc          20 of 20 items passed, 433 s
+
+=====================================  ==================  ==================
+Figure                                 2.0 (run 117)       2.1 (runs 121, 122)
+=====================================  ==================  ==================
+Lane setup at SS, ``func``             +21.7 ps            +21.7 ps
+Lane setup at SS, ``shift``            not timed           +743.3 ps
+Lane timed endpoints                   42,386              51,899
+Top setup at SS, ``func``              +21.5 ps            +28.1 ps
+Top hold at FF                         +7.9 ps             +7.6 ps
+Top setup at SS, ``shift``             not timed           +210.0 ps
+Top port skew                          37.6 ps             24.5 ps
+Top own placed cells (goal 29,400)     28,551              28,935
+Top hold buffers                       2,084               2,314
+Unit workload power (goal 215 mW)      194.0 mW            194.1 mW
+Top IR drop                            1.47%               1.47%
+Top mutants caught, all and control    27/30 and 19/20     27/30 and 19/20
+=====================================  ==================  ==================
+
+The lane's ``timed_endpoints`` figure moved from 42,386 to 51,899, because
+``shift`` mode now times every scan enable, and ``--record`` wrote it. The
+mutant draws equal those of 2.0, with the same survivors, so the design's
+own bench still catches 25 of 30 at the top.
+
+``make -k checks`` on the outputs of runs 121 and 122 passes every check::
+
+    SLVT PASS: unit 19.49%, limit 35%
+    TRANSPORT PASS: argument 4, result 3 stages (limit 4)
+    CLOCK LATENCY PASS: insertion 635.4 ps (limit 650), skew 64.7 ps (limit 120)
+    FLAT TIMING PASS: worst setup 28.1 ps, worst hold 7.6 ps
+    IR SHARE PASS: the levels drop 2.045% together, limit 3%
+    RESET XCHECK PASS: no control output unknown in 64 cycles after a 4-cycle reset
+    SCAN SHIFT PASS: 40 chains, 64 bits each (23 s)
+
+Flat timing lists the scan enable network as its own row. In ``func`` mode
+it is held, and in ``shift`` mode it has +272.9 ps of setup at SS and
++20.8 ps of hold at FF.
+
+The first flat run of ``make check-flat-timing`` failed on that row in
+``func`` mode, where no path exists. A ``func`` session now writes it as held
+only when it finds no path from ``scan_en``.

@@ -9,59 +9,59 @@ cycles on one five-stage FP64 FMA from tables in 16 SRAMs, and send their
 results to the hub in two beats of 294 bits. The target is the ASAP7 PDK at
 1.11 GHz (900 ps) at the SS corner.
 
-![Routed top of release 2.0: hub column on the west, eight lanes, feedthrough wires across the channels](doc/images/bfu_routed.png)
+![Routed top of release 2.1: hub column on the west, eight lanes, feedthrough wires across the channels](doc/images/bfu_routed.png)
 
-Version 2.0 (release notes in `doc/release_notes.rst`). Release 2.0 has the
-function of release 1.3 (`RESULT_COUNT` at address 3, its clear by a write
-there, `UNIT_INFO` version 3), now in the RTL, and is implemented anew from
-that RTL with the outline, pins and pin order of 1.3. It aims at fewer placed
-cells and less workload power (*Boys function unit specification*, section
-Release 2.0). Releases 1.0 to 1.3 are built and signed off from commit
-b44b408 with `make views` and `make signoff`, as run 73 did. Tags do not
-travel with every copy of the repository, so use the commit.
+Version 2.1 (release notes in `doc/release_notes.rst`). Release 2.1 has the
+function of release 2.0 and mends three of its faults: `arg_ready` now falls
+in the first cycle with `rst_n` low, so no packet is taken and lost there;
+the RTL assertions stop during a scan shift; and `scan_en` is timed in
+`shift` mode at both levels and flat. The lane's netlist and layout are
+those of 2.0, and the top is laid out again. Releases 1.0 to 1.3 are built
+and signed off from commit b44b408, and release 2.0 from b9f8a63 (tag
+`v2.0`).
 
-**Status: not signed off (SIGNOFF OPEN at both levels).** Tag `v2.0` marks
-commit b9f8a63, where run 117, `make signoff` from a clean checkout, ran to
-its end with exit status 0. The figures below come from the layouts of commit
-5592eb0 (lane runs 111 and 112, top runs 113 to 116), which run 117 rebuilt
-at b9f8a63 to the same final DEFs and judged with the same figures. The lane
-passes every check of its sign-off but the cell goal: 53,041 placed cells
-against 50,300 (SIGNOFF OPEN). The top passes every check of its own, with
-setup +21.5 ps, and meets its goals, but stays OPEN because the lane's run is
-OPEN. Across both levels the clock insertion delay is 621.4 ps and the skew
-81.0 ps, and flat timing passes in both modes. The open items stand in
-`signoff/pending`; the release runs fail (below). Commits after b9f8a63
-change only records.
+**Status: not signed off (SIGNOFF OPEN at both levels).** The figures below
+come from the build of commit c248b0e: the lane's sign-off run 121 and the
+top's run 122, each `signoff run` with `--record` on that build, and `make -k
+checks` on their outputs. They were not repeated from a clean checkout. The
+lane passes every check of its sign-off but the cell goal: 53,041 placed
+cells against 50,300 (SIGNOFF OPEN). The top passes every check of its own,
+with setup +28.1 ps and hold +7.6 ps, and meets its goals, but stays OPEN
+because the lane's run is OPEN. Across both levels the clock insertion delay
+is 635.4 ps and the skew 64.7 ps, and flat timing passes in both modes. The
+open items stand in `signoff/pending`. Later commits change only records and
+documents.
 
 ## Targets and results
 
-Each cell names the runs of `runs/runs.csv` that gave the figure. The 1.3
-column is the 1.3 top (run 71) on the 1.2 lane (run 64).
+Each cell names the run of `runs/runs.csv` that gave the figure. The 2.0
+column is release 2.0 (runs 112, 115 and 117).
 
-| Target | Limit or goal | 1.3 | 2.0 |
+| Target | Limit or goal | 2.0 | 2.1 |
 |---|---|---|---|
-| Setup at SS, lane | 0 ps, goal +15 ps | +20.7 ps, run 64 | +21.7 ps (FF +78.9), run 112 |
-| Hold at FF, lane | 0 ps | +9.8 ps | +9.7 ps, run 112 |
-| Setup at SS, top | 0 ps, goal +15 ps | +5.4 ps, run 71 | +21.5 ps, run 115 |
-| Hold at FF, top | 0 ps | +9.0 ps | +7.9 ps, run 115 |
-| Flat timing across both levels | 0 ps, goal +15 ps | +5.2 / +9.0 ps | +22.4 / +7.9 ps, check-flat-timing on run 115 |
-| Port skew at the top's port registers | at most 45 ps | passed | passed, run 115 |
+| Setup at SS, lane | 0 ps, goal +15 ps | +21.7 ps | +21.7 ps (FF +78.9), run 121 |
+| Hold at FF, lane | 0 ps | +9.7 ps | +9.7 ps, run 121 |
+| Setup at SS, top | 0 ps, goal +15 ps | +21.5 ps | +28.1 ps, run 122 |
+| Hold at FF, top | 0 ps | +7.9 ps | +7.6 ps, run 122 |
+| Setup in `shift` at SS, with `scan_en` timed | 0 ps | not timed | lane +743.3 ps (run 121), top +210.0 ps (run 122) |
+| Flat timing across both levels | 0 ps, goal +15 ps | +22.4 / +7.9 ps | +28.1 / +7.6 ps, `scan_en` in `shift` +272.9 / +20.8 ps, check-flat-timing on run 122 |
+| Port skew at the top's port registers | at most 45 ps | 37.6 ps | 24.5 ps, run 122 |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC | the same SDC |
-| Argument / result transport | at most 4 cycles | 4 / 3 stages | 4 / 3 stages, check-transport on run 113 |
-| Clock insertion, corner port to any flop or SRAM | at most 650 ps | 623.9 ps | 621.4 ps, check-latency on run 115 |
-| Skew across both levels | at most 120 ps | 83.0 ps | 81.0 ps, check-latency on run 115 |
-| SLVT share | at most 35% | 17.44% | 19.60% of the unit, check-slvt on run 113 |
-| Static IR drop per rail | 1% lane, 2% top | lane 0.66%, top 1.48% | lane 0.58% (run 112), top 1.47% (run 115) |
+| Argument / result transport | at most 4 cycles | 4 / 3 stages | 4 / 3 stages, check-transport on run 120 |
+| Clock insertion, corner port to any flop or SRAM | at most 650 ps | 621.4 ps | 635.4 ps, check-latency on run 122 |
+| Skew across both levels | at most 120 ps | 81.0 ps | 64.7 ps, check-latency on run 122 |
+| SLVT share | at most 35% | 19.60% | 19.49% of the unit, check-slvt on run 120 |
+| Static IR drop per rail | 1% lane, 2% top | lane 0.58%, top 1.47% | lane 0.58% (run 121), top 1.47% (run 122) |
 | Accuracy against the exact function | 1e-14 | 6.84e-15 | unchanged, model/error_sweep.py |
-| Throughput | at most 32/`LANES` cycles per result | 4.000 | 4.000, runs 112 and 115 |
-| Lane starting utilization | 62% | 61.9% | 61.8% on the frozen outline, run 111 |
-| Outline, lane | frozen 174.366 x 177.930 um | frozen | the same, run 111 |
-| Outline, top | frozen 813.132 x 369.090 um | frozen | the same, run 113 |
-| Workload power at TT without the fixed 2 mW per SRAM, lane | goal at most 26.0 mW | 23.89 mW | 23.47 mW, run 112 |
-| The same, unit | goal at most 215 mW | 197.9 mW | 194.0 mW, run 115 |
-| Placed cells without taps, fill, decaps and spares, lane | goal at most 50,300 | 55,904 | **53,041**, run 112 |
-| The same, top's own | goal at most 29,400 | 32,712 | 28,551, run 115 |
-| Hold buffers, lane / top's own | none | 2,789 / 6,036 | 321 / 2,084, runs 111 and 113 |
+| Throughput | at most 32/`LANES` cycles per result | 4.000 | 4.000, runs 121 and 122 |
+| Lane starting utilization | 62% | 61.8% | the 2.0 layout, run 111 |
+| Outline, lane | frozen 174.366 x 177.930 um | frozen | the same, run 118 |
+| Outline, top | frozen 813.132 x 369.090 um | frozen | the same, run 120 |
+| Workload power at TT without the fixed 2 mW per SRAM, lane | goal at most 26.0 mW | 23.47 mW | 23.47 mW, run 121 |
+| The same, unit | goal at most 215 mW | 194.0 mW | 194.1 mW, run 122 |
+| Placed cells without taps, fill, decaps and spares, lane | goal at most 50,300 | 53,041 | **53,041**, run 121 |
+| The same, top's own | goal at most 29,400 | 28,551 | 28,935, run 122 |
+| Hold buffers, lane / top's own | none | 321 / 2,084 | 321 / 2,314, runs 118 and 120 |
 
 Power and IR drop rest on a typical-only SRAM view and are estimates. The
 power goals take out the 2 mW for each SRAM that the limits add for the
@@ -71,32 +71,37 @@ IR-drop load, so the IR figure keeps the full-rate load.
 
 Closed:
 
-- The 1.1 and 1.3 changes folded into `rtl/`, `model/`, `tb/` and `tests/`,
-  with the testbench equal to the locked one, and the lane scheduler's dead
-  forwards removed (95 cells).
-- The 2.0 plan in the specification and its review, rows AM to AR of
-  `doc/design_review.rst`.
-- The 1.3 baseline of cells by kind and power by group (`runs/release_2_0.rst`,
-  `make cell-kinds`, `make power-groups`).
-- The lane: every sign-off check passes but the cell goal (run 112), with
-  setup +21.7 ps, 23.47 mW and 321 hold buffers against 2,789.
-- The top: every check of its sign-off passes, with setup +21.5 ps, hold
-  +7.9 ps, 194.0 mW for the unit and 28,551 own cells against the goal of
-  29,400 (run 115). Its verdict is OPEN only through the lane's run.
-- Clock insertion delay 621.4 ps and skew 81.0 ps across both levels, and
-  flat timing +22.4 / +7.9 ps (`make check-latency`, `make check-flat-timing`
-  on run 115). The hub's branch chains are trimmed where the legalizer put
-  them (`runs/release_2_0.rst`, section Chains trimmed where they stand).
-- Every project check of `make -k checks` passes on the outputs of runs 112
-  and 115, and again in run 117.
-- Run 117: `make signoff` from a clean checkout of b9f8a63 ran to its end
-  (2.5 hours, exit status 0), with SIGNOFF OPEN at both levels on the open
-  items below and every project check passed; tagged `v2.0`.
-- Scan chains ordered by clock gate, hold repair with delay cells, spare
-  groups placed by the base flow before the clock tree, the collector merged
-  by rows, and both outlines held frozen.
-- Equivalence of the routed lane and of the routed top with the RTL
-  (`make lane-equiv`, `make top-chain-equiv` on runs 111 and 113).
+- `arg_ready` is low in every cycle with `rst_n` low. A packet offered in
+  the first cycle of a reset is taken 3 cycles after `rst_n` rises and
+  executed, and a result taken on the first edge of the reset is the next
+  one in order (`make bench-edge`, runs `reset_evaluate` and `reset_read`
+  at eight and five lanes; `make bench-edge-bad` fails them on the 2.0
+  input stage). The top's constraints bound the new path from `rst_n` to
+  `arg_ready` at the cycle less both port budgets, +79.4 ps in the flow of
+  run 120, and the top's sign-off passes with it (run 122).
+- The RTL assertions and the operand selection monitor stop while `scan_en`
+  is high and start again at the next reset (`make bench-edge`, run `scan`,
+  with the assertions on; `make bench-edge-bad` fails it on the 2.0
+  assertion blocks). The three runs also count for the top's coverage and
+  mutants as an extra bench.
+- `scan_en` is timed in `shift` mode: lane +743.3 ps (run 121), top
+  +210.0 ps (run 122) and flat +272.9 ps of setup at SS, with hold met at
+  FF. The top gives the eight lane pins a branch of their own from beside
+  the port. The interface gives the settling time around a change of
+  `scan_en`.
+- The interface and specification state the latency's count, the
+  dispatcher's take cycle, a register read's latency, the hold level, the
+  slot phase after a reset, the rate below eight lanes, unused fields,
+  withdrawing a packet and a table write against a reset in port terms.
+- The lane: every sign-off check passes but the cell goal (run 121).
+- The top: every check of its sign-off passes, with setup +28.1 ps, hold
+  +7.6 ps, 194.1 mW for the unit and 28,935 own cells against the goal of
+  29,400 (run 122). Its verdict is OPEN only through the lane's run.
+- Every project check of `make -k checks` passes on the outputs of runs 121
+  and 122: clock insertion 635.4 ps and skew 64.7 ps, flat timing, IR share,
+  SLVT, transport, reset X and the scan shift through all chains.
+- Equivalence of the routed lane and of the routed top with the RTL, in the
+  sign-off runs 121 and 122.
 
 Open (each in `signoff/pending`, or stated here):
 
@@ -106,13 +111,17 @@ Open (each in `signoff/pending`, or stated here):
   kit's scan flops have only an inverted output
   (`scripts/register_inverters.py`); storing alternate delay stages inverted
   would take out at most about 1,000, and was not tried.
-- The release runs: the lane's (run 110) fails on its cell goal alone, and
-  the top's (run 116) on the mutant bar, where the design's own bench
-  catches 25 of 30 mutants against 85% as at 1.3, and on `levels` through
-  the lane. None of the five survivors changes an output that the design's
-  own bench can see: three change no output under any legal input, and two
-  only open a clock gate, which the gate checker of an extra bench catches
-  (`runs/mutants.rst`, "Top draw of release 2.0").
+- The release bars were not run on 2.1. The mutant draws equal those of
+  2.0: the top's design's own bench catches 25 of 30 against 85% (27 of 30
+  with the extra benches), so the top's release run would fail on it as run
+  116 did. None of those survivors changes an output that the design's own
+  bench can see (`runs/mutants.rst`, "Top draw of release 2.0").
+- `make signoff` was not repeated from a clean checkout for 2.1. Runs 121
+  and 122 judged the working build of commit c248b0e.
+- The lane's own `scan_en` network, repaired for slew alone, takes about
+  2.4 ns to its last flop, which leaves the top about 700 ps to reach the
+  lanes in `shift` mode. A lane layout with a timed enable tree would give
+  the tester more room. It is not needed to meet the 5 ns shift clock.
 
 Known limits, which hold whatever the sign-off state:
 
@@ -130,7 +139,8 @@ and reports each step's outcome with its log in `build/ci/`:
 - The model's error check, the unit benches, the sign-off command's lock,
   design, bench, mutant and coverage groups of the top, and the extra benches
   (`make bench-extra`, with `make bench-extra-bad` to show that they fail on
-  the 1.1 register file).
+  the 1.1 register file, and `make bench-edge`, with `make bench-edge-bad`
+  to show that they fail on the 2.0 files).
 - The same groups of the lane, and a monitor of the lane's operand
   selection on every run of the design's bench (`make select-check`, with
   `make select-check-bad` to show that it fails on a plan that ignores the
