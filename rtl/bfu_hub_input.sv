@@ -35,7 +35,7 @@ module bfu_hub_input (
   assign spare_valid_next = ~reset & ~head_free & (spare_valid | accept);
 
   // The spare lets the ready bit come from a register and still take one argument per cycle.
-  // The port also needs open now, so that no packet is taken on the edge that ends the first cycle with rst_n low.
+  // The port is gated by open, so that no packet is taken on the edge that ends the first cycle with rst_n low.
   assign arg_ready_next = open & ~spare_valid_next;
   assign arg_ready = ready_q & open;
 

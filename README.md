@@ -29,8 +29,9 @@ cells against 50,300 (SIGNOFF OPEN). The top passes every check of its own,
 with setup +28.1 ps and hold +7.6 ps, and meets its goals, but stays OPEN
 because the lane's run is OPEN. Across both levels the clock insertion delay
 is 635.4 ps and the skew 64.7 ps, and flat timing passes in both modes. The
-open items stand in `signoff/pending`. Later commits change only records and
-documents.
+open items stand in `signoff/pending`. Later commits change records,
+documents, the cell count's kinds and the flat timing script's `func`-mode
+row (087f0fa), with which `make -k checks` ran.
 
 ## Targets and results
 
