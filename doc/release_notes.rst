@@ -45,8 +45,9 @@ sign-off (run 122) passes every check of its own and meets its goals: setup
 power for the unit against 215 mW. Its verdict is OPEN only because the
 lane's run is. Across both levels the clock insertion delay is 635.4 ps and
 the skew 64.7 ps, and flat timing passes with +28.1 ps of setup and +7.6 ps
-of hold. Both runs judged the build of commit c248b0e, and ``make signoff``
-was not repeated from a clean checkout. The release bars were not run.
+of hold. Tag ``v2.1`` marks commit 4baba56, where run 123, ``make signoff``
+from a clean checkout, ran to its end with exit status 0 and judged the same
+layouts with the same figures. The release bars were not run.
 
 Release 2.0
 ===========

@@ -131,3 +131,35 @@ it is held, and in ``shift`` mode it has +272.9 ps of setup at SS and
 The first flat run of ``make check-flat-timing`` failed on that row in
 ``func`` mode, where no path exists. A ``func`` session now writes it as held
 only when it finds no path from ``scan_en``.
+
+The same flat timing in ``shift`` mode on the layouts of runs 121 and 122,
+but with the 2.0 top constraints (``git show c45c7b4:constraints/bfu.sdc``,
+passed by ``--sdc``), fails as it must::
+
+    scan enable                                  none          none           none          none
+    flat timing: miss: shift_FF all: hold -22.3 ps
+    flat timing: miss: shift_SS scan enable: no setup path
+    FLAT TIMING FAIL: 5 miss(es), worst setup 1711.5 ps, hold -22.3 ps
+
+There ``scan_en`` is held at 1, so no path from it is timed, and the
+flow-through from ``rst_n`` to ``arg_ready`` meets the plain clock check, in
+which the reference register's spread leaves it 22.3 ps short of hold at FF.
+
+Clean-checkout sign-off
+-----------------------
+
+Run 123 is ``make signoff`` from a clean checkout of commit 4baba56, cloned
+beside the project so that the lock group compared the locked files. It
+ran from 14:04 to 15:32 (5,273 s) and ended with exit status 0::
+
+    SIGNOFF OPEN bfu_lane (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bfu (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+    make signoff exit 0 after 5273 s
+
+The final DEFs equal those of runs 118 (lane, f0636de3a7f22df0...) and 120
+(top, 6c66cfb937441caa...), the record group found every figure equal to
+``runs/signoff.csv`` at both levels, and ``make -k checks`` printed the
+same seven passes as above. Commit 4baba56 differs from c248b0e in a
+comment of ``rtl/bfu_hub_input.sv``, the flat timing script's ``func``-mode
+row and the cell count's kinds, besides records and documents.
+

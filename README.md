@@ -20,18 +20,18 @@ those of 2.0, and the top is laid out again. Releases 1.0 to 1.3 are built
 and signed off from commit b44b408, and release 2.0 from b9f8a63 (tag
 `v2.0`).
 
-**Status: not signed off (SIGNOFF OPEN at both levels).** The figures below
-come from the build of commit c248b0e: the lane's sign-off run 121 and the
-top's run 122, each `signoff run` with `--record` on that build, and `make -k
-checks` on their outputs. They were not repeated from a clean checkout. The
-lane passes every check of its sign-off but the cell goal: 53,041 placed
-cells against 50,300 (SIGNOFF OPEN). The top passes every check of its own,
-with setup +28.1 ps and hold +7.6 ps, and meets its goals, but stays OPEN
-because the lane's run is OPEN. Across both levels the clock insertion delay
-is 635.4 ps and the skew 64.7 ps, and flat timing passes in both modes. The
-open items stand in `signoff/pending`. Later commits change records,
-documents, the cell count's kinds and the flat timing script's `func`-mode
-row (087f0fa), with which `make -k checks` ran.
+**Status: not signed off (SIGNOFF OPEN at both levels).** Tag `v2.1` marks
+commit 4baba56, where run 123, `make signoff` from a clean checkout, ran to
+its end with exit status 0 and rebuilt the final DEFs of runs 118 and 120.
+The figures below come from the lane's sign-off run 121 and the top's run
+122 on the build of commit c248b0e, which run 123 judged with the same
+figures. The lane passes every check of its sign-off but the cell goal:
+53,041 placed cells against 50,300 (SIGNOFF OPEN). The top passes every
+check of its own, with setup +28.1 ps and hold +7.6 ps, and meets its goals,
+but stays OPEN because the lane's run is OPEN. Across both levels the clock
+insertion delay is 635.4 ps and the skew 64.7 ps, and flat timing passes in
+both modes. The open items stand in `signoff/pending`. Commits after 4baba56
+change only records.
 
 ## Targets and results
 
@@ -99,8 +99,12 @@ Closed:
   +7.6 ps, 194.1 mW for the unit and 28,935 own cells against the goal of
   29,400 (run 122). Its verdict is OPEN only through the lane's run.
 - Every project check of `make -k checks` passes on the outputs of runs 121
-  and 122: clock insertion 635.4 ps and skew 64.7 ps, flat timing, IR share,
-  SLVT, transport, reset X and the scan shift through all chains.
+  and 122, and again in run 123: clock insertion 635.4 ps and skew 64.7 ps,
+  flat timing, IR share, SLVT, transport, reset X and the scan shift through
+  all chains.
+- Run 123: `make signoff` from a clean checkout of 4baba56 ran to its end
+  (88 minutes, exit status 0), with SIGNOFF OPEN at both levels on the open
+  items below; tagged `v2.1`.
 - Equivalence of the routed lane and of the routed top with the RTL, in the
   sign-off runs 121 and 122.
 
@@ -117,8 +121,6 @@ Open (each in `signoff/pending`, or stated here):
   with the extra benches), so the top's release run would fail on it as run
   116 did. None of those survivors changes an output that the design's own
   bench can see (`runs/mutants.rst`, "Top draw of release 2.0").
-- `make signoff` was not repeated from a clean checkout for 2.1. Runs 121
-  and 122 judged the working build of commit c248b0e.
 - The lane's own `scan_en` network, repaired for slew alone, takes about
   2.4 ns to its last flop, which leaves the top about 700 ps to reach the
   lanes in `shift` mode. A lane layout with a timed enable tree would give
