@@ -163,3 +163,18 @@ same seven passes as above. Commit 4baba56 differs from c248b0e in a
 comment of ``rtl/bfu_hub_input.sv``, the flat timing script's ``func``-mode
 row and the cell count's kinds, besides records and documents.
 
+
+Hub scan chain order
+--------------------
+
+Run 124 builds the top of commit b9f8a63 (release 2.0) up to detailed
+placement in a checkout of its own, with that commit's lane and routed lane
+views (``make lane-gds lane-views``, then ``make TOP_LANE_VIEWS=routed
+top-place``), and compares its ``build/bfu/scan_chains.txt`` with that of
+the 2.1 build (run 120). The lane's final DEF is again f0636de3a7f22df0...,
+so the lane chains are those of 2.0. Of the hub's eight chains, only chain
+4 holds its flops in the same order. 8,937 of the 10,368 hub flops stand in
+another chain or at another position, 2,931 of them in another chain, and
+the input stage's ready flop has a new name (``arg_ready`` in 2.0,
+``ready_q`` in 2.1). Test patterns from the 2.0 netlists therefore do not
+fit the 2.1 hub chains.
