@@ -10,12 +10,15 @@ cluster's clock spine at the northeast corner. The chip holds 16 units, one
 for each electron-repulsion integral engine. The ports and their behaviour
 are given in the *Boys function unit interface*.
 
-These notes describe release 2.0. It has the function of release 1.3 and is
-laid out anew from its RTL, with the outline, the pins and their order and
-the port budgets of 1.3. The *Boys function unit specification*, section
-Release 2.0, gives the changes. The measured figures of the current build
-(timing, clock insertion and skew, power and IR drop) are in the README's
-targets table and in the release record ``runs/release_2_0.rst``.
+These notes describe release 2.1, which has the function of release 2.0 and
+mends three of its faults. The *Boys function unit release notes*, section
+Release 2.1, give the changes. Release 2.0 has the function of release 1.3
+and is laid out anew from its RTL, with the outline, the pins and their
+order and the port budgets of 1.3. Release 2.1 keeps the lane's netlist and
+layout of 2.0 and lays the top out again. The measured figures of the
+current build (timing, clock insertion and skew, power and IR drop) are in
+the README's targets table and in the release record
+``runs/release_2_1.rst``.
 
 Placement
 =========
@@ -144,7 +147,7 @@ Registers
 =========
 
 The register map is given in the *Boys function unit interface*, section
-Registers. Release 2.0 has four registers:
+Registers. Release 2.1 has four registers:
 
 =======  ================  ======  ==========================================
 Address  Register          Access  Use
@@ -159,9 +162,10 @@ Address  Register          Access  Use
                                    bits 31:0. A write clears it
 =======  ================  ======  ==========================================
 
-Release 2.0 reads version 3 like release 1.3, because the two have the same
-function. Releases 1.1 and 1.2 read version 2 and ignore a write to
-address 3, and release 1.0 reads version 1 and returns 0 from address 3.
+Release 2.1 reads version 3, as releases 1.3 and 2.0 do, because the three
+have the same register map and function. Releases 1.1 and 1.2 read version
+2 and ignore a write to address 3, and release 1.0 reads version 1 and
+returns 0 from address 3.
 
 Power
 =====
@@ -210,9 +214,11 @@ One load at 200 MHz                 11.7 us
 
 The chain lengths are those of the current build (``build/bfu`` and
 ``build/bfu_lane``). The flow splits each level's flops evenly over its
-chains and keeps the flops of one clock gate together, so the order of the
-flops differs from that of releases 1.0 to 1.3. Generate your test patterns
-from the 2.0 netlists, and not from those of an earlier release.
+chains and keeps the flops of one clock gate together. The lane chains are
+those of 2.0, whose order differs from that of releases 1.0 to 1.3. The hub
+chains are stitched anew in 2.1, and seven of the eight hold their flops in
+another order than in 2.0 (run 124). Generate your test patterns from the
+2.1 netlists, and not from those of an earlier release.
 
 Each spare group holds two scan flops, which stand outside every chain with
 their clock, data, scan enable and scan input tied low. The current build
@@ -336,8 +342,8 @@ of clock pessimism that an arc timed at lane level pays.
 Open items
 ==========
 
-The sign-off state of release 2.0 is given in the *Boys function unit
-release notes*, section Release 2.0. These limits hold whatever that state,
+The sign-off state of release 2.1 is given in the *Boys function unit
+release notes*, section Release 2.1. These limits hold whatever that state,
 and those with a note for you change what you see at the unit's boundary:
 
 ===============================  =============================================

@@ -30,8 +30,8 @@ What changed
   bench-edge`` runs it at eight and five lanes, and ``make bench-edge-bad``
   shows it failing on the 2.0 files.
 
-Test patterns from the 2.0 netlists must be generated again, since the top's
-scan chains are stitched anew.
+The hub's scan chains are stitched anew, so test patterns must be generated
+again from the 2.1 netlists.
 
 Sign-off state
 --------------
@@ -45,7 +45,7 @@ sign-off (run 122) passes every check of its own and meets its goals: setup
 power for the unit against 215 mW. Its verdict is OPEN only because the
 lane's run is. Across both levels the clock insertion delay is 635.4 ps and
 the skew 64.7 ps, and flat timing passes with +28.1 ps of setup and +7.6 ps
-of hold. Tag ``v2.1`` marks commit 4baba56, where run 123, ``make signoff``
+of hold. Release 2.1 is commit 4baba56, where run 123, ``make signoff``
 from a clean checkout, ran to its end with exit status 0 and judged the same
 layouts with the same figures. The release bars were not run.
 
@@ -113,7 +113,7 @@ Sign-off state
 --------------
 
 Release 2.0 is not signed off: both levels end SIGNOFF OPEN, on the items
-of ``signoff/pending``. Tag ``v2.0`` marks commit b9f8a63, where run 117,
+of ``signoff/pending``. Release 2.0 is commit b9f8a63, where run 117,
 ``make signoff`` from a clean checkout, ran to its end with exit status 0
 and rebuilt the final DEFs of runs 111 and 113. The lane passes every check
 of its sign-off but its cell goal, at 53,041 placed cells against 50,300

@@ -752,9 +752,11 @@ the mean of all its registers otherwise. Groups therefore gather at the
 scheduler, the input and result control and the table control in the lane,
 and at the register block, the dispatch and the result FIFO's control in the
 hub, rather than over the wide data words. Detailed placement then puts
-each cell on the nearest free sites beside the placed cells. The figures of
-the current build (groups, spare cells and distances) are in the release
-record ``runs/release_2_0.rst``.
+each cell on the nearest free sites beside the placed cells. The detailed
+placement step gives the figures of the current build (groups, spare cells,
+their distance from the anchor and the farthest register from a group) in
+its log, ``logs/3_3_detail_place.log`` of the level's build folder, and
+lists the groups in ``reports/spare_groups.txt`` there.
 
 Bus plan
 --------

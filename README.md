@@ -17,10 +17,9 @@ in the first cycle with `rst_n` low, so no packet is taken and lost there;
 the RTL assertions stop during a scan shift; and `scan_en` is timed in
 `shift` mode at both levels and flat. The lane's netlist and layout are
 those of 2.0, and the top is laid out again. Releases 1.0 to 1.3 are built
-and signed off from commit b44b408, and release 2.0 from b9f8a63 (tag
-`v2.0`).
+and signed off from commit b44b408, and release 2.0 from b9f8a63.
 
-**Status: not signed off (SIGNOFF OPEN at both levels).** Tag `v2.1` marks
+**Status: not signed off (SIGNOFF OPEN at both levels).** Release 2.1 is
 commit 4baba56, where run 123, `make signoff` from a clean checkout, ran to
 its end with exit status 0 and rebuilt the final DEFs of runs 118 and 120.
 The figures below come from the lane's sign-off run 121 and the top's run
@@ -31,7 +30,7 @@ check of its own, with setup +28.1 ps and hold +7.6 ps, and meets its goals,
 but stays OPEN because the lane's run is OPEN. Across both levels the clock
 insertion delay is 635.4 ps and the skew 64.7 ps, and flat timing passes in
 both modes. The open items stand in `signoff/pending`. Commits after 4baba56
-change only records.
+change only records and documents.
 
 ## Targets and results
 
@@ -104,7 +103,7 @@ Closed:
   all chains.
 - Run 123: `make signoff` from a clean checkout of 4baba56 ran to its end
   (88 minutes, exit status 0), with SIGNOFF OPEN at both levels on the open
-  items below; tagged `v2.1`.
+  items below.
 - Equivalence of the routed lane and of the routed top with the RTL, in the
   sign-off runs 121 and 122.
 
@@ -169,6 +168,7 @@ with their versions, steps and hooks in `tools/README.rst`.
 
 The specification, interface, bus plan, integration notes, release notes and
 design review are in `doc/`. The run table and the record of each deciding
-run are in `runs/`, the 2.0 record in `runs/release_2_0.rst`, and the
-sign-off figures of the last whole runs in `runs/signoff.csv`. The routed
-lane is pictured in `doc/images/bfu_lane_routed.png`.
+run are in `runs/`, the 2.0 record in `runs/release_2_0.rst`, the 2.1
+record in `runs/release_2_1.rst`, and the sign-off figures of the last whole
+runs in `runs/signoff.csv`. The routed lane is pictured in
+`doc/images/bfu_lane_routed.png`.
