@@ -538,7 +538,7 @@ and the top's LEF abstract the SHA-256
 the abstract of 1.0 and 1.1 (``runs/top_eco1.rst``), which the 1.2 and 1.3
 manifests found unchanged, so the top's pins and pin order equal 1.3's. The
 manifest of this run makes no comparison of its own, because 1.3's files are
-built only at b44b408. Commit b9f8a63 is tagged ``v2.0``.
+built only at b44b408. Release 2.0 is commit b9f8a63.
 
 What was not run or stays unchecked: the release runs were not repeated on
 run 117's outputs, since its layouts equal those of runs 110 and 116. The
