@@ -295,13 +295,15 @@ Lane abstract
 
 ``bfu_lane`` is one hardened master placed eight times, R0 in the north row
 and MX in the south row. Lanes 5 to 7 sit in generate blocks for ``LANES``
-below 8, so their instance paths carry the block's name. The die height
-follows from the synthesized area at 62% starting utilization, and the
-current build's lane (``build/bfu_lane``) is 174.366 x 177.660 um. Its LEF
-blocks M1 to M6, so the top routes only on M7 over a lane, and only in the
-vertical direction. Its supply pins are on M6. Its M4 and M6 tracks have the
-offsets given under Placement, so that the mirrored south-row lanes have
-their pins on the top's tracks too.
+below 8, so their instance paths carry the block's name. The outline was
+fixed at RTL freeze from the synthesized area at 62% starting utilization,
+and the lane is 174.366 x 177.930 um, the size in its LEF. The floorplan
+takes the height from that outline, and stops if the width that it derives
+from the SRAM rows differs from it. The LEF blocks M1 to M6, so the top
+routes only on M7 over a lane, and only in the vertical direction. Its supply
+pins are on M6. Its M4 and M6 tracks have the offsets given under
+Placement, so that the mirrored south-row lanes have their pins on the top's
+tracks too.
 
 =================  ============================================================
 Lane edge          Pins
