@@ -38,8 +38,10 @@ Sign-off state
 
 Release 2.1 is not signed off: both levels end SIGNOFF OPEN, on the items of
 ``signoff/pending``. The lane's sign-off (run 121) passes every check but its
-cell goal, at 53,041 placed cells against 50,300, as in 2.0. The top's
-sign-off (run 122) passes every check of its own and meets its goals: setup
+cell goal, at 53,041 placed cells against 50,300, as in 2.0. Of those, 484
+are 242 registers that hold a constant and their tie cells
+(``runs/release_2_1.rst``, section Constant registers). The top's sign-off
+(run 122) passes every check of its own and meets its goals: setup
 +28.1 ps at SS, hold +7.6 ps at FF, setup +210.0 ps in ``shift`` mode with
 ``scan_en`` timed, 28,935 own cells against 29,400 and 194.1 mW of workload
 power for the unit against 215 mW. Its verdict is OPEN only because the

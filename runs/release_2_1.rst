@@ -178,3 +178,72 @@ another chain or at another position, 2,931 of them in another chain, and
 the input stage's ready flop has a new name (``arg_ready`` in 2.0,
 ``ready_q`` in 2.1). Test patterns from the 2.0 netlists therefore do not
 fit the 2.1 hub chains.
+
+Constant registers
+------------------
+
+``scripts/constant_registers.py`` lists the registers of a flat netlist whose
+data input is a constant: a tie cell or a literal, spare cells left out. It
+fails on a netlist with no instances (``/tmp/empty.v``, an empty file)::
+
+    constant registers: FAIL no instances read from /tmp/empty.v
+
+On the final netlists of the 2.1 build (the layouts that runs 121 and 122
+signed off), 242 of the lane's 9,359 registers and 12 of the hub's 10,368
+have a constant data input. Each sits on a tie cell of its own, so they take
+484 of the lane's 53,041 placed cells (242 of its 243 tie cells are theirs)::
+
+    constant registers: build/bfu_lane/final/bfu_lane.v: 131,361 instances, 9,359 registers without spares
+    constant registers: 242 registers with a constant data input, 242 tie cells that drive only them
+
+==========================================  =========  =====================================
+Register group                              Registers  What holds them constant
+==========================================  =========  =====================================
+``u_range_select.u_seventh.row_q[*][*]``    67         Product row columns that the
+``u_range_select.u_fifth.row_q[*][*]``      60         constant's set bits leave at 0; each
+``u_range_select.u_third.row_q[*][*]``      58         multiplier registers its three rows
+                                                       whole, 108 bits each
+``u_range_select.seed[*]``                  45         The seed's sign and its 44 low bits,
+                                                       which ``bfu_rsqrt_seed`` sets to 0
+``u_scheduler.issue_*`` (five groups)       9          Field bits that every plan sets alike
+``u_range_select.exp_word_1[*]``            3          Top bits of ``193 + j[8:4]``, which
+                                                       the range of ``j`` fixes
+``u_hub.u_registers.switchover[*]`` (top)   12         Bits that the clamp of each written
+                                                       value to its range fixes
+==========================================  =========  =====================================
+
+The synthesis keeps every register of the source, so that the proofs pair
+registers by name, and a constant register therefore stays as a scan flop.
+Taking them out is a change of the RTL: register only the bits that can
+change. It is not made in 2.1.
+
+Run 125 measures what that could gain for the lane's cell goal. It builds
+the lane of commit 1e4ce42 in a checkout of its own, with one change: the
+synthesis script no longer asks to keep constant and equal registers, so
+synthesis drops every constant register and joins equal ones (such as the
+four copies of the step, which the RTL keeps so that each multiplier has its
+own). That netlist is not one that the proofs accept, so the run is an upper
+bound for the RTL change and is not signed off. Figures are the flow's own,
+after repair on routed wires (stage 5_3), against the 2.1 lane at the same
+stage:
+
+=====================================  ==============  ==============
+Figure                                 2.1 (run 118)   Run 125
+=====================================  ==============  ==============
+Synthesized cells                      45,719          44,697
+Registers                              9,359           8,892
+Starting utilization                   61.8%           61.2%
+Setup repair buffers and logic         7,708           6,622
+Hold buffers                           321             412
+Tie cells                              243             4
+Placed cells without spares            53,041          51,757
+Setup at SS, ``func`` (flow)           +18.8 ps        +20.1 ps
+Hold at FF (flow)                      +10.0 ps        +7.4 ps
+Router markers                         0               0
+=====================================  ==============  ==============
+
+Dropping all 467 registers that synthesis would drop takes 1,284 cells off
+the lane, and leaves it 1,457 cells above the goal of 50,300. The RTL
+change, which drops only the constant registers, would gain less. The cell
+goal therefore stays open with the causes in ``signoff/pending``, and the
+constant registers are listed as a weakness of the 2.1 RTL.

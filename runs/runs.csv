@@ -128,3 +128,4 @@ run,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,cells,record
 123,bfu_lane,4baba56,signoff,21.7,0.0,9.7,n/a,0,8947,53326,release_2_1.rst
 123,bfu,4baba56,signoff,28.1,0.0,7.6,n/a,0,6300,29277,release_2_1.rst
 124,bfu,b9f8a63,scan_stitch,n/a,n/a,n/a,n/a,n/a,n/a,n/a,release_2_1.rst
+125,bfu_lane,1e4ce42+trial,route_repair,20.1,0.0,7.4,n/a,0,20016,52042,release_2_1.rst

@@ -30,7 +30,7 @@ check of its own, with setup +28.1 ps and hold +7.6 ps, and meets its goals,
 but stays OPEN because the lane's run is OPEN. Across both levels the clock
 insertion delay is 635.4 ps and the skew 64.7 ps, and flat timing passes in
 both modes. The open items stand in `signoff/pending`. Commits after 4baba56
-change only records and documents.
+change only records, documents and a report script that no build step runs.
 
 ## Targets and results
 
@@ -114,7 +114,12 @@ Open (each in `signoff/pending`, or stated here):
   synthesized lane's 6,064 inverters, 3,351 stand at a register, because the
   kit's scan flops have only an inverted output
   (`scripts/register_inverters.py`); storing alternate delay stages inverted
-  would take out at most about 1,000, and was not tried.
+  would take out at most about 1,000, and was not tried. 242 of the lane's
+  registers (and 12 of the hub's) hold a constant, each on a tie cell of its
+  own (`scripts/constant_registers.py`); registering only the bits that can
+  change is an RTL change, not made in 2.1. A lane synthesized without any
+  constant or equal register still placed 51,757 cells (run 125,
+  `runs/release_2_1.rst`, section Constant registers).
 - The release bars were not run on 2.1. The mutant draws equal those of
   2.0: the top's design's own bench catches 25 of 30 against 85% (27 of 30
   with the extra benches), so the top's release run would fail on it as run
